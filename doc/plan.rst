@@ -1,0 +1,492 @@
+Godavari-HMC specification
+==========================
+
+Godavari-HMC corrects the image and the counter-IM3 of a transmit chain whose
+switching mixer runs on a square-wave LO. The I/Q mismatch folds the signal onto
+the mirror side of the carrier, and the LO's third harmonic folds baseband
+third-order products onto the same side. The block subtracts an estimate of both
+from every transmitted sample and learns the estimate from captures of the
+observation receiver.
+
+Samples pass from the modem (west) to the DAC interface (east) through a basis
+generator and one widely-linear FIR per basis. An estimation engine captures
+basis vectors and observation samples, accumulates their Gram matrix and
+cross-correlations in SRAM, solves the normal equations by a fixed-point
+square-root-free Cholesky factorization and moves the active taps toward the
+solution. Firmware controls the block over AHB-Lite. The ports and registers are
+specified in the interface manual (Godavari-HMC interface). The floorplan, clock
+trunk and power grid are in the physical plan (Godavari-HMC physical plan).
+
+The adaptive filter follows the transversal structure and the power-of-two
+step size of *Adaptive equalization architecture using distributed arithmetic*
+(section on the adaptation algorithm). The solve replaces the stochastic
+gradient of that paper by a block least-squares estimate, and the step size is
+kept as a shift.
+
+The bit-exact reference model is ``model/hmc_model.py``. Where this document and
+the model differ, the model is corrected to match this document.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Sizing
+------
+
+``TAPS`` is the number of taps per basis. It is a parameter of ``hmc_top`` and
+every unit that depends on it. Figures below are for ``TAPS = 3``.
+
+=============================================  ====================  ==========
+Quantity                                       General               TAPS = 3
+=============================================  ====================  ==========
+Real regressors N (3 bases, TAPS delays, I/Q)  6 TAPS                18
+Transmit multipliers (real 2x2 per tap)        12 TAPS               36
+Adder-tree inputs per output component         6 TAPS + 1            19
+Gram entries                                   N (N + 1) / 2         171
+Cross-correlation entries                      2 N                   36
+Entries accumulated per sample (MACs)          N (N + 1) / 2 + 2 N   207
+Accumulation cycles per sample, 4 lanes        ceil(MACs / 4)        52
+Replayed samples                               513 - TAPS            510
+=============================================  ====================  ==========
+
+At ``TAPS = 2`` the figures are 12, 24, 13, 78, 24, 102, 26 and 511, and at
+``TAPS = 4`` they are 24, 48, 25, 300, 48, 348, 87 and 509.
+
+
+Number formats
+--------------
+
+All values are two's complement integers. A value written Qm.f has f fraction
+bits. Rounding is always round half up, ``round(v, s) = (v + 2^(s-1)) >>> s``,
+where ``>>>`` is an arithmetic shift. Saturation clips to the format's range.
+
+================  ======  ======  =============================================
+Quantity          Bits    Format  Notes
+================  ======  ======  =============================================
+x (input, I, Q)   12      Q0.11   port format
+I^2, Q^2          23      Q1.22   exact products
+A, B, C           13      Q2.10   A = I^2 - 3Q^2, B = 3I^2 - Q^2, C = I^2 + Q^2
+x^3, abs(x)^2 x   10      Q1.8    rounded and saturated from Q3.21 products
+Tap               8       Q-2.9   value t / 512, range -0.25 to 0.248
+Tap accumulator   16      Q-2.17  tap = sat8(round(acc, 8))
+Product sum       26      Q5.20   sum of 6 TAPS products and the main path
+Output            12      Q0.11   sat12(round(main - estimate, 9))
+Observation       12      Q0.11   port format
+OBS_GAIN          16 + 16 Q2.13   gI, gQ
+Error e           12      Q0.11   saturated
+Gram, cross       32      integer raw products of the integer regressors
+L, quotients      32      Q11.20  overflow aborts the solve
+D                 32      integer pivots, same units as the Gram entries
+================  ======  ======  =============================================
+
+
+Transmit datapath
+-----------------
+
+Every clk_core cycle is a sample slot. An accepted sample enters the input port
+register. A slot without one enters as zero with valid low, so the pipeline
+never stalls and the latency is the same on every sample. The output for the
+sample in the input port register at edge 0 is in the output port register at
+edge 8.
+
+======  ===================================================================
+Edge    Register contents for sample n
+======  ===================================================================
+E0      input port register: x(n) = (I, Q), valid
+E1      I^2, Q^2
+E2      A, B, C, each ``round(v, 12)``
+E3      P1 = I A, P2 = Q B, P3 = I C, P4 = Q C (Q3.21)
+E4      basis b(n): b0 = x, b1 = x^3 = (P1, P2), b2 = abs(x)^2 x = (P3, P4),
+        b1 and b2 each ``sat10(round(P, 13))``
+E5      delay line: b(n + 1) is in the basis register, b(n) and b(n - 1) in
+        the delay registers
+E6      36 product registers: tap times basis component
+E7      partial sums of each adder tree
+E8      output port register: y(n) = x(n) minus the estimate, rounded, saturated
+======  ===================================================================
+
+The I and Q parts of the basis are computed from the same x. The complex cube
+is x^3 = I (I^2 - 3Q^2) + j Q (3I^2 - Q^2) and abs(x)^2 x = (I^2 + Q^2) I +
+j (I^2 + Q^2) Q.
+
+Taps
+~~~~
+
+Each basis k (0 = x, 1 = x^3, 2 = abs(x)^2 x) has TAPS delays d = 0 .. TAPS-1.
+Delay d multiplies b_k(n + 1 - d), so d = 0 is the one precursor tap. Each
+(k, d) has a real 2x2 tap (w_II, w_IQ, w_QI, w_QQ). The tap index used by the
+registers, the model and the solver is ``t = 4 (k TAPS + d) + c`` with c = 0 for
+w_II, 1 for w_IQ, 2 for w_QI and 3 for w_QQ.
+
+Estimate and output
+~~~~~~~~~~~~~~~~~~~
+
+Each product is the tap (Q-2.9) times a basis component. Products of the x basis
+(Q0.11) are Q-2.20 and are taken as they are. Products of x^3 and abs(x)^2 x
+(Q1.8) are Q-1.17 and are shifted left by 3 to Q-2.20. With these aligned
+products::
+
+   est_I = sum over k, d of  w_II b_kI(n+1-d) + w_IQ b_kQ(n+1-d)
+   est_Q = sum over k, d of  w_QI b_kI(n+1-d) + w_QQ b_kQ(n+1-d)
+   y_I   = sat12(round(I(n) * 2^9 - est_I, 9))
+   y_Q   = sat12(round(Q(n) * 2^9 - est_Q, 9))
+
+The sums are exact in 26 bits, so the order of addition is free. A sample with
+valid low still passes through the pipeline as zeros, and its neighbours'
+estimates use it as a zero basis vector. The output data is forced to zero in a
+slot without valid, whatever the estimate.
+
+Tap load
+~~~~~~~~
+
+The active taps are 36 flops of 8 bits in the TX region. They change only by a
+tap load (after an update, or on CTRL.TAP_LOAD or CTRL.TAP_CLEAR), which copies ``sat8(round(acc, 8))`` of all 36 tap accumulators in
+one cycle, so every output sample uses one consistent set. The control unit
+opens the TX gate for the load cycle if it is closed. The first output computed
+with the new taps is the one whose E6 edge follows the load edge. Reset clears
+the accumulators and the taps to zero, which makes the block transparent
+(y = x).
+
+
+Transmit gate and link control
+------------------------------
+
+The TX region's clock gate is controlled by a state machine in ``hmc_ctrl`` on
+the free branch. tx_in_ready, the registered tx_in_rx_slot and the registered
+tx_in_trigger are on the free branch too, so they stay live while the gate is
+closed.
+
+=========  =====  ========  ====================================================
+State      Gate   Ready     Leaves to
+=========  =====  ========  ====================================================
+OPEN       open   1         CLOSING when rx_slot is high
+CLOSING    open   0         OPEN when rx_slot is low. CLOSED after 8 + TAPS
+                            cycles in CLOSING with no sample accepted
+CLOSED     closed 0         OPENING when rx_slot is low
+OPENING    open   0         OPEN after one cycle
+=========  =====  ========  ====================================================
+
+rx_slot here is the registered tx_in_rx_slot, tested as a level. Because ready
+is registered, a sample presented in the last cycle of OPEN is still accepted,
+and the drain count of CLOSING restarts from that acceptance. Ready rises two
+cycles after the first low rx_slot is registered in CLOSED. A tap load in
+CLOSED opens the gate for one cycle and leaves the state unchanged. The TX gate
+enable is also forced high by CTRL.TX_OPEN. The gate closes only in CLOSED.
+
+A transmitted sample therefore always sees eight consecutive open edges, and the
+output register keeps its last (zero, valid low) value while the gate is
+closed.
+
+
+Estimation engine
+-----------------
+
+A run has these phases: idle, capture, accumulation, solve, update. STATUS.BUSY
+is high from the trigger to the end of the update or of an aborted run.
+
+Trigger
+~~~~~~~
+
+A trigger is the registered tx_in_trigger or a write of CTRL.TRIGGER. It is
+taken when the engine is idle, CTRL.ARM is set and the TX state is OPEN.
+Otherwise it is counted in MISSED and sets STATUS.MISSED. Taking a trigger
+clears CTRL.ARM, so each run needs a new arm. The edge at which the trigger is
+registered (the port register, or the register write) is edge T. The run starts
+at T + 1.
+
+Capture
+~~~~~~~
+
+Capture word j (j = 0 .. 511) of ``u_cap_i`` and ``u_cap_q`` holds the basis of
+the sample slot that entered the input port register at edge T + j, written at
+edge T + 5 + j from the basis register. Slots with valid low are captured as
+zeros like any other slot.
+
+==========  =========  ======================
+Macro       Bits       Contents
+==========  =========  ======================
+u_cap_i     [11:0]     x_I (Q0.11)
+u_cap_i     [21:12]    x^3 I part (Q1.8)
+u_cap_i     [31:22]    abs(x)^2 x I part (Q1.8)
+u_cap_q     same       Q parts
+u_cap_obs   [15:0]     observation I, sign-extended
+u_cap_obs   [31:16]    observation Q, sign-extended
+==========  =========  ======================
+
+Observation word j is the word popped from the observation FIFO at edge
+T + 5 + ALIGN + j. ALIGN covers the loop delay through DAC, RF and observation
+ADC, and firmware finds it from an earlier capture.
+
+Observation FIFO
+~~~~~~~~~~~~~~~~
+
+The FIFO has 16 words of 25 bits (obs_valid, obs_i, obs_q), Gray-coded 5-bit
+pointers and two-flop synchronizers. The write side writes one word on every
+clk_obs edge while it is enabled, whether obs_valid is high or not. It is
+enabled from CTRL.ARM being set until the end of capture (the enable crosses
+into clk_obs through a synchronizer), and its pointer is reset only by
+rst_obs_n.
+
+When the trigger is taken (edge T + 1), the read pointer is loaded from the
+synchronized write pointer, which primes the FIFO. Popping starts once the fill
+(synchronized write pointer minus read pointer) reaches 8, and then one word is
+popped every cycle until the end of capture. The fill seen at the first pop is
+the primed level and is kept in STATUS.FILL.
+
+The capture fails (STATUS.CAP_FAIL) when any of these happens between the
+trigger and the last observation word:
+
+- ALIGN is below 16, or popping has not started by edge T + 5 + ALIGN
+- a popped word in the observation window has obs_valid low
+- rst_obs_n is asserted, or the FIFO would pop from empty
+- the fill at a pop differs from the primed level by more than one word, which
+  also sets STATUS.SLIP
+
+A failed capture ends the run at the end of capture, with BUSY cleared, DONE
+set and the taps untouched.
+
+Replay and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay runs over n = TAPS - 2 .. 510. For each n it forms the N regressors
+from capture words n + 1 - d (d = 0 .. TAPS-1), in the order::
+
+   r[2 (k TAPS + d) + 0] = b_kI(n + 1 - d)
+   r[2 (k TAPS + d) + 1] = b_kQ(n + 1 - d)
+
+as raw integers (x in Q0.11 units, x^3 and abs(x)^2 x in Q1.8 units). The error
+is::
+
+   eI = sat12(round(gI oI - gQ oQ, 13) - x_I(n))
+   eQ = sat12(round(gI oQ + gQ oI, 13) - x_Q(n))
+
+with o the observation word n and (gI, gQ) = OBS_GAIN.
+
+The 207 entries are numbered m = 0 .. 206. Gram entries come first, in the order
+(i, j) = (0,0), (0,1) .. (0,N-1), (1,1), (1,2) .. (N-1,N-1), each
+``G[i][j] = sum r[i] r[j]``. The cross-correlation entries follow, in the order
+(i, 0), (i, 1) for i = 0 .. N-1, each ``c[i][0] = sum r[i] eI`` and
+``c[i][1] = sum r[i] eQ``. Entry m lives in bank ``m mod 4`` at word
+``m div 4``. Every entry starts at zero (the banks are cleared in the first
+accumulation pass by writing the first product instead of adding).
+
+Every addition is a signed 32-bit saturating addition. A saturation sets
+STATUS.SAT and makes the solve abort. Every raw product is at most 2^22 in
+magnitude, so 511 products fit without saturation.
+
+Each lane handles one entry per cycle, in increasing m, so a sample takes 52
+cycles and an entry returns to its lane every 52 cycles. A lane's
+read-modify-write reads on port 1 at edge k, registers the read data at edge
+k + 1 with no logic before the register (the macro's data arrives after the
+falling edge), and writes the saturated sum on port 0 at edge k + 2.
+
+Solve
+~~~~~
+
+The solver works in the banks. It first adds DIAG_LOAD (32-bit unsigned) to every
+diagonal entry G[i][i] (saturating) and then factors G = L D L^T in place, column
+by column. W is a scratch row. All products are 32 by 32 bits, shifted by
+``>>> 20`` (floor), and all sums are 48-bit and then saturated to 32 bits::
+
+   for j in 0 .. N-1:
+       for k in 0 .. j-1:
+           W[k] = sat32((L[j][k] * D[k]) >>> 20)
+       v = sat32(G[j][j] - sum over k < j of ((L[j][k] * W[k]) >>> 20))
+       if v <= 0 or v * 2^16 < PIVOT_MIN * G[j][j]: abort (pivot)
+       D[j] = v
+       for i in j+1 .. N-1:
+           u = sat32(G[i][j] - sum over k < j of ((L[i][k] * W[k]) >>> 20))
+           L[i][j] = div(u, D[j])          # abort on overflow
+
+``div(u, d)`` is ``sign(u) floor(abs(u) 2^20 / d)`` and overflows when the
+magnitude is 2^31 or more. The sum of a row is formed in increasing k. G[j][j]
+in the pivot test is the loaded diagonal.
+
+The two right-hand sides c0 and c1 are then solved alike::
+
+   for i in 0 .. N-1:    z[i] = sat32(c[i] - sum over k < i of ((L[i][k] * z[k]) >>> 20))
+   for i in 0 .. N-1:    y[i] = div(z[i], D[i])        # Q11.20, abort on overflow
+   for i in N-1 .. 0:    w[i] = sat32(y[i] - sum over k > i of ((L[k][i] * w[k]) >>> 20))
+
+w is the least-squares solution in raw units, Q11.20. After a completed solve
+the Gram slots hold D[j] in the slot of (j, j) and L[i][j] in the slot of
+(j, i), and the cross-correlation slots hold w0[i] and w1[i] in the slots of
+(i, 0) and (i, 1). Where the solver keeps W, z and y is free. With CTRL.ACC_ONLY
+set, the run ends after accumulation and the banks keep G and c.
+
+The solve aborts, with
+STATUS.SOLVE_FAIL set and the taps untouched, on a pivot below PIVOT_MIN of its
+loaded diagonal, on any quotient overflow, or when STATUS.SAT was set in this
+run.
+
+Tap update
+~~~~~~~~~~
+
+The solution for the I output (right-hand side c0) gives w_II and w_IQ, and the
+one for Q (c1) gives w_QI and w_QQ::
+
+   delta[4 (k TAPS + d) + 0] = w0[2 (k TAPS + d)]
+   delta[4 (k TAPS + d) + 1] = w0[2 (k TAPS + d) + 1]
+   delta[4 (k TAPS + d) + 2] = w1[2 (k TAPS + d)]
+   delta[4 (k TAPS + d) + 3] = w1[2 (k TAPS + d) + 1]
+
+The raw solution is converted to accumulator units (Q-2.17). For the x basis
+the shift is 3, and for the other two bases 6, because their regressors are in
+Q1.8 units::
+
+   shift = (k == 0 ? 3 : 6) + STEP
+   acc[t] = sat16(acc[t] + sat16(round(delta[t], shift)))
+
+Only the improper part of each x-basis tap is moved. The strictly linear part
+of the x basis, a gain and a fractional delay of the whole signal, is what an
+observation path whose clock drifts by part of a sample shows, and it is not a
+transmit impairment. For each x-basis (d), with the deltas (a, b, c, e) of
+w_II, w_IQ, w_QI, w_QQ, the update uses::
+
+   a' = floor((a - e) / 2)    e' = -a'
+   b' = floor((b + c) / 2)    c' = b'
+
+before the rounding and shift. The load of the new taps follows at the next
+sample slot.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+A run at TAPS = 3 takes 512 + 5 + ALIGN capture cycles, 510 x 52 accumulation
+cycles plus the pipeline's fill, a solve of a few thousand cycles, and 36 update
+cycles. acc_cycles_per_sample is the accumulation length over the replayed
+samples, 52 at TAPS = 3.
+
+
+Clock domains and resets
+------------------------
+
+============  ==========  =======================================================
+Reset         Min length  Effect while asserted
+============  ==========  =======================================================
+rst_core_n    16 clk_core every clk_core register to its reset value: taps and
+              cycles      accumulators zero, registers at their defaults, engine
+                          idle, tx_in_ready low, outputs zero. The AHB bridge
+                          answers ERROR for every access that needs clk_core.
+rst_obs_n     16 clk_obs  FIFO write pointer and write enable cleared. A capture
+              cycles      in progress fails (STATUS.CAP_FAIL)
+rst_ahb_n     16 hclk     AHB slave idle, ahb_hreadyout high, ahb_hresp OKAY,
+              cycles      ahb_irq low. A register access in flight in clk_core
+                          completes there and its response is dropped.
+============  ==========  =======================================================
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain (bypassed when test_mode is 1). The minimum
+lengths cover the synchronizers on both sides of each crossing: the AHB
+bridge's request and acknowledge, the FIFO pointers and the arm enable, and the
+observation reset's synchronizer into clk_core. All three resets may be
+asserted together, in any order and at any time.
+
+Nothing is accepted while the logic behind a port is in reset: tx_in_ready is
+low during rst_core_n and for two cycles after its release, and the AHB slave
+answers ERROR for clk_core resources while rst_core_n (as seen through its
+synchronizer in hclk) is asserted.
+
+
+Modes
+-----
+
+``func`` has test_mode and scan_en low. ``shift`` has both high. In shift the
+clock muxes select scan_clk, every region gate is open through its SCE pin, the
+reset synchronizers are bypassed and the registers form 8 chains (6 on
+clk_core, one on clk_obs, one on hclk). No chain ends on a synchronizer's first
+stage.
+
+
+Regions and gate enables
+------------------------
+
+clk_core reaches four regions through one gate each and the control unit
+through a fifth gate whose enable is tied high. Every enable is a register of
+the control unit, and an enable is the OR of its users.
+
+======  =================================================  ===================================
+Gate    Units                                              Open while
+======  =================================================  ===================================
+TX      tx_input, basis, wl_fir, tap_regs, tx_sum          TX state not CLOSED, CTRL.TX_OPEN,
+                                                           a tap load
+CAP     capture, FIFO read side, u_cap_i, u_cap_q,         CTRL.ARM, capture, accumulation,
+        u_cap_obs                                          a firmware capture read
+ACC     gram, mac lanes, u_bank0 .. u_bank3                accumulation, solve, update, a
+                                                           firmware bank read
+SOL     solver, tap_update                                 solve, update, TAP_CLEAR and its
+                                                           load
+free    ctrl, AHB bridge core side, mem_arb registers      always
+======  =================================================  ===================================
+
+Each enable is raised at least one edge before the first edge that its region
+needs. Because CAP is open while the engine is armed, the FIFO read side and
+the capture unit see the trigger edge.
+
+
+Unit interfaces
+---------------
+
+The names below are the signals of ``hmc_top`` that join the units. Widths are
+for general TAPS, with NT = 12 TAPS taps.
+
+================  ==============  ==========  ==================================================
+Signal            From            Width       Meaning
+================  ==============  ==========  ==================================================
+s0_valid, s0_i,   tx_input        1, 12, 12   E0 input port register. A slot without an
+s0_q                                          accepted sample holds zeros
+basis_valid       basis           1           E4 register
+basis_i, basis_q  basis           32, 32      E4 register in the capture word layout
+                                              {abs(x)^2 x, x^3, x}
+taps              tap_regs        8 NT        active taps, tap t in bits [8t+7:8t]
+prod              wl_fir          22 x 12     E6 product registers, aligned Q-2.20,
+                  TAPS                        product p = 2 (k TAPS + d) + r for the I
+                                              output and NT/2 + that for the Q output,
+                                              r = 0 for the I basis part
+main_valid,       wl_fir          1, 12, 12   E6 copy of the slot's valid and x
+main_i, main_q
+tap_new           tap_update      8 NT        sat8(round(acc, 8)) of every accumulator
+tap_load          ctrl            1           load tap_new into taps at this edge
+tap_request       tap_update      1           new taps are ready, held until tap_load
+tap_clear         ctrl            1           pulse: clear every accumulator
+acc_write,        ctrl            1, 6, 16    pulse: firmware write of accumulator t
+acc_write_index,
+acc_write_data
+run_start         ctrl            1           registered at T + 1, one cycle
+capture_done      capture         1           pulse after the last capture write
+capture_fail,     capture         1, 1        level, valid with capture_done
+slip
+fifo_fill         capture         5           primed fill level
+acc_start         ctrl            1           pulse: start replay
+acc_done          gram            1           pulse: last write of the last sample done
+acc_sat           gram            1           level, valid with acc_done
+solve_start       ctrl            1           pulse
+solve_done,       solver          1, 1        pulse and level
+solve_fail
+delta_valid,      solver          1, 6, 32    the solution streamed after the solve in
+delta_index,                                  tap order t = 0 .. NT-1, before shift and
+delta_value                                   rounding
+update_done       tap_update      1           pulse: accumulators updated, request raised
+================  ==============  ==========  ==================================================
+
+Memories are reached through ``hmc_mem_arb``, which selects the owner of each
+macro port by phase: the capture unit writes and the firmware reads the
+captures in idle and capture, the replay reads them in accumulation, the lanes
+own the banks in accumulation, the solver in solve and update, and firmware
+reads banks in idle. Firmware reads are issued by the control unit.
+
+=====================  ====================================================
+Wrapper port           Meaning
+=====================  ====================================================
+hmc_sram_512x32        clk, cs, we, addr[8:0], wdata[31:0], rdata[31:0] on
+                       port 0. Port 1 is tied off (csb1 high, clk1 low)
+hmc_sram_256x32        clk, rd_en, rd_addr[7:0], rd_data[31:0] on port 1,
+                       wr_en, wr_addr[7:0], wr_data[31:0] on port 0 (full
+                       word mask)
+=====================  ====================================================
+
+rdata and rd_data are the macro's outputs as they are. They are valid from about
+3 ns after the falling edge that follows the read edge until the next rising
+edge, so every user registers them at the next rising edge with no logic in
+front.
