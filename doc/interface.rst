@@ -11,16 +11,16 @@ Ports
 Transmit input, clk_core, west edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  =====  ===============================================
-Port               Dir  Width  Description
-=================  ===  =====  ===============================================
-tx_in_valid        in   1      sample present
-tx_in_ready        out  1      block accepts a sample at this edge
-tx_in_i, tx_in_q   in   12     sample, Q0.11
-tx_in_trigger      in   1      start a capture with this slot (level, sampled
-                               every cycle)
-tx_in_rx_slot      in   1      high in a receive slot
-=================  ===  =====  ===============================================
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Description
+===================  ===  =====  ===============================================
+tx_in_valid          in   1      sample present
+tx_in_ready          out  1      block accepts a sample at this edge
+tx_in_i, tx_in_q     in   12     sample, Q0.11
+tx_in_trigger        in   1      start a capture with this slot (level, sampled
+                                 every cycle)
+tx_in_rx_slot        in   1      high in a receive slot
+===================  ===  =====  ===============================================
 
 A sample is accepted at an edge where tx_in_valid and tx_in_ready are both high.
 The data bus may take any value when tx_in_valid is low. tx_in_trigger is sampled
@@ -30,12 +30,12 @@ delay is 5.3 ns, and tx_in_ready has an output delay of 5.3 ns.
 Transmit output, clk_core, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  =====  ===============================================
-Port               Dir  Width  Description
-=================  ===  =====  ===============================================
-tx_out_valid       out  1      tx_in_valid of the slot, 8 cycles later
-tx_out_i, tx_out_q out  12     corrected sample, Q0.11, zero without valid
-=================  ===  =====  ===============================================
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Description
+===================  ===  =====  ===============================================
+tx_out_valid         out  1      tx_in_valid of the slot, 8 cycles later
+tx_out_i, tx_out_q   out  12     corrected sample, Q0.11, zero without valid
+===================  ===  =====  ===============================================
 
 The DAC interface never stalls. A sample accepted at edge e appears at edge
 e + 8, always. Output delay is 6.0 ns.
@@ -43,14 +43,14 @@ e + 8, always. Output delay is 6.0 ns.
 Observation input, clk_obs, south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  =====  ===============================================
-Port               Dir  Width  Description
-=================  ===  =====  ===============================================
-clk_obs            in   1      75 MHz from the observation ADC, asynchronous
-rst_obs_n          in   1      clk_obs domain reset, active low
-obs_valid          in   1      sample present
-obs_i, obs_q       in   12     observation sample, Q0.11
-=================  ===  =====  ===============================================
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Description
+===================  ===  =====  ===============================================
+clk_obs              in   1      75 MHz from the observation ADC, asynchronous
+rst_obs_n            in   1      clk_obs domain reset, active low
+obs_valid            in   1      sample present
+obs_i, obs_q         in   12     observation sample, Q0.11
+===================  ===  =====  ===============================================
 
 Input delay is 6.7 ns on clk_obs. The ADC is expected to deliver a valid sample
 in every cycle. A gap inside a capture window fails the capture.
@@ -58,43 +58,43 @@ in every cycle. A gap inside a capture window fails the capture.
 AHB-Lite, hclk, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  =====  ===============================================
-Port               Dir  Width  Description
-=================  ===  =====  ===============================================
-hclk               in   1      50 MHz fabric clock, asynchronous
-rst_ahb_n          in   1      hclk domain reset, active low
-ahb_hsel           in   1
-ahb_haddr          in   16     byte address
-ahb_htrans         in   2      IDLE, BUSY, NONSEQ, SEQ
-ahb_hwrite         in   1
-ahb_hsize          in   3      only 2 (word) is accepted
-ahb_hburst         in   3      ignored, every beat is decoded alone
-ahb_hprot          in   4      ignored
-ahb_hmastlock      in   1      ignored
-ahb_hready         in   1      bus ready
-ahb_hwdata         in   32
-ahb_hreadyout      out  1
-ahb_hresp          out  1      ERROR when high
-ahb_hrdata         out  32
-ahb_irq            out  1      level interrupt
-=================  ===  =====  ===============================================
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Description
+===================  ===  =====  ===============================================
+hclk                 in   1      50 MHz fabric clock, asynchronous
+rst_ahb_n            in   1      hclk domain reset, active low
+ahb_hsel             in   1
+ahb_haddr            in   16     byte address
+ahb_htrans           in   2      IDLE, BUSY, NONSEQ, SEQ
+ahb_hwrite           in   1
+ahb_hsize            in   3      only 2 (word) is accepted
+ahb_hburst           in   3      ignored, every beat is decoded alone
+ahb_hprot            in   4      ignored
+ahb_hmastlock        in   1      ignored
+ahb_hready           in   1      bus ready
+ahb_hwdata           in   32
+ahb_hreadyout        out  1
+ahb_hresp            out  1      ERROR when high
+ahb_hrdata           out  32
+ahb_irq              out  1      level interrupt
+===================  ===  =====  ===============================================
 
 Input delay is 10 ns and output delay 9 ns on hclk.
 
 Clock, reset and test, south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  =====  ===============================================
-Port               Dir  Width  Description
-=================  ===  =====  ===============================================
-clk_core           in   1      75 MHz core clock, middle of the south edge
-rst_core_n         in   1      clk_core domain reset, active low
-scan_clk           in   1      25 MHz shift clock
-test_mode          in   1      selects scan_clk at every clock root
-scan_en            in   1      shift enable, opens every region gate
-scan_in            in   8      chain inputs
-scan_out           out  8      chain outputs
-=================  ===  =====  ===============================================
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Description
+===================  ===  =====  ===============================================
+clk_core             in   1      75 MHz core clock, middle of the south edge
+rst_core_n           in   1      clk_core domain reset, active low
+scan_clk             in   1      25 MHz shift clock
+test_mode            in   1      selects scan_clk at every clock root
+scan_en              in   1      shift enable, opens every region gate
+scan_in              in   8      chain inputs
+scan_out             out  8      chain outputs
+===================  ===  =====  ===============================================
 
 test_mode and scan_en are held low in functional operation. The minimum reset
 lengths are 16 cycles of the reset's own clock.

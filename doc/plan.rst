@@ -61,24 +61,24 @@ All values are two's complement integers. A value written Qm.f has f fraction
 bits. Rounding is always round half up, ``round(v, s) = (v + 2^(s-1)) >>> s``,
 where ``>>>`` is an arithmetic shift. Saturation clips to the format's range.
 
-================  ======  ======  =============================================
-Quantity          Bits    Format  Notes
-================  ======  ======  =============================================
-x (input, I, Q)   12      Q0.11   port format
-I^2, Q^2          23      Q1.22   exact products
-A, B, C           13      Q2.10   A = I^2 - 3Q^2, B = 3I^2 - Q^2, C = I^2 + Q^2
-x^3, abs(x)^2 x   10      Q1.8    rounded and saturated from Q3.21 products
-Tap               8       Q-2.9   value t / 512, range -0.25 to 0.248
-Tap accumulator   16      Q-2.17  tap = sat8(round(acc, 8))
-Product sum       26      Q5.20   sum of 6 TAPS products and the main path
-Output            12      Q0.11   sat12(round(main - estimate, 9))
-Observation       12      Q0.11   port format
-OBS_GAIN          16 + 16 Q2.13   gI, gQ
-Error e           12      Q0.11   saturated
-Gram, cross       32      integer raw products of the integer regressors
-L, quotients      32      Q11.20  overflow aborts the solve
-D                 32      integer pivots, same units as the Gram entries
-================  ======  ======  =============================================
+================  ======  =======  =============================================
+Quantity          Bits    Format   Notes
+================  ======  =======  =============================================
+x (input, I, Q)   12      Q0.11    port format
+I^2, Q^2          23      Q1.22    exact products
+A, B, C           13      Q2.10    A = I^2 - 3Q^2, B = 3I^2 - Q^2, C = I^2 + Q^2
+x^3, abs(x)^2 x   10      Q1.8     rounded and saturated from Q3.21 products
+Tap               8       Q-2.9    value t / 512, range -0.25 to 0.248
+Tap accumulator   16      Q-2.17   tap = sat8(round(acc, 8))
+Product sum       26      Q5.20    sum of 6 TAPS products and the main path
+Output            12      Q0.11    sat12(round(main - estimate, 9))
+Observation       12      Q0.11    port format
+OBS_GAIN          16      Q2.13    gI and gQ each
+Error e           12      Q0.11    saturated
+Gram, cross       32      integer  raw products of the integer regressors
+L, quotients      32      Q11.20   overflow aborts the solve
+D                 32      integer  pivots, same units as the Gram entries
+================  ======  =======  =============================================
 
 
 Transmit datapath
@@ -157,15 +157,15 @@ the free branch. tx_in_ready, the registered tx_in_rx_slot and the registered
 tx_in_trigger are on the free branch too, so they stay live while the gate is
 closed.
 
-=========  =====  ========  ====================================================
-State      Gate   Ready     Leaves to
-=========  =====  ========  ====================================================
-OPEN       open   1         CLOSING when rx_slot is high
-CLOSING    open   0         OPEN when rx_slot is low. CLOSED after 8 + TAPS
-                            cycles in CLOSING with no sample accepted
-CLOSED     closed 0         OPENING when rx_slot is low
-OPENING    open   0         OPEN after one cycle
-=========  =====  ========  ====================================================
+=========  ======  ========  ====================================================
+State      Gate    Ready     Leaves to
+=========  ======  ========  ====================================================
+OPEN       open    1         CLOSING when rx_slot is high
+CLOSING    open    0         OPEN when rx_slot is low. CLOSED after 8 + TAPS
+                             cycles in CLOSING with no sample accepted
+CLOSED     closed  0         OPENING when rx_slot is low
+OPENING    open    0         OPEN after one cycle
+=========  ======  ========  ====================================================
 
 rx_slot here is the registered tx_in_rx_slot, tested as a level. Because ready
 is registered, a sample presented in the last cycle of OPEN is still accepted,
@@ -362,19 +362,19 @@ samples, 52 at TAPS = 3.
 Clock domains and resets
 ------------------------
 
-============  ==========  =======================================================
-Reset         Min length  Effect while asserted
-============  ==========  =======================================================
-rst_core_n    16 clk_core every clk_core register to its reset value: taps and
-              cycles      accumulators zero, registers at their defaults, engine
-                          idle, tx_in_ready low, outputs zero. The AHB bridge
-                          answers ERROR for every access that needs clk_core.
-rst_obs_n     16 clk_obs  FIFO write pointer and write enable cleared. A capture
-              cycles      in progress fails (STATUS.CAP_FAIL)
-rst_ahb_n     16 hclk     AHB slave idle, ahb_hreadyout high, ahb_hresp OKAY,
-              cycles      ahb_irq low. A register access in flight in clk_core
-                          completes there and its response is dropped.
-============  ==========  =======================================================
+============  ===========  =======================================================
+Reset         Min length   Effect while asserted
+============  ===========  =======================================================
+rst_core_n    16 clk_core  every clk_core register to its reset value: taps and
+              cycles       accumulators zero, registers at their defaults, engine
+                           idle, tx_in_ready low, outputs zero. The AHB bridge
+                           answers ERROR for every access that needs clk_core.
+rst_obs_n     16 clk_obs   FIFO write pointer and write enable cleared. A capture
+              cycles       in progress fails (STATUS.CAP_FAIL)
+rst_ahb_n     16 hclk      AHB slave idle, ahb_hreadyout high, ahb_hresp OKAY,
+              cycles       ahb_irq low. A register access in flight in clk_core
+                           completes there and its response is dropped.
+============  ===========  =======================================================
 
 Each reset is asserted asynchronously and released through a two-flop reset
 synchronizer in its own domain (bypassed when test_mode is 1). The minimum

@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later on the
+same basis. Each case below was worked by hand. The table gives the fix now in
+the specification and the testbench run or flow run that covers it. A testbench
+run is named by its ``+test`` value in ``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 30 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The TX gate closed after a long gap with rx_slot low and reopened only on an edge of rx_slot, so the link deadlocked. The rx_slot register froze in the gated region
+     - Close only in a receive slot after the drain count, reopen on the level of rx_slot. rx_slot, trigger and ready are registered on the free branch
+     - ``rxslot``
+   * - R2
+     - serious
+     - The FIFO was flushed one side at a time and drift moved the alignment unflagged
+     - Write pointer reset only by rst_obs_n, priming at the trigger, slip flag, fill in STATUS, observation reset fails a capture
+     - ``fifo``, ``reset``
+   * - R3
+     - serious
+     - A firmware capture read and the first capture write met on port 0 and one was lost with an OKAY response
+     - Arbitration in clk_core with the engine first. A read not yet issued gets ERROR, one issued completes before the first write
+     - ``trigger``
+   * - R4
+     - serious
+     - A constant-envelope capture passed the pivot test on rounding energy and moved every tap
+     - Abort on a pivot below PIVOT_MIN of its diagonal, on any quotient overflow, or after saturation. Tap accumulators saturate
+     - ``singular``
+   * - R5
+     - serious
+     - A reset of one domain left two copies of the register fields apart
+     - One register file, in clk_core. The AHB side is a bridge
+     - ``reset``
+   * - R6
+     - serious
+     - Replay regressors were one sample off the FIR taps
+     - One tap-delay table for model and RTL, regressors from n + 1 down to n - TAPS + 2
+     - ``estimate``, ``converge``
+   * - R7
+     - serious
+     - An AHB slave whose inputs all went into registers could not answer IDLE without a wait state
+     - Address-phase decode feeds the data-phase response registers in the same cycle
+     - ``ahb``
+   * - R8
+     - serious
+     - The insertion budget left out the root mux and underestimated the TX tree
+     - mux2_8 at the root, four-level region trees, 3.4 ns planned against 3.5 ns
+     - trial clock tree at placement, routed report
+   * - R9
+     - serious
+     - Pins on the outer macro faces had no channel
+     - 60 um outer channels in the bank row, 30 um and 20 um around the capture row
+     - floorplan check in CI, global route
+   * - R10
+     - minor
+     - At TAPS = 2 the product scaling overflowed
+     - Scaling for 511 products of at most 2^22. Note that 511 x 2^22 is below 2^31, so no accumulation can saturate and STATUS.SAT is kept only as a guard. The saturating capture asked for under R4 cannot be built, and a full-scale capture stands in
+     - ``singular`` (full-scale capture, no SAT)
+   * - R11
+     - minor
+     - Unit estimates added to 39,000
+     - Total corrected, first synthesis decides
+     - synthesis record in runs
+   * - R12
+     - minor
+     - Macro rows left out the keep-outs
+     - Rows stated with keep-outs
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 30 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A sub-sample drift of clk_obs against clk_core rotates the observation, and the strictly linear error it leaves was fitted into the taps
+     - The update moves only the improper part of each x-basis tap, so the strictly linear part of the error (a gain and a fractional delay) no longer reaches the taps. This holds the image at -52 to -58 dBc with a half-sample delay in the model, where it stayed near -31 dBc without the projection. It is only a partial fix. The 3-tap fit of a half-sample delay leaves a linear error of -23.7 dB that leaks into the cubic bases, so the counter-IM3 stalls at -41.6 dBc. A fractional-delay interpolator ahead of OBS_GAIN is still open
+     - model (half-sample case in the model manual), ``converge``. Open item in signoff/pending
+   * - S2
+     - serious
+     - A slipped or gapped observation capture still updated the taps
+     - Any obs_valid gap in the window, a slip or an observation reset fails the capture, and the run ends before accumulation with the taps untouched
+     - ``fifo``
+   * - S3
+     - serious
+     - A sample accepted as the TX gate closed was frozen in the input register
+     - Ready moves to the free branch. A CLOSING state drops ready first and closes the gate only after the drain count
+     - ``rxslot``

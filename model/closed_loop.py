@@ -1,0 +1,150 @@
+import sys
+
+import numpy as np
+
+import hmc_model as hm
+import signals
+import transmitter as tr
+
+TRIGGER = 300
+DIAG_LOAD = 1024
+
+
+def reference(taps=3, step=1, half_sample=False, image=tr.IMAGE, cim3=tr.CIM3):
+    tx_model = tr.Transmitter(image, cim3, tr.PATH_GAIN, tr.LOOP_DELAY, half_sample)
+    gain = hm.obs_gain_word(*tr.inverse_gain(tr.PATH_GAIN))
+    params = hm.Params(taps, gain, step, DIAG_LOAD, 16)
+    return tx_model, params
+
+
+def obs_start(tx_model, trigger):
+    # the interpolator adds 3.5 slots and the capture takes up 3 of them
+    return trigger + tx_model.delay + (3 if tx_model.half_sample else 0)
+
+
+def one_round(x, acc, tx_model, params, trigger=TRIGGER, acc_only=False, project=True):
+    """Transmit one period with the taps of acc, observe it and run the engine."""
+    y = hm.transmit(x, acc, params.taps, periodic=True)
+    obs = tr.observation(tx_model, y)
+    cap_i, cap_q = hm.capture(x, trigger, periodic=True)
+    cap_obs = hm.capture_obs(obs, obs_start(tx_model, trigger), periodic=True)
+    run = hm.run_engine(cap_i, cap_q, cap_obs, acc, params, acc_only, project)
+    run.cap_i, run.cap_q, run.cap_obs = cap_i, cap_q, cap_obs
+    run.obs = obs
+    return run
+
+
+def levels(x, acc, tx_model, taps):
+    """Image, counter-IM3 and all residual content of tx in dBc."""
+    y = hm.transmit(x, acc, taps, periodic=True)
+    tx = tr.distort(y, tx_model.image, tx_model.cim3)
+    wanted = signals.as_complex(x)
+    sent = np.array([i + 1j * q for i, q in tx]) / signals.FULL_SCALE
+
+    linear = np.stack([np.roll(wanted, -k) for k in range(-4, 5)], 1)
+    fit, *_ = np.linalg.lstsq(linear, sent, rcond=None)
+    residual = sent - linear @ fit
+    power = np.mean(abs(wanted) ** 2)
+
+    result = []
+    for group in (np.conj(wanted), np.conj(wanted ** 3)):
+        columns = np.stack([np.roll(group, -offset) for offset in hm.tap_offsets(3)], 1)
+        fit, *_ = np.linalg.lstsq(columns, residual, rcond=None)
+        result.append(10 * np.log10(np.mean(abs(columns @ fit) ** 2) / power))
+    result.append(10 * np.log10(np.mean(abs(residual) ** 2) / power))
+    return result
+
+
+def ideal_taps(taps, image=tr.IMAGE, cim3=tr.CIM3):
+    ideal = [0] * hm.tap_count(taps)
+    for k, coefficients in ((0, image), (1, cim3)):
+        for d in range(min(taps, tr.DISTORTION_DELAYS)):
+            real, imag = (hm.rnd(v, 6) for v in coefficients[d])
+            ideal[hm.tap_index(k, d, 0, taps):hm.tap_index(k, d, 4, taps)] = [real, imag, imag, -real]
+    return ideal
+
+
+def converge(x, tx_model, params, rounds, project=True, measure=True):
+    acc = [0] * hm.tap_count(params.taps)
+    history = [(list(acc), levels(x, acc, tx_model, params.taps) if measure else None)]
+    for _ in range(rounds):
+        run = one_round(x, acc, tx_model, params, project=project)
+        if run.solve_fail:
+            raise RuntimeError(f"solve failed: {run.abort}")
+        acc = run.acc
+        history.append((list(acc), levels(x, acc, tx_model, params.taps) if measure else None))
+    return history
+
+
+def tap_error(acc, ideal, first=0, last=None):
+    pairs = list(zip(hm.tap_values(acc), ideal))[first:last]
+    return max(abs(a - b) for a, b in pairs)
+
+
+def print_rounds(title, history, ideal):
+    x_taps = len(ideal) // 3
+    print(title)
+    print("round  image  cim3  residual  x taps  all taps")
+    for r, (acc, (image, cim3, residual)) in enumerate(history):
+        print(f"{r:5d} {image:6.1f} {cim3:5.1f} {residual:9.1f}"
+              f" {tap_error(acc, ideal, 0, x_taps):7d} {tap_error(acc, ideal):9d}")
+    print()
+
+
+def pivot_case(name, x, tx_model, params):
+    start = [0] * hm.tap_count(params.taps)
+    run = one_round(x, start, tx_model, params)
+    n = hm.regressor_count(params.taps)
+    gram = np.array([[run.entries[hm.gram_index(i, j, params.taps)] for j in range(n)]
+                     for i in range(n)], float)
+    gram += params.diag_load * np.eye(n)
+    ratio = np.diag(np.linalg.cholesky(gram)) ** 2 / np.diag(gram) * 65536
+    if run.solve_fail:
+        outcome = f"{run.abort.reason} abort at column {run.abort.column}"
+    else:
+        outcome = f"completed, largest tap {max(abs(t) for t in hm.tap_values(run.acc))}"
+    print(f"{name}, DIAG_LOAD {params.diag_load}: {outcome},"
+          f" smallest pivot {ratio.min():.2f} / 2^16 at column {int(ratio.argmin())},"
+          f" accumulators unchanged {run.acc == start}")
+
+
+def saturation_bound():
+    worst = [(1, -2048, -2048)] * hm.CAPTURE_WORDS
+    cap_i, cap_q = hm.capture(worst, 0)
+    cap_obs = [hm.pack_obs(2047, 2047)] * hm.CAPTURE_WORDS
+    for taps in (2, 3, 4):
+        entries, sat_flag = hm.accumulate(cap_i, cap_q, cap_obs, hm.obs_gain_word(0x7fff, 0), taps)
+        bound = len(hm.replay_samples(taps)) << 22
+        print(f"TAPS {taps}: largest entry {max(abs(v) for v in entries)},"
+              f" bound {bound}, 2^31 - 1 = {2 ** 31 - 1}, SAT {sat_flag}")
+
+
+def main():
+    x = signals.multitone()
+    rounds = int(sys.argv[1]) if len(sys.argv) > 1 else 8
+    for taps in (3, 2, 4):
+        for step in ((0, 1, 2) if taps == 3 else (1,)):
+            tx_model, params = reference(taps, step)
+            history = converge(x, tx_model, params, rounds)
+            print_rounds(f"TAPS {taps}, STEP {step}", history, ideal_taps(taps))
+
+    tx_model, params = reference(3, 1, half_sample=True)
+    ideal = ideal_taps(3)
+    print_rounds("half-sample observation delay, STEP 1", converge(x, tx_model, params, 30), ideal)
+    history = converge(x, tx_model, params, 6, project=False)
+    print_rounds("half-sample observation delay, no projection", history, ideal)
+    print("taps without projection after 6 rounds:", hm.tap_values(history[-1][0])[:12])
+    print()
+
+    tx_model, params = reference(3, 1)
+    for diag_load in (0, DIAG_LOAD):
+        params.diag_load = diag_load
+        pivot_case("constant envelope", signals.constant_envelope(), tx_model, params)
+        pivot_case("single tone", signals.tone(), tx_model, params)
+        pivot_case("multitone", x, tx_model, params)
+    print()
+    saturation_bound()
+
+
+if __name__ == "__main__":
+    main()
