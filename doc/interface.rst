@@ -97,7 +97,9 @@ scan_out             out  8      chain outputs
 ===================  ===  =====  ===============================================
 
 test_mode and scan_en are held low in functional operation. The minimum reset
-lengths are 16 cycles of the reset's own clock.
+lengths are 16 cycles of the reset's own clock. tx_in_ready rises at the fourth
+clk_core edge after rst_core_n rises (two edges of reset synchronizer, two of
+the ready register).
 
 AHB transfers
 -------------
@@ -113,7 +115,15 @@ captures and banks take a few more. The register file has one copy, in
 clk_core, and every read returns the clk_core value.
 
 An access that needs clk_core while rst_core_n is asserted, as seen in hclk,
-gets ERROR without waiting.
+gets ERROR after one wait state. A transfer whose address is not word aligned
+gets ERROR.
+
+The slave takes transfers from the third hclk edge after rst_ahb_n rises,
+because its reset is released through a two-flop synchronizer. A transfer whose
+address phase ends at the first or second edge is not seen. ahb_hreadyout is
+high in reset, as AHB-Lite requires, so such a transfer completes as OKAY with
+zero read data and a write is lost. The master must therefore drive IDLE for the
+first two cycles after the release.
 
 Register map
 ------------
@@ -177,7 +187,7 @@ Bit     Name        Type   Set by
 6       CAP_FAIL    W1C    a failed capture
 7       TX_OPEN     RO     the TX gate is open (state not CLOSED)
 10:8    PHASE       RO     0 idle, 1 capture, 2 accumulation, 3 solve,
-                           4 update
+                           4 update (from the first solution word)
 20:16   FILL        RO     FIFO fill at the first pop of the last capture
 ======  ==========  =====  ===============================================
 
@@ -226,6 +236,9 @@ Memory read not yet issued when the trigger   ERROR
 is taken
 Any memory write                              ERROR
 Trigger port and CTRL.TRIGGER in one cycle    one trigger
+CTRL write of ARM and TRIGGER together        the trigger is missed, because the
+                                              conditions are taken at the edge
+                                              that registers the trigger
 Tap load while the TX gate is CLOSED          gate opens for the load cycle, state stays
 Tap load and a TAP read-back in one cycle     the read returns the old or the new tap,
                                               either. Order is free

@@ -228,8 +228,8 @@ enabled from CTRL.ARM being set until the end of capture (the enable crosses
 into clk_obs through a synchronizer), and its pointer is reset only by
 rst_obs_n.
 
-When the trigger is taken (edge T + 1), the read pointer is loaded from the
-synchronized write pointer, which primes the FIFO. Popping starts once the fill
+When the run starts, the read pointer is loaded from the synchronized write
+pointer, which primes the FIFO. Popping starts once the fill
 (synchronized write pointer minus read pointer) reaches 8, and then one word is
 popped every cycle until the end of capture. The fill seen at the first pop is
 the primed level and is kept in STATUS.FILL.
@@ -243,8 +243,9 @@ trigger and the last observation word:
 - the fill at a pop differs from the primed level by more than one word, which
   also sets STATUS.SLIP
 
-A failed capture ends the run at the end of capture, with BUSY cleared, DONE
-set and the taps untouched.
+After a failure the FIFO is no longer popped and later observation words keep
+their old contents. A failed capture ends the run at the end of capture, with
+BUSY cleared, DONE set and the taps untouched.
 
 Replay and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +385,7 @@ observation reset's synchronizer into clk_core. All three resets may be
 asserted together, in any order and at any time.
 
 Nothing is accepted while the logic behind a port is in reset: tx_in_ready is
-low during rst_core_n and for two cycles after its release, and the AHB slave
+low during rst_core_n and until the fourth clk_core edge after its release, and the AHB slave
 answers ERROR for clk_core resources while rst_core_n (as seen through its
 synchronizer in hclk) is asserted.
 
