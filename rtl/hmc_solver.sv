@@ -59,7 +59,7 @@ module hmc_solver #(
     logic negate;
     logic last;
     logic pivot;
-    logic load;
+    logic diagonal;
   } tag_t;
 
   typedef struct packed {
@@ -212,7 +212,7 @@ module hmc_solver #(
         item_a_read = (item == 6'd0);
         item_tag.first = (item == 6'd0);
         item_tag.last = (item == 6'd1);
-        item_tag.load = (item == 6'd1);
+        item_tag.diagonal = (item == 6'd1);
       end
       SCALE: begin
         item_final = 6'(column) - 6'd1;
@@ -229,6 +229,8 @@ module hmc_solver #(
           item_tag.first = 1'b1;
           item_tag.last = (column == 5'd0);
         end else if (item == item_final) begin
+          // The last item subtracts floor(PIVOT_MIN G[j][j] / 2^16) from the unsaturated sum, so a pivot
+          // below its bound ends negative, or zero with nonzero low product bits.
           item_a_entry = diagonal_entry;
           item_b_pivot = 1'b1;
           item_tag.negate = 1'b1;
@@ -757,7 +759,7 @@ module hmc_solver #(
 
   assign product_top = merge_sum + merge_carry + 40'(merge_carry_in);
   assign product = {product_top, merge_middle};
-  assign addend = merge_tag.load ? {16'd0, diag_load} : {{4{product[43]}}, product};
+  assign addend = merge_tag.diagonal ? {16'd0, diag_load} : {{4{product[43]}}, product};
 
   always_ff @(posedge clk) begin
     term <= addend ^ {48{merge_tag.negate}};

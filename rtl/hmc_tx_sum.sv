@@ -16,8 +16,8 @@ module hmc_tx_sum #(
   // one partial sum per basis, 2 TAPS products each
   localparam int GROUP = 2 * TAPS;
 
-  // The rounding half, the +1 of every inverted x-basis product and the +2 of the
-  // two inversions at e8 fill the zero low bits of x * 2^9, so no carry chain is added.
+  // The rounding half, the +1 of every inverted x-basis product and the +2 owed to the
+  // two inversions at e8 are placed in the zero low bits of x * 2^9 to avoid extra adders.
   localparam logic [8:0] OFFSET = 9'(256 + GROUP + 2);
 
   logic               sum_valid;
@@ -25,6 +25,10 @@ module hmc_tx_sum #(
   logic [8:0][25:0]   term_q [0:2];
   logic signed [25:0] partial_i [0:2];
   logic signed [25:0] partial_q [0:2];
+  logic        [25:0] difference_sum_i;
+  logic        [25:0] difference_sum_q;
+  logic        [25:0] difference_carry_i;
+  logic        [25:0] difference_carry_q;
   logic        [16:0] upper_i;
   logic        [16:0] upper_q;
 
@@ -64,8 +68,12 @@ module hmc_tx_sum #(
   end
 
   // e8 output register, partial 0 minus the other two
-  assign upper_i = 17'((sum3(partial_i[0], ~partial_i[1], ~partial_i[2]) + carry3(partial_i[0], ~partial_i[1], ~partial_i[2])) >> 9);
-  assign upper_q = 17'((sum3(partial_q[0], ~partial_q[1], ~partial_q[2]) + carry3(partial_q[0], ~partial_q[1], ~partial_q[2])) >> 9);
+  assign difference_sum_i = sum3(partial_i[0], ~partial_i[1], ~partial_i[2]);
+  assign difference_sum_q = sum3(partial_q[0], ~partial_q[1], ~partial_q[2]);
+  assign difference_carry_i = carry3(partial_i[0], ~partial_i[1], ~partial_i[2]);
+  assign difference_carry_q = carry3(partial_q[0], ~partial_q[1], ~partial_q[2]);
+  assign upper_i = 17'((difference_sum_i + difference_carry_i) >> 9);
+  assign upper_q = 17'((difference_sum_q + difference_carry_q) >> 9);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
