@@ -161,7 +161,7 @@ def estimation_vectors(folder, taps):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--taps", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

@@ -1,5 +1,5 @@
 module hmc_top #(
-  parameter int TAPS = 3,
+  parameter int TAPS = 2,
   localparam int NT = 12 * TAPS
 ) (
   input  logic        tx_in_valid,
