@@ -170,7 +170,7 @@ est_ce_gram.hex     1024        8       banks after a run with CTRL.ACC_ONLY
 ==================  ==========  ======  ========================================
 
 The parameters are T_s = 300, D = 48, OBS_GAIN = 0xE787_22F3, STEP = 1,
-PIVOT_MIN = 16 and TAPS = 3. DIAG_LOAD is 1024 in ``est_params.hex`` and 0
+PIVOT_MIN = 16 and TAPS = 2. DIAG_LOAD is 1024 in ``est_params.hex`` and 0
 in ``est_ce_params.hex``.
 
 Transmit vectors
@@ -206,7 +206,7 @@ of CAP_OBS in ``est_obs.hex``. A run with CTRL.ACC_ONLY is then compared with
 
 The constant-envelope files are used the same way. The full run ends with
 STATUS.SOLVE_FAIL and DONE set and SAT clear, and the accumulators and taps stay
-zero. The pivot test fails at column 12, the first abs(x)^2 x regressor
+zero. The pivot test fails at column 8, the first abs(x)^2 x regressor
 (column 4 TAPS in general).
 
 Convergence run
@@ -220,10 +220,10 @@ the outputs of slots T - 1 to T + 512 are all computed with the taps of the
 previous load. With ``est_params.hex`` the accumulators after round r must
 equal lines 12 TAPS (r - 1) to 12 TAPS r - 1 of ``est_conv_acc.hex``, counted
 from 0 after the comment. A check that does not depend on the exact trigger
-phase is that after round 4 the 16 image and counter-IM3 taps are within 2 of
-the cancelling taps above and the other 20 taps within 4.
-The model meets this for five seeds of the signal and five trigger phases. Four
-rounds take about 125,000 clk_core cycles after the calibration run.
+phase is that after round 4 every tap is within 6 of the cancelling taps above
+and the residual is at -42.0 dBc or below, at least 17 dB under round 0. The
+model gives a largest tap difference of 5 and a residual of -42.9 dBc there.
+Four rounds take about 70,000 clk_core cycles after the calibration run.
 
 
 Results
@@ -241,19 +241,22 @@ Round  Image    Counter-   Residual  Tap error,   Tap error,
                 IM3                  x basis      all taps
 =====  =======  =========  ========  ===========  ===========
 0      -25.5    -35.6      -25.0     22           22
-1      -31.3    -41.3      -30.9     11           11
-2      -37.0    -48.0      -36.6     6            6
-3      -43.3    -54.7      -42.9     3            3
-4      -46.8    -57.1      -46.2     2            3
-5      -50.1    -67.7      -49.7     1            4
-6      -53.5    -64.5      -52.5     1            5
-7      -56.3    -70.2      -55.1     1            5
-8      -56.6    -63.3      -54.8     0            5
+1      -31.1    -41.3      -30.7     13           13
+2      -35.5    -48.5      -35.2     9            9
+3      -40.4    -50.8      -39.9     6            6
+4      -43.1    -61.7      -42.9     5            5
+5      -43.3    -61.6      -43.1     5            6
+6      -44.2    -65.7      -44.0     4            7
+7      -43.8    -63.5      -43.6     4            7
+8      -44.3    -65.6      -43.9     4            7
 =====  =======  =========  ========  ===========  ===========
 
-The table is for TAPS = 3 and STEP = 1. Each round removes about 6 dB until the
-8-bit taps limit the image near -56 dBc, after which the taps move by one step
-between rounds. The remaining tap differences are on the abs(x)^2 x basis,
+The table is for TAPS = 2, the block's value, and STEP = 1 (``python3
+model/closed_loop.py 8``). Each round removes about 5 dB until the image
+settles near -44 dBc, because the transmitter's image term at delay 2 lies
+outside two taps and only its projection on them is cancelled. At TAPS = 3
+the same loop reaches -46.8 dBc at round 4 and the 8-bit tap limit near -56
+dBc by round 7. The remaining tap differences are on the abs(x)^2 x basis,
 which takes up the second-order products of the image and the counter-IM3
 correction. STEP sets the power-of-two convergence factor of the update, as in
 *Adaptive Equalization Architecture Using Distributed Arithmetic for Partial

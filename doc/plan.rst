@@ -35,23 +35,33 @@ Sizing
 ------
 
 ``TAPS`` is the number of taps per basis. It is a parameter of ``hmc_top`` and
-every unit that depends on it. Figures below are for ``TAPS = 3``.
+every unit that depends on it. Three were planned, and the value was set once,
+after the first synthesis, to the one whose cell count lies nearest 38,000.
 
-=============================================  ====================  ==========
-Quantity                                       General               TAPS = 3
-=============================================  ====================  ==========
-Real regressors N (3 bases, TAPS delays, I/Q)  6 TAPS                18
-Transmit multipliers (real 2x2 per tap)        12 TAPS               36
-Adder-tree inputs per output component         6 TAPS + 1            19
-Gram entries                                   N (N + 1) / 2         171
-Cross-correlation entries                      2 N                   36
-Entries accumulated per sample (MACs)          N (N + 1) / 2 + 2 N   207
-Accumulation cycles per sample, 4 lanes        ceil(MACs / 4)        52
-Replayed samples                               513 - TAPS            510
-=============================================  ====================  ==========
+=====  =======================  =====================  ===================
+TAPS   Cells, buffers left out  Standard-cell area     Chosen
+=====  =======================  =====================  ===================
+2      37,496                   330,533 um^2           yes
+3      44,736                   391,503 um^2
+4      52,461                   455,609 um^2
+=====  =======================  =====================  ===================
 
-At ``TAPS = 2`` the figures are 12, 24, 13, 78, 24, 102, 26 and 511, and at
-``TAPS = 4`` they are 24, 48, 25, 300, 48, 348, 87 and 509.
+The counts come from the project's synthesis at the slow corner (run record
+``synth-sizing``). ``TAPS = 2`` is the block's value. The figures below are
+given for both.
+
+=============================================  ====================  ==========  ==========
+Quantity                                       General               TAPS = 2    TAPS = 3
+=============================================  ====================  ==========  ==========
+Real regressors N (3 bases, TAPS delays, I/Q)  6 TAPS                12          18
+Transmit multipliers (real 2x2 per tap)        12 TAPS               24          36
+Adder-tree inputs per output component         6 TAPS + 1            13          19
+Gram entries                                   N (N + 1) / 2         78          171
+Cross-correlation entries                      2 N                   24          36
+Entries accumulated per sample (MACs)          N (N + 1) / 2 + 2 N   102         207
+Accumulation cycles per sample, 4 lanes        ceil(MACs / 4)        26          52
+Replayed samples                               513 - TAPS            511         510
+=============================================  ====================  ==========  ==========
 
 
 Number formats
@@ -101,7 +111,7 @@ E4      basis b(n): b0 = x, b1 = x^3 = (P1, P2), b2 = abs(x)^2 x = (P3, P4),
         b1 and b2 each ``sat10(round(P, 13))``
 E5      delay line: b(n + 1) is in the basis register, b(n) and b(n - 1) in
         the delay registers
-E6      36 product registers: tap times basis component
+E6      12 TAPS product registers: tap times basis component
 E7      partial sums of each adder tree
 E8      output port register: y(n) = x(n) minus the estimate, rounded, saturated
 ======  ===================================================================
@@ -140,8 +150,8 @@ slot without valid, whatever the estimate.
 Tap load
 ~~~~~~~~
 
-The active taps are 36 flops of 8 bits in the TX region. They change only by a
-tap load (after an update, or on CTRL.TAP_LOAD or CTRL.TAP_CLEAR), which copies ``sat8(round(acc, 8))`` of all 36 tap accumulators in
+The active taps are 12 TAPS flops of 8 bits in the TX region. They change only by a
+tap load (after an update, or on CTRL.TAP_LOAD or CTRL.TAP_CLEAR), which copies ``sat8(round(acc, 8))`` of all 12 TAPS tap accumulators in
 one cycle, so every output sample uses one consistent set. The control unit
 opens the TX gate for the load cycle if it is closed. The first output computed
 with the new taps is the one whose E6 edge follows the load edge. Reset clears
@@ -264,7 +274,7 @@ is::
 
 with o the observation word n and (gI, gQ) = OBS_GAIN.
 
-The 207 entries are numbered m = 0 .. 206. Gram entries come first, in the order
+The N (N + 1) / 2 + 2 N entries (102 at TAPS = 2) are numbered from m = 0. Gram entries come first, in the order
 (i, j) = (0,0), (0,1) .. (0,N-1), (1,1), (1,2) .. (N-1,N-1), each
 ``G[i][j] = sum r[i] r[j]``. The cross-correlation entries follow, in the order
 (i, 0), (i, 1) for i = 0 .. N-1, each ``c[i][0] = sum r[i] eI`` and
@@ -274,10 +284,12 @@ accumulation pass by writing the first product instead of adding).
 
 Every addition is a signed 32-bit saturating addition. A saturation sets
 STATUS.SAT and makes the solve abort. Every raw product is at most 2^22 in
-magnitude, so 511 products fit without saturation.
+magnitude, so 511 products fit without saturation (511 x 2^22 is below 2^31).
+No accumulation can therefore saturate, and STATUS.SAT stands as a guard only.
 
-Each lane handles one entry per cycle, in increasing m, so a sample takes 52
-cycles and an entry returns to its lane every 52 cycles. A lane's
+Each lane handles one entry per cycle, in increasing m, so a sample takes 26
+cycles at TAPS = 2 and an entry returns to its lane every 26 cycles, far more
+than the three-cycle read-modify-write, so no bypass is needed. A lane's
 read-modify-write reads on port 1 at edge k, registers the read data at edge
 k + 1 with no logic before the register (the macro's data arrives after the
 falling edge), and writes the saturated sum on port 0 at edge k + 2.
@@ -354,10 +366,10 @@ sample slot.
 Cycle figures
 ~~~~~~~~~~~~~
 
-A run at TAPS = 3 takes 512 + 5 + ALIGN capture cycles, 510 x 52 accumulation
-cycles plus the pipeline's fill, a solve of a few thousand cycles, and 36 update
+A run at TAPS = 2 takes 512 + 5 + ALIGN capture cycles, 511 x 26 accumulation
+cycles plus the pipeline's fill, a solve of about 4,500 cycles, and a few update
 cycles. acc_cycles_per_sample is the accumulation length over the replayed
-samples, 52 at TAPS = 3.
+samples, 26 at TAPS = 2 (52 at TAPS = 3).
 
 
 Clock domains and resets
