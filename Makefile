@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+
+TOP := hmc_top
+BUILD := build/flow
+THREADS := 8
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+SRAM_LIBS := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SETTINGS := flow/settings.tcl
+SDC := constraints/func.sdc constraints/shift.sdc
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+GLOBAL_DB := $(BUILD)/place/global.odb
+PLACED_DB := $(BUILD)/place/$(TOP).odb
+
+.PHONY: all synth floorplan global_place place cts route ci-place check-floorplan clean FORCE
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+global_place: $(GLOBAL_DB)
+place: $(PLACED_DB)
+
+# stages not written yet
+cts route:
+	@echo "$@: this stage has no script yet" >&2
+	@exit 1
+
+# content stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so
+# a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a stage, keep its log and its time
+define run
+	@mkdir -p $(@D)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(@D)/$(1).log 2>&1; then tail -40 $(@D)/$(1).log; echo "$(1) failed, see $(@D)/$(1).log" >&2; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt
+endef
+
+# run-time copies of the SRAM views
+# The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which
+# no cell can drive. The copy drops that limit and the SDC's max transition applies.
+$(BUILD)/kit/%.sha: FORCE
+	$(call stamp,$(SRAM_VIEWS)/$*)
+
+$(BUILD)/kit/%.lib: $(BUILD)/kit/%.lib.sha
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_VIEWS)/$*.lib > $@
+
+.PRECIOUS: $(BUILD)/kit/%.sha
+
+# synthesis
+$(BUILD)/synth/inputs.sha: $(SRAM_LIBS) FORCE
+	$(call stamp,design.json $(RTL_FILES) flow/synth.tcl $(SETTINGS) $(SRAM_LIBS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	$(call run,synth,env RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
+	@grep -E "cells$$|Chip area" $(BUILD)/synth/stat.txt
+
+# floorplan, pins, taps, scan flops and power grid
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/kit.tcl $(SETTINGS) $(SRAM_LIBS))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@cat $(BUILD)/floorplan/floorplan.rpt
+
+# global placement
+$(BUILD)/place/global.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) flow/global_place.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+
+$(GLOBAL_DB): $(BUILD)/place/global.sha
+	$(call run,global_place,$(OPENROAD) flow/global_place.tcl)
+
+# repair and detailed placement
+$(BUILD)/place/inputs.sha: $(GLOBAL_DB) FORCE
+	$(call stamp,$(GLOBAL_DB) flow/place.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+
+$(PLACED_DB): $(BUILD)/place/inputs.sha
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+	@head -3 $(BUILD)/place/timing.rpt
+
+# checks of the globally placed design, as CI runs them
+# Each mode is read in its own session. An endpoint or a register counts as unconstrained
+# only where no mode times it, as in sign-off, and a constraint that names nothing fails.
+CI := $(BUILD)/ci
+ci-place: $(GLOBAL_DB)
+	@mkdir -p $(CI)
+	@start=$$(date +%s); \
+	for mode in func shift; do \
+	    CHECK_DB=$(GLOBAL_DB) CHECK_MODE=$$mode $(OPENROAD) flow/ci_constraints.tcl > $(CI)/$$mode.log 2>&1 \
+	        || { tail -20 $(CI)/$$mode.log; echo "ci-place: reading the $$mode mode failed" >&2; exit 1; }; \
+	    if grep -E "\[(WARNING|ERROR) STA-[0-9]+\] .*(not found|no valid objects)" $(CI)/$$mode.log; then \
+	        echo "ci-place: a constraint of the $$mode mode matches nothing" >&2; exit 1; fi; \
+	done; \
+	comm -12 $(CI)/func.items $(CI)/shift.items > $(CI)/unconstrained.txt; \
+	if [ -s $(CI)/unconstrained.txt ]; then head -20 $(CI)/unconstrained.txt; \
+	    echo "ci-place: $$(wc -l < $(CI)/unconstrained.txt) items are unconstrained in every mode" >&2; exit 1; fi; \
+	CHECK_DB=$(GLOBAL_DB) $(OPENROAD) flow/ci_layout.tcl > $(CI)/layout.log 2>&1 \
+	    || { tail -20 $(CI)/layout.log; echo "ci-place: macros or supplies failed" >&2; exit 1; }; \
+	grep -h "items untimed in this mode\|macros and supplies" $(CI)/func.log $(CI)/shift.log $(CI)/layout.log; \
+	echo "no endpoint or register is untimed in every mode, and every constraint names something"; \
+	echo "ci-place checks $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt
+
+# the project's floorplan and scan rules
+check-floorplan: $(GLOBAL_DB)
+	CHECK_DB=$(GLOBAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,50 @@
+# scan, clock tree, routing and layout of the placed design
+BACKEND := build/backend
+SCAN_DB := $(BACKEND)/scan.odb
+CTS_DB := $(BACKEND)/cts.odb
+ROUTE_DB := $(BACKEND)/route.odb
+FINAL_GDS := $(BACKEND)/$(TOP).gds
+BACKEND_ENV := env BACKEND_DIR=$(BACKEND) PLACED_DB=$(PLACED_DB)
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: scan cts route gds clock-report
+scan: $(SCAN_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+gds: $(FINAL_GDS)
+
+# scan chains
+$(BACKEND)/scan.sha: $(PLACED_DB) FORCE
+	$(call stamp,$(PLACED_DB) flow/scan.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+
+$(SCAN_DB): $(BACKEND)/scan.sha
+	$(call run,scan,$(BACKEND_ENV) $(OPENROAD) flow/scan.tcl)
+	@cat $(BACKEND)/scan.rpt
+
+# clock trunk, region trees and timing repair
+$(BACKEND)/cts.sha: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) flow/cts.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+
+$(CTS_DB): $(BACKEND)/cts.sha
+	$(call run,cts,$(BACKEND_ENV) $(OPENROAD) flow/cts.tcl)
+	@cat $(BACKEND)/trunk.rpt $(BACKEND)/balance.rpt
+	@head -3 $(BACKEND)/cts_timing.rpt
+
+# the project's insertion and skew limits for clk_core
+clock-report: $(CTS_DB)
+	CLOCK_DB=$(CTS_DB) $(OPENROAD) scripts/clock_report.tcl
+
+# global route, antennas, detailed route and fill
+$(BACKEND)/route.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) flow/route.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+
+$(ROUTE_DB): $(BACKEND)/route.sha
+	$(call run,route,$(BACKEND_ENV) $(OPENROAD) flow/route.tcl)
+	@grep -E "Number of violations|overflow" $(BACKEND)/route.log | tail -3
+
+# layout
+$(BACKEND)/gds.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/finish.tcl $(SETTINGS))
+
+$(FINAL_GDS): $(BACKEND)/gds.sha
+	$(call run,finish,$(BACKEND_ENV) tclsh flow/finish.tcl)

@@ -1,0 +1,59 @@
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $sram_views/lef/$master.lef
+}
+
+read_liberty $slow_lib
+foreach master $sram_masters {
+    read_liberty $kit_dir/$master$sram_lib_suffix
+}
+
+# wire parasitics from the extraction rules
+# The max rules are the ones sign-off extracts the slow corner with. Each layer takes its resistance
+# at minimum width and its ground and coupling capacitance to neighbours on both adjacent tracks.
+proc rules_table {lines metal kind} {
+    set start [lsearch -exact $lines "Metal $metal $kind 0"]
+    if {$start < 0} { error "no table 'Metal $metal $kind 0' in the extraction rules" }
+    set rows {}
+    for {set index [expr {$start + 2}]} {![string match END* [lindex $lines $index]]} {incr index} {
+        lappend rows [lindex $lines $index]
+    }
+    return $rows
+}
+
+proc layer_rc {lines layer metal} {
+    set width [expr {[$layer getWidth] / 1000.0}]
+    set spacing [expr {[$layer getPitch] / 1000.0 - $width}]
+    set rows [rules_table $lines $metal OVER]
+    set previous [lindex $rows 0]
+    foreach row $rows {
+        if {[lindex $row 0] >= $spacing} break
+        set previous $row
+    }
+    lassign $previous low_distance low_coupling low_fringe resistance
+    lassign $row high_distance high_coupling high_fringe
+    set share [expr {$high_distance > $low_distance ? ($spacing - $low_distance) / ($high_distance - $low_distance) : 0.0}]
+    set coupling [expr {$low_coupling + $share * ($high_coupling - $low_coupling)}]
+    set fringe [expr {$low_fringe + $share * ($high_fringe - $low_fringe)}]
+    return [list $resistance [expr {2.0 * ($coupling + $fringe)}]]
+}
+
+# cell rules and wire parasitics, once a design is loaded
+proc apply_kit_rules {} {
+    global rc_rules dont_use
+    set_dont_use $dont_use
+
+    set rules_file [open $rc_rules]
+    set rules_lines [split [read $rules_file] \n]
+    close $rules_file
+    set tech [[ord::get_db] getTech]
+    set metal 1
+    foreach layer_name {met1 met2 met3 met4 met5} {
+        incr metal
+        lassign [layer_rc $rules_lines [$tech findLayer $layer_name] $metal] resistance capacitance
+        set_layer_rc -layer $layer_name -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+}

@@ -1,0 +1,67 @@
+source flow/settings.tcl
+source flow/kit.tcl
+set out $::env(BACKEND_DIR)
+set_thread_count 8
+
+read_db $out/cts.odb
+apply_kit_rules
+set ::clock_tree_built 1
+foreach sdc $func_sdc {
+    read_sdc $sdc
+}
+set block [ord::get_db_block]
+
+# SRAM antenna values
+# The SRAM LEFs give their inputs no gate area, so the antenna check would pass nets
+# that break the rule in the GDS. Each input gets 0.06 um2 of gate here, in the database
+# only, so that repair_antennas protects it.
+set tech [[ord::get_db] getTech]
+foreach master_name $sram_masters {
+    set master [[ord::get_db] findMaster $master_name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm hasDefaultAntennaModel]} continue
+        [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
+    }
+}
+
+# global route
+# Signals stay on met1 to met4, since met5 carries the power grid, and the clock on met3 and met4.
+# The adjustments are those a flat sky130hd block with SRAMs routed with. The stock 0.2 on
+# every layer left the detailed router crowded on met1 and met2.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+pin_access
+if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} message]} {
+    puts "global route left overflow, see $out/congestion.rpt: $message"
+    write_db $out/global_route_failed.odb
+    exit 1
+}
+
+# antennas
+# The ratio margin of 30% leaves room for the wires that detailed routing lengthens.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $out/global_route_antennas.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $out/global_route_timing.rpt
+report_worst_slack -min -digits 3 >> $out/global_route_timing.rpt
+write_db $out/global_route.odb
+
+# detailed route
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
+    -bottom_routing_layer met1 -top_routing_layer met4 -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $out/route_antennas.rpt
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $out/route.odb
+write_def $out/route.def
+write_verilog $out/route.v

@@ -1,0 +1,48 @@
+yosys -import
+source flow/settings.tcl
+set out $build_dir/synth
+file mkdir $out
+
+# kit cells and macros as black boxes
+read_liberty -lib $slow_lib
+foreach master $sram_masters {
+    read_liberty -lib $kit_dir/$master$sram_lib_suffix
+}
+
+# design
+read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# generic synthesis
+# Multipliers are Booth coded and adder chains become carry-save trees, and the carry
+# chains are Kogge-Stone, so that no ripple adder sets the 13.3 ns stage at ss.
+synth -top $top -flatten -booth -arith_tree -noabc -extra-map +/choices/kogge-stone.v
+opt_clean -purge
+
+# register names
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# flip-flops
+set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt -purge
+
+# combinational mapping
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load_ff"
+close $constraints
+abc -liberty $slow_lib -D $synth_delay_target_ps -constr $out/abc.constr {*}$dont_use_args
+opt_clean -purge
+
+# ties and clean-up
+setundef -zero
+hilomap -hicell $tie_master HI -locell $tie_master LO
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+opt_clean -purge
+check
+
+# reports
+tee -o $out/stat.txt stat -liberty $slow_lib {*}[concat {*}[lmap master $sram_masters { list -liberty $kit_dir/$master$sram_lib_suffix }]]
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
