@@ -45,6 +45,7 @@ set capture_bottom [microns [tcl::mathfunc::min {*}[lmap box $captures { $box yM
 set gap_left [microns [tcl::mathfunc::max {*}[lmap box $banks { expr {[microns [$box xMax]] < $core_centre ? [$box xMax] : 0} }]]]
 set gap_right [microns [tcl::mathfunc::min {*}[lmap box $banks { expr {[microns [$box xMin]] > $core_centre ? [$box xMin] : 1e12} }]]]
 set spine_x [expr {($gap_left + $gap_right) / 2.0}]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set lane_y [expr {$bank_top + $macro_halo + 10.0}]
 set hub_y [expr {($bank_top + $capture_bottom) / 2.0}]
 
@@ -52,7 +53,7 @@ set hub_y [expr {($bank_top + $capture_bottom) / 2.0}]
 set root_mux [find_inst u_mux_core.u_cell]
 set clock_pin [[$block findBTerm clk_core] getBBox]
 set mux_x [microns [$clock_pin xMin]]
-set mux_y [expr {$core_bottom + 2.72}]
+set mux_y [expr {$core_bottom + $row_height}]
 $root_mux setLocation [dbu $mux_x] [dbu $mux_y]
 $root_mux setPlacementStatus PLACED
 set root_net [output_net $root_mux]
@@ -69,7 +70,7 @@ foreach name $lane_gates {
 set offset -30.0
 foreach name $hub_gates {
     set gate [find_inst $name]
-    $gate setLocation [dbu [expr {$spine_x + $offset}]] [dbu [expr {$hub_y + 5.44}]]
+    $gate setLocation [dbu [expr {$spine_x + $offset}]] [dbu [expr {$hub_y + 2 * $row_height}]]
     set offset [expr {$offset + 30.0}]
 }
 foreach name [concat $lane_gates $hub_gates] {
@@ -79,7 +80,7 @@ foreach name [concat $lane_gates $hub_gates] {
 }
 
 # spine
-# The spine is buffered at each stop and at least every 700 um between stops.
+# The spine is buffered at each stop and at most 700 um apart between stops.
 set spine_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set spine_spacing 700.0
 set trunk [list $root_mux]
@@ -139,7 +140,8 @@ foreach net $tree_roots {
 
 clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -sink_clustering_enable -apply_ndr none -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+    -apply_ndr none -repair_clock_nets
 
 set buffer_pattern {^sky130_fd_sc_hd__(clk)?(buf|dlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$}
 proc is_buffer {inst} {
@@ -152,6 +154,14 @@ proc buffer_output {inst} {
     return [expr {$net eq "NULL" ? {} : [list $net]}]
 }
 
+proc is_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} { return [regexp {^clk[01]$} $pin] }
+    return [expr {$pin eq "CLK" && [string match sky130_fd_sc_hd__*df* [$master getName]]}]
+}
+
+# a leaf net drives flops, not only the dummy loads
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -161,7 +171,8 @@ proc leaf_nets {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_buffer $inst]} { lappend pending {*}[buffer_output $inst] } else { set leaf 1 }
+            if {[is_buffer $inst]} { lappend pending {*}[buffer_output $inst] }
+            if {[is_sink $iterm]} { set leaf 1 }
         }
         if {$leaf} { lappend leaves $net }
     }
@@ -196,7 +207,9 @@ estimate_parasitics -placement
 # region balance
 # Each region's sinks are brought to the latest region's mean latency by clock delay cells
 # ahead of its gate. The synchronizer flops of the reset, which hang on the root net,
-# get theirs at their own clock pins.
+# get theirs at their own clock pins. Latency is measured in the func mode, because with
+# test_mode and scan_en free the mux and gate arcs of every condition count, 1 ns more.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 proc region_sinks {root} {
     set sinks {}
     set pending [list $root]
@@ -207,7 +220,7 @@ proc region_sinks {root} {
             set inst [$iterm getInst]
             if {[is_buffer $inst]} {
                 lappend pending {*}[buffer_output $inst]
-            } elseif {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+            } elseif {[is_sink $iterm]} {
                 lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
             }
         }
@@ -275,6 +288,7 @@ dict for {name entry} $regions {
     puts $report [format "%-20s %5d sinks  %.3f -> %.3f ns  %s" $name [llength $sinks] $before [mean_latency $sinks] $added]
 }
 close $report
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 detailed_placement
@@ -285,9 +299,10 @@ report_tns -digits 3 >> $out/cts_before_repair.rpt
 write_db $out/cts_tree.odb
 
 # timing repair
-# Setup repair is bounded in passes, because the placed netlist still misses by several
-# nanoseconds and repair would otherwise run for hours without reaching zero.
+# Setup repair is bounded in passes, since the placed netlist misses by several nanoseconds
+# and repair cannot close that.
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 3}]
+# Only the slow corner is loaded, so hold is repaired with 0.1 ns to spare for the fast one.
 set hold_margin 0.1
 repair_timing -setup -max_passes $setup_passes -repair_tns 20 -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
@@ -301,7 +316,7 @@ write_db $out/cts.odb
 # reports in the func mode
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-report_design_area > $out/cts_area.rpt
+report_design_area
 report_worst_slack -max -digits 3 > $out/cts_timing.rpt
 report_worst_slack -min -digits 3 >> $out/cts_timing.rpt
 report_tns -digits 3 >> $out/cts_timing.rpt

@@ -1,16 +1,13 @@
 source flow/settings.tcl
 set out $::env(BACKEND_DIR)
-set pdk_root $::env(PDK_ROOT)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set cell_views $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd
-set sram_views $pdk_root/sky130A/libs.ref/sky130_sram_macros
 set gds_dir $out/gds
 file mkdir $gds_dir
 
 # run-time technology for KLayout
 # The kit's .lyt names merged.lef relative to the DEF's folder, and a DEF streamed without
 # it loses its vias with only a warning. The copy names every LEF by its absolute path.
-set lefs [list $cell_views/techlef/sky130_fd_sc_hd__nom.tlef $cell_views/lef/sky130_fd_sc_hd.lef]
+set lefs [list $tech_lef $cell_lef]
 foreach master $sram_masters {
     lappend lefs $sram_views/lef/$master.lef
 }

@@ -193,9 +193,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # Rows are cut 10 um around each macro, and row pieces too short to hold a tap are dropped.
 # A hard blockage over each keep-out holds the global placer out of it as well.
 foreach inst $macros {
-    lassign [macro_box $inst] left bottom right top
-    create_blockage -region [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] \
-        [expr {$right + $macro_halo}] [expr {$top + $macro_halo}]]
+    lassign [macro_box $inst] macro_left macro_bottom macro_right macro_top
+    create_blockage -region [list [expr {$macro_left - $macro_halo}] [expr {$macro_bottom - $macro_halo}] \
+        [expr {$macro_right + $macro_halo}] [expr {$macro_top + $macro_halo}]]
 }
 tapcell -distance $tap_distance -tapcell_master $tap_master -tap_prefix TAP_ \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width

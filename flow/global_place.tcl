@@ -16,7 +16,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # port buffers
-# buffer_ports leaves out the inputs under case analysis, which get theirs by name.
+# buffer_ports passes over test_mode and scan_en, which reach the clock muxes and gates,
+# so they get their buffers by name.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port {test_mode scan_en} {
     insert_buffer -net $port -buffer_cell $port_buffer -buffer_name input_$port

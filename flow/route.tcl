@@ -11,11 +11,26 @@ foreach sdc $func_sdc {
 }
 set block [ord::get_db_block]
 
+# probe buffers
+# The dont_use list misses probec_p, whose output pin is on met5, above the signal layers.
+# Repair placed some, and each becomes the plain buffer of the same drive.
+set_dont_use sky130_fd_sc_hd__probec_*
+set probes 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__probec_p_([0-9]+)$} [[$inst getMaster] getName] -> size]} continue
+    if {![$inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$size]]} {
+        error "[$inst getName] cannot take sky130_fd_sc_hd__buf_$size"
+    }
+    incr probes
+}
+puts "probe buffers replaced: $probes"
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+
 # SRAM antenna values
 # The SRAM LEFs give their inputs no gate area, so the antenna check would pass nets
 # that break the rule in the GDS. Each input gets 0.06 um2 of gate here, in the database
 # only, so that repair_antennas protects it.
-set tech [[ord::get_db] getTech]
 foreach master_name $sram_masters {
     set master [[ord::get_db] findMaster $master_name]
     foreach mterm [$master getMTerms] {
@@ -27,8 +42,8 @@ foreach master_name $sram_masters {
 
 # global route
 # Signals stay on met1 to met4, since met5 carries the power grid, and the clock on met3 and met4.
-# The adjustments are those a flat sky130hd block with SRAMs routed with. The stock 0.2 on
-# every layer left the detailed router crowded on met1 and met2.
+# The adjustments are those a flat sky130hd block with SRAMs is known to route with. They are
+# set here and not before placement, where the placer would read them and inflate the cells.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -43,8 +58,9 @@ if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} m
 }
 
 # antennas
-# The ratio margin of 30% leaves room for the wires that detailed routing lengthens.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# The ratio margin of 30% leaves room for the wires that detailed routing lengthens. Repair
+# uses diodes only, which leaves each net's wiring as global routing laid it out.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $out/global_route_antennas.rpt
 estimate_parasitics -global_routing
@@ -53,8 +69,7 @@ report_worst_slack -min -digits 3 >> $out/global_route_timing.rpt
 write_db $out/global_route.odb
 
 # detailed route
-detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
-    -bottom_routing_layer met1 -top_routing_layer met4 -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $out/route_antennas.rpt
 
 # fill

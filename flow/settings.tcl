@@ -90,3 +90,4 @@ set place_padding 1
 set repair_max_utilization 70
 # Repair leaves 10% of the slew and load limits, since legalizing moves cells afterwards.
 set repair_margin 10
+set repair_tns_percent 100

@@ -1,5 +1,3 @@
-# usage: CLOCK_DB=build/backend/cts.odb openroad -exit scripts/clock_report.tcl
-# CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT override the limits in ns.
 source flow/settings.tcl
 source flow/kit.tcl
 
@@ -115,6 +113,7 @@ set rows {}
 set overall_min 1e9
 set overall_max -1e9
 set count 0
+set extremes {}
 foreach region {root TX CAP ACC SOL free} {
     if {![dict exists $sinks $region]} continue
     set low 1e9
@@ -128,13 +127,14 @@ foreach region {root TX CAP ACC SOL free} {
             continue
         }
         if {[string match clk? [file tail $name]]} { incr macros }
-        set low [expr {min($low, $arrival)}]
-        set high [expr {max($high, $arrival)}]
+        if {$arrival < $low} { set low $arrival; set earliest $name }
+        if {$arrival > $high} { set high $arrival; set latest $name }
         set total [expr {$total + $arrival}]
     }
     set size [llength [dict get $sinks $region]]
     incr count $size
     lappend rows [format "%-8s %6d %6d %9.3f %9.3f %9.3f %9.3f" $region $size $macros $low [expr {$total / $size}] $high [expr {$high - $low}]]
+    lappend extremes [format "%-8s earliest %s, latest %s" $region $earliest $latest]
     set overall_min [expr {min($overall_min, $low)}]
     set overall_max [expr {max($overall_max, $high)}]
 }
@@ -146,6 +146,9 @@ foreach row $rows {
     puts $row
 }
 puts [format "%-8s %6d %6s %9.3f %9s %9.3f %9.3f" overall $count - $overall_min - $overall_max [expr {$overall_max - $overall_min}]]
+foreach line $extremes {
+    puts $line
+}
 
 if {$overall_max > $insertion_limit} {
     fail [format "insertion delay %.3f ns exceeds %.3f ns" $overall_max $insertion_limit]

@@ -1,0 +1,22 @@
+# landing checks and the reference model
+SIGNOFF_CONFIG := signoff/hmc_top.toml
+MODEL_OUT := build/model/vectors
+
+.PHONY: ci function early model
+
+ci: model function ci-place early check-floorplan
+
+# bench, coverage and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# constraints and taps on the globally placed database
+early: $(GLOBAL_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB)
+
+# model self-test, and the committed vectors against a fresh generation
+model:
+	python3 model/test_model.py
+	rm -rf $(MODEL_OUT)
+	OPENBLAS_NUM_THREADS=1 python3 model/gen_vectors.py --out $(MODEL_OUT)
+	diff -r -q $(MODEL_OUT) tests/cases
