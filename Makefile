@@ -23,7 +23,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 GLOBAL_DB := $(BUILD)/place/global.odb
 PLACED_DB := $(BUILD)/place/$(TOP).odb
 
-.PHONY: all synth floorplan global_place place cts route ci-place check-floorplan clean FORCE
+.PHONY: all synth floorplan global_place place ci-place check-floorplan clean FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -31,10 +31,6 @@ floorplan: $(FLOORPLAN_DB)
 global_place: $(GLOBAL_DB)
 place: $(PLACED_DB)
 
-# stages not written yet
-cts route:
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
 
 # content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so
@@ -71,7 +67,10 @@ $(BUILD)/synth/inputs.sha: $(SRAM_LIBS) FORCE
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	$(call run,synth,env RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
-	@grep -E "cells$$|Chip area" $(BUILD)/synth/stat.txt
+	@awk '/sky130_fd_sc_hd__/ { cells += $$1; if ($$3 ~ /__(buf|clkbuf)_|__conb_/) spare += $$1 } \
+	    /Chip area/ { area = $$NF } \
+	    END { printf "%d cells, %d without buffers and ties, %.0f um2 of standard cells\n", cells, cells - spare, area }' \
+	    $(BUILD)/synth/cells.txt | tee $(BUILD)/synth/cells.rpt
 
 # floorplan, pins, taps, scan flops and power grid
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
@@ -124,3 +123,6 @@ check-floorplan: $(GLOBAL_DB)
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/backend.mk
+include flow/ci.mk

@@ -116,22 +116,44 @@ result [expr {$bottom_channel >= $target_bottom_channel && $bottom_channel < $ta
     [format "usable channel below the banks %.2f um, target %.0f to %.1f" $bottom_channel $target_bottom_channel [expr {$target_bottom_channel + $sram_top_grid}]]
 
 # keep-outs
-set intruders {}
+# No row may reach into a keep-out. Cells are judged once they are legalized, since the
+# global placer leaves a few ties at the SRAM pins that detailed placement then moves out.
+set keep_outs {}
 dict for {wrapper inst} $macros {
     lassign [box $inst] left bottom right top
-    set left [expr {$left - $target_halo}]
-    set bottom [expr {$bottom - $target_halo}]
-    set right [expr {$right + $target_halo}]
-    set top [expr {$top + $target_halo}]
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
-        lassign [box $other] other_left other_bottom other_right other_top
-        if {$other_left < $right && $left < $other_right && $other_bottom < $top && $bottom < $other_top} {
-            lappend intruders "[$other getName] by $wrapper"
-        }
-    }
+    lappend keep_outs $wrapper [list [expr {$left - $target_halo}] [expr {$bottom - $target_halo}] \
+        [expr {$right + $target_halo}] [expr {$top + $target_halo}]]
 }
-result [expr {![llength $intruders]}] "cells within $target_halo um of a macro: [llength $intruders] [lrange $intruders 0 4]"
+proc inside_keep_out {object_box} {
+    global keep_outs
+    lassign $object_box left bottom right top
+    foreach {wrapper keep_out} $keep_outs {
+        lassign $keep_out keep_left keep_bottom keep_right keep_top
+        if {$left < $keep_right && $keep_left < $right && $bottom < $keep_top && $keep_bottom < $top} { return $wrapper }
+    }
+    return ""
+}
+set row_heights {}
+set rows_inside {}
+foreach row [$block getRows] {
+    set row_box [box $row]
+    dict set row_heights [lindex $row_box 1] 1
+    if {[set wrapper [inside_keep_out $row_box]] ne ""} { lappend rows_inside "[$row getName] by $wrapper" }
+}
+result [expr {![llength $rows_inside]}] "rows within $target_halo um of a macro: [llength $rows_inside] [lrange $rows_inside 0 4]"
+set intruders {}
+set legal 1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set inst_box [box $inst]
+    if {![dict exists $row_heights [lindex $inst_box 1]]} { set legal 0 }
+    if {[set wrapper [inside_keep_out $inst_box]] ne ""} { lappend intruders "[$inst getName] by $wrapper" }
+}
+if {$legal} {
+    result [expr {![llength $intruders]}] "cells within $target_halo um of a macro: [llength $intruders] [lrange $intruders 0 4]"
+} else {
+    puts "NOTE the placement is not legalized yet, and [llength $intruders] cells lie in keep-outs for now"
+}
 
 # pins
 set band_bottom [expr {[tcl::mathfunc::max {*}[lmap b $bank_boxes { lindex $b 3 }]] + $target_halo}]

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/hmc_top.v"
-odb = "build/flow/final/hmc_top.odb"
-gds = "build/flow/final/hmc_top.gds"
+odb = "build/backend/route.odb"
+gds = "build/backend/hmc_top.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -20,7 +20,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the clock, reset and test pins, and every pin in the shift mode
+# every pin in the shift mode, on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# the clock, reset and test pins in the func mode
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
