@@ -125,7 +125,7 @@ close $report
 # would give them a branch of their own and clock them early. Each is joined after to the
 # leaf net whose driver is nearest to it.
 set tree_roots {}
-foreach name [concat $lane_gates $hub_gates u_mux_obs.u_cell u_mux_hclk.u_cell] {
+foreach name [concat $lane_gates $hub_gates u_mux_obs.u_cell u_obs_fifo.u_storage_gate.u_cell u_mux_hclk.u_cell] {
     lappend tree_roots [output_net [find_inst $name]]
 }
 set macro_pins {}
