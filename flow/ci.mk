@@ -1,4 +1,4 @@
-# landing checks and the reference model
+# landing checks, the reference model and the placement picture
 SIGNOFF_CONFIG := signoff/hmc_top.toml
 MODEL_OUT := build/model/vectors
 
@@ -20,3 +20,11 @@ model:
 	rm -rf $(MODEL_OUT)
 	OPENBLAS_NUM_THREADS=1 python3 model/gen_vectors.py --out $(MODEL_OUT)
 	diff -r -q $(MODEL_OUT) tests/cases
+
+# placement picture for the run records
+PICTURE_DIR := build/picture
+.PHONY: placement-picture
+placement-picture: $(PLACED_DB)
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$(PLACED_DB) PICTURE_CSV=$(PICTURE_DIR)/placement.csv $(OPENROAD) scripts/placement_dump.tcl > $(PICTURE_DIR)/dump.log
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PICTURE_DIR)/placement.csv $(PICTURE_DIR)/placement.png

@@ -17,7 +17,7 @@ set tie_master sky130_fd_sc_hd__conb_1
 # Flops with an inverted output or an enable have slow or large scan twins, and the
 # clock gates and latches are placed only by hand in the RTL.
 set dont_use {
-    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_0
+    sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*_0
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*
     sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedfxtp_* sky130_fd_sc_hd__sedfxbp_*
     sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfbbn_*

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at ss_100C_1v60 in the
+``func`` mode, with 5% derates and 0.4 ns uncertainty, ideal clocks up to
+placement and propagated clocks after the tree. Hold is at the same corner.
+A dash means that the stage was not reached or the figure was not taken.
+
+==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
+Run                 Stage       TAPS   WNS (ns)   TNS (ns)    Hold      Overflow  DRC    Area, utilization
+==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
+synth-sizing        synthesis   2,3,4  -          -           -         -         -      330,533 um^2 cells at TAPS 2
+place-t3            placement   3      -8.50      -795.2      -         -         -      core 2412 x 1812 um, 47.8%
+backend-first-pass  routing     3      -6.135     -503.8      0.116     0         0      263,020 fill cells
+place-t2            placement   2      -0.177     -0.199      -         -         -      core 2376 x 1784 um, 49%
+==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
+
+``place-t3`` was the first placement of the full RTL, taken while the units
+were still being integrated. Its record is folded into ``backend-first-pass``,
+which carried that database through scan, the clock trunk and routing to show
+that the stages work.
