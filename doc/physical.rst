@@ -16,7 +16,17 @@ standard-cell and macro area over the core, so the core area is::
    core = (standard-cell area + 1.616 mm^2) / 0.46
 
 in a 4:3 rectangle with the long side running west to east. The outline is
-fixed from the synthesized standard-cell area (see Floorplan figures below).
+fixed from the synthesized area. At TAPS = 2 synthesis gives 330,717 um^2 of
+standard cells, so cells and macros come to 1.947 mm^2 and the core to
+2375.9 x 1784.3 um (4.24 mm^2, 45.9%), inside a die of 2386.0 x 1795.2 um.
+Scan replacement and taps raise the utilization to 47.6%, and placement repair
+to 49% (run place-t2).
+
+Because the core came out smaller than the plan's estimate of about
+2,450 x 1,840 um, the fixed channels leave an AHB gap of 205.6 um between
+u_cap_q and u_cap_obs and a centre gap of 215.7 um between u_bank1 and u_bank2,
+against about 280 and 290 um planned. The SRAM rows keep their top edges about
+0.8 um above a multiple of 6.9 um.
 
 Floorplan
 ---------
@@ -76,6 +86,26 @@ Total, against the 3.5 ns limit                    3.40
 
 The skew budget of 0.6 ns is 0.3 ns inside a region, 0.2 ns between regions and
 0.1 ns reserve.
+
+The trunk is built by ``flow/cts.tcl`` and measured by
+``scripts/clock_report.tcl``. On the TAPS = 2 placement, with parasitics
+estimated from placement, it misses both limits (run route-t2):
+
+======  ======  ==========  ==========  ==========
+Region  Sinks   Min (ns)    Max (ns)    Skew (ns)
+======  ======  ==========  ==========  ==========
+TX      1196    4.030       4.327       0.297
+CAP     89      4.221       4.563       0.342
+ACC     735     3.698       4.488       0.791
+SOL     1495    3.671       4.354       0.683
+free    462     3.719       4.235       0.516
+all     3979    3.671       4.563       0.892
+======  ======  ==========  ==========  ==========
+
+The trunk reaches the gate outputs at about 1.9 ns against the 1.45 ns budget,
+and the region trees have three to four levels of clkbuf_16. Balancing then
+pads every region up to the slowest one. Shallower region trees and a faster
+spine are open work.
 
 Power grid
 ----------

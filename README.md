@@ -11,13 +11,16 @@ toward the solution by a power-of-two step. Firmware controls it over
 AHB-Lite.
 
 The block is one flat level, `hmc_top`, on sky130hd with seven sky130 SRAM
-macros and a 75 MHz clk_core. It is **not signed off**: the flow reaches
-placement, and routing, the clock trunk and the full sign-off run are still
-open (see Status).
+macros and a 75 MHz clk_core, with TAPS = 2 taps per basis. It is **not signed
+off**. The RTL, the testbench, the model and the flow through placement are in
+place and the placed trial netlist is within 0.18 ns of setup at the slow
+corner. The back end (scan, clock trunk, routing, GDS) runs end to end, but the
+clock trunk misses its insertion and skew limits and the full sign-off run has
+not been made.
 
 ![placed layout](runs/place-t2/layout.png)
 
-*Placement of run place-t2 (see runs/).*
+*Placement of run place-t2: logic blue, buffers yellow, registers red, SRAMs outlined.*
 
 ## Targets and measured results
 
@@ -27,12 +30,14 @@ open (see Status).
 | Port-to-port latency, every sample | 8 cycles, no spread | 8 to 8 | bench `workload`, `rxslot` |
 | Accumulation | at most 87 cycles per sample | 26.02 | bench `estimate` |
 | Cells (synthesis, buffers left out) | about 38,000 | 37,496 at TAPS = 2 | runs/synth-sizing.rst |
-| Setup at ss_100C_1v60, placed | within 5% of 13.333 ns | see runs/README.rst | runs |
-| clk_core insertion delay | 3.5 ns at most | not measured yet | |
-| clk_core skew, all sinks | 0.6 ns at most | not measured yet | |
+| Setup at ss_100C_1v60, placed | within 5% of 13.333 ns | -0.177 ns WNS | place-t2 |
+| clk_core insertion delay, all sinks | 3.5 ns at most | 4.563 ns (missed, placement parasitics) | route-t2 |
+| clk_core skew, all sinks | 0.6 ns at most | 0.892 ns (missed) | route-t2 |
 | Idle over sustained-transmit power | 15% at most | not measured yet | |
 | Static IR drop per rail | 3% at most | not measured yet | |
-| Starting utilization | 46% | see runs/README.rst | runs |
+| Starting utilization | 46% | 45.9% | place-t2 |
+| Line and branch coverage | 90% | 99.0% and 98.1% | `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make ci` |
 
 ## Using it
 
@@ -45,9 +50,28 @@ and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT` (default
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through global placement with its constraint and layout checks, `signoff run --early` on the placed database and the floorplan rules |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
-| `make model` | the reference model's self-test and the test vectors |
+| `make scan`, `make cts`, `make route`, `make gds` | the back end: scan chains, clock trunk and trees, routing, GDS |
+| `make clock-report` | clk_core insertion delay and skew per region against 3.5 and 0.6 ns |
+| `make model` | the reference model's self-test, and the committed vectors against a fresh generation |
+
+Figures in this file come from the runs named in the table, made at commits
+of this repository on 2026-12-24. `make ci` takes about 25 minutes on 8
+threads, most of it global placement. `make signoff` is not written yet.
 
 build/ holds every result and is not committed.
+
+## Status
+
+Open, each with its record or pending row:
+
+- The clock trunk misses 3.5 ns insertion and 0.6 ns skew (doc/physical.rst, Clock trunk).
+- Setup misses by 0.18 ns after placement and 0.35 ns after the tree, on the replay's
+  observation-gain multiply (runs/place-t2.rst).
+- The full sign-off run, power, IR drop, the fast corner, the shift mode and the scan
+  flush have not been run on a routed database.
+- The observation path's fractional delay is only partly absorbed (signoff/pending).
+- An AHB transfer in the two cycles after rst_ahb_n is released is not seen, as the
+  interface manual states.
 
 ## Documents
 
