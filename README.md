@@ -55,8 +55,8 @@ and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT` (default
 | `make model` | the reference model's self-test, and the committed vectors against a fresh generation |
 
 Figures in this file come from the runs named in the table, made at commits
-of this repository on 2026-12-24. `make ci` takes about 25 minutes on 8
-threads, most of it global placement. `make signoff` is not written yet.
+of this repository on 2026-12-24. `make ci` took 20 minutes on 8
+threads from a clean clone, most of it global placement. `make signoff` is not written yet.
 
 build/ holds every result and is not committed.
 
