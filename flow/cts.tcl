@@ -80,7 +80,8 @@ foreach name [concat $lane_gates $hub_gates] {
 }
 
 # spine
-# The spine is buffered at each stop and at most 700 um apart between stops.
+# The spine is buffered at each stop and at most 700 um apart between stops. Each buffer's
+# output net takes a suffix, since Yosys refuses a netlist whose cell and net share a name.
 set spine_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set spine_spacing 700.0
 set trunk [list $root_mux]
@@ -91,7 +92,7 @@ foreach {stop stop_y gates} [list lane $lane_y $lane_gates hub $hub_y $hub_gates
     for {set piece 1} {$piece <= $pieces} {incr piece} {
         set name [expr {$piece == $pieces ? "clk_core_spine_$stop" : "clk_core_spine_${stop}_$piece"}]
         set buffer [odb::dbInst_create $block $spine_master $name]
-        set buffered [odb::dbNet_create $block $name]
+        set buffered [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $buffered
         $buffer setLocation [dbu [expr {$spine_x - 4.0}]] [dbu [expr {$from_y + ($stop_y - $from_y) * $piece / $pieces}]]
