@@ -60,6 +60,8 @@ module hmc_gram #(
   logic signed [15:0]    gain;
   logic signed [11:0]    observation;
   logic signed [11:0]    observation_other;
+  logic signed [21:0]    product_high;
+  logic signed [21:0]    product_low;
   logic signed [27:0]    product;
   logic signed [28:0]    sum;
   logic signed [11:0]    error_i;
@@ -169,6 +171,10 @@ module hmc_gram #(
   assign operand[N + 1] = error_q;
 
   // error, one multiplier over four steps
+  // The product is registered as two halves and joined in the sum's stage, because the
+  // full 16 x 12 multiply missed the cycle at the slow corner after placement.
+  assign product = (28'(product_high) <<< 6) + 28'(product_low);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -188,7 +194,8 @@ module hmc_gram #(
       observation_other <= observation;
     end
 
-    product <= gain * observation;
+    product_high <= gain * $signed(observation[11:6]);
+    product_low <= gain * $signed({1'b0, observation[5:0]});
 
     if (step[1] | step[3]) begin
       sum <= 29'(product);
