@@ -68,10 +68,39 @@ repair_antennas and detailed_route must clear. The run took 33 s for scan,
 6.6 min for the tree and 44.5 min for routing, partly beside a CI run on the
 same machine, and 24 s for the GDS.
 
+Sign-off, timing and layout groups
+-----------------------------------
+
+``signoff run signoff/hmc_top.toml --only timing,layout`` on ``route.odb``
+(full log lines in ``route-t2/signoff_timing_layout.txt``) ended in SIGNOFF
+FAIL with placement, grid, macros, corners, routing, exceptions and sdc
+passing. In the ``func`` mode setup and hold are met at all three corners
+(setup_slack_ns 0.012 over both modes), with two spine nets unannotated. The
+misses, each the next run's work:
+
+- power and ir could not run: Yosys refused the final netlist because the
+  spine buffer ``clk_core_spine_hub`` and its output net shared a name.
+  ``flow/cts.tcl`` now gives the nets a suffix. The same two nets
+  (``clk_core_spine_lane``, ``clk_core_spine_hub``) lack parasitics.
+- antenna: the 21 nets that the flow also reports.
+- electrical: 577 slew misses at ss, the worst on antenna diodes (2.3 ns), and
+  15 capacitance misses, the worst on ``acc_enable``. Diodes need a slew margin
+  in the repair, as the closing notes of the sign-off command warn.
+- slack, ``shift`` mode only: hold misses up to -1.92 ns (196 endpoints at ss)
+  from the FIFO's ``obs_alive`` into its synchronizer and along the chains,
+  removal on the core reset synchronizer, and output hold on ahb_hrdata. The
+  back end repairs hold in ``func`` only.
+- clocks: clock-pin slew up to 309 ps at tt against 150 ps in the lanes'
+  leaves, and scan-port register skew in ``shift``.
+- constrained: the scan ports have no delay in ``func``, where they must get
+  one or be named as held by case analysis.
+
+``--only decks`` (DRC and LVS) was started on the same database and had not
+finished when this record was written.
+
 Not checked
 -----------
 
-The routed database was handed to ``signoff run --only timing,layout`` and
-``--only decks``, whose results were not in when this record was written.
-Hold at the fast corner, the shift mode, power, IR drop and the chain flush
-were not run by the flow itself.
+Power, IR drop, DRC, LVS, gate-level simulation of the final netlist and the
+chain flush. The routed database predates the gram change that followed
+``place-t2``.
