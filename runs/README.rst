@@ -14,6 +14,7 @@ place-t3            placement   3      -8.50      -795.2      -         -       
 backend-first-pass  routing     3      -6.135     -503.8      0.116     0         0      263,020 fill cells
 place-t2            placement   2      -0.177     -0.199      -         -         -      core 2376 x 1784 um, 49%
 route-t2            routing     2      -0.353     -0.516      0.188     0         0      21 antenna nets left
+place-t2b           placement   2      -0.077     -0.298      -         -         -      core 2376 x 1784 um
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units

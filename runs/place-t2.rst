@@ -43,9 +43,27 @@ multiply in one cycle::
 
 The two others end on ``u_solver.divider_remainder[18]`` and ``[19]`` (-0.012
 and -0.010 ns), from the divider's overflow flag through its subtractor. The
-first needs a pipeline stage in the error multiply of ``hmc_gram``, which has
-cycles to spare in its schedule. That RTL change is the next step and was not
-made in this run.
+first needed a pipeline stage in the error multiply of ``hmc_gram``.
+
+Run place-t2b repeated ``make place`` after ``hmc_gram`` registered that
+product as two halves (16 x 6 each), joined in the sum's stage. The bench,
+coverage and mutants pass on the change. The worst path moved to the solver's
+divider::
+
+    after repair_design: wns -1.848 ns, tns -57.893 ns
+    after repair_timing: wns 0.012 ns, tns 0.000 ns
+    placed, func mode at ss_100C_1v60: wns -0.077 ns, tns -0.298 ns
+    Startpoint: u_solver.divisor[0]$_DFFE_PP_
+    Endpoint: u_solver.divider_remainder[4]$_DFFE_PP_
+
+=========  ===========  ===========
+Run        WNS (ns)     TNS (ns)
+=========  ===========  ===========
+place-t2   -0.177       -0.199
+place-t2b  -0.077       -0.298
+=========  ===========  ===========
+
+``make ci-place`` and ``make check-floorplan`` pass on place-t2b.
 
 Not checked
 -----------

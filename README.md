@@ -30,7 +30,7 @@ not been made.
 | Port-to-port latency, every sample | 8 cycles, no spread | 8 to 8 | bench `workload`, `rxslot` |
 | Accumulation | at most 87 cycles per sample | 26.02 | bench `estimate` |
 | Cells (synthesis, buffers left out) | about 38,000 | 37,496 at TAPS = 2 | runs/synth-sizing.rst |
-| Setup at ss_100C_1v60, placed | within 5% of 13.333 ns | -0.177 ns WNS | place-t2 |
+| Setup at ss_100C_1v60, placed | within 5% of 13.333 ns | -0.077 ns WNS | place-t2b |
 | Setup and hold, routed, func, ss/tt/ff | met | met, worst setup +0.012 ns (two spine nets unannotated) | route-t2, `signoff --only timing,layout` |
 | Hold, routed, shift | met | missed, -1.92 ns at ss | route-t2 |
 | clk_core insertion delay, all sinks | 3.5 ns at most | 4.563 ns (missed, placement parasitics) | route-t2 |
@@ -67,8 +67,8 @@ build/ holds every result and is not committed.
 Open, each with its record or pending row:
 
 - The clock trunk misses 3.5 ns insertion and 0.6 ns skew (doc/physical.rst, Clock trunk).
-- Setup misses by 0.18 ns after placement and 0.35 ns after the tree, on the replay's
-  observation-gain multiply (runs/place-t2.rst).
+- Setup misses by 0.08 ns after placement, in the solver's divider (runs/place-t2.rst).
+  The routed run route-t2 predates the gram fix that took placement from -0.18 ns.
 - Sign-off's timing and layout groups on the routed database fail on antennas (21
   nets), slew and capacitance, clock-pin slew, shift-mode hold and the scan ports'
   func-mode delays (runs/route-t2.rst). Power and IR drop could not run on that
