@@ -13,7 +13,7 @@ AHB-Lite.
 The block is one flat level, `hmc_top`, on sky130hd with seven sky130 SRAM
 macros and a 75 MHz clk_core, with TAPS = 2 taps per basis. It is **not signed
 off**. The RTL, the testbench, the model and the flow through placement are in
-place and the placed trial netlist is within 0.18 ns of setup at the slow
+place and the placed trial netlist is within 0.08 ns of setup at the slow
 corner. The back end (scan, clock trunk, routing, GDS) runs end to end, but the
 clock trunk misses its insertion and skew limits and the full sign-off run has
 not been made.
