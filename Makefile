@@ -126,3 +126,4 @@ clean:
 
 include flow/backend.mk
 include flow/ci.mk
+include flow/release.mk

@@ -250,6 +250,9 @@ trigger and the last observation word:
 - ALIGN is below 16, or popping has not started by edge T + 5 + ALIGN
 - a popped word in the observation window has obs_valid low
 - rst_obs_n is asserted, or the FIFO would pop from empty
+- the trigger edge T comes before the third clk_obs edge after rst_obs_n is
+  released, because the release passes the reset synchronizer in clk_obs and a
+  second synchronizer into clk_core
 - the fill at a pop differs from the primed level by more than one word, which
   also sets STATUS.SLIP
 

@@ -23,12 +23,14 @@ $(SCAN_DB): $(BACKEND)/scan.sha
 
 # clock trunk, region trees and timing repair
 $(BACKEND)/cts.sha: $(SCAN_DB) FORCE
-	$(call stamp,$(SCAN_DB) flow/cts.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$(SCAN_DB) flow/cts.tcl flow/shift_hold.tcl flow/kit.tcl $(SETTINGS) $(SDC))
 
 $(CTS_DB): $(BACKEND)/cts.sha
 	$(call run,cts,$(BACKEND_ENV) $(OPENROAD) flow/cts.tcl)
-	@cat $(BACKEND)/trunk.rpt $(BACKEND)/balance.rpt
+	@cat $(BACKEND)/trunk.rpt $(BACKEND)/trees.rpt $(BACKEND)/leaf_balance.rpt $(BACKEND)/balance.rpt
 	@head -3 $(BACKEND)/cts_timing.rpt
+	$(call run,shift_hold,$(BACKEND_ENV) $(OPENROAD) flow/shift_hold.tcl)
+	@head -2 $(BACKEND)/shift_hold.rpt
 
 # the project's insertion and skew limits for clk_core
 clock-report: $(CTS_DB)

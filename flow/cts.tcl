@@ -58,6 +58,17 @@ $root_mux setLocation [dbu $mux_x] [dbu $mux_y]
 $root_mux setPlacementStatus PLACED
 set root_net [output_net $root_mux]
 
+# the clk_obs and hclk muxes at their pins, on the south and north edges
+set core_top [microns [$core yMax]]
+foreach {name port} {u_mux_obs.u_cell clk_obs u_mux_hclk.u_cell hclk} {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set y [expr {[microns [$pin_box yMin]] < $core_bottom ? $core_bottom + $row_height : $core_top - 2 * $row_height}]
+    set mux [find_inst $name]
+    $mux setLocation [$pin_box xMin] [dbu $y]
+    $mux setPlacementStatus PLACED
+    lappend trunk_extra $mux
+}
+
 # region gates
 set lane_gates {u_gate_acc.u_cell u_gate_sol.u_cell}
 set hub_gates {u_gate_tx.u_cell u_gate_cap.u_cell u_gate_free.u_cell}
@@ -80,31 +91,31 @@ foreach name [concat $lane_gates $hub_gates] {
 }
 
 # spine
-# The spine is buffered at each stop and at most 700 um apart between stops. Each buffer's
-# output net takes a suffix, since Yosys refuses a netlist whose cell and net share a name.
+# One clkbuf_16 splits the spine, a quarter of the way from the root mux to the hub, so
+# that the mux drives a short stretch with a sharp edge and the buffer carries the rest
+# past the lane band to the hub, 650 um on. Its output net takes a suffix, since Yosys
+# refuses a netlist whose cell and net share a name.
 set spine_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set spine_spacing 700.0
-set trunk [list $root_mux]
-set net $root_net
-set from_y $mux_y
-foreach {stop stop_y gates} [list lane $lane_y $lane_gates hub $hub_y $hub_gates] {
-    set pieces [expr {int(ceil(($stop_y - $from_y) / $spine_spacing))}]
-    for {set piece 1} {$piece <= $pieces} {incr piece} {
-        set name [expr {$piece == $pieces ? "clk_core_spine_$stop" : "clk_core_spine_${stop}_$piece"}]
-        set buffer [odb::dbInst_create $block $spine_master $name]
-        set buffered [odb::dbNet_create $block ${name}_out]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $buffered
-        $buffer setLocation [dbu [expr {$spine_x - 4.0}]] [dbu [expr {$from_y + ($stop_y - $from_y) * $piece / $pieces}]]
-        $buffer setPlacementStatus PLACED
-        lappend trunk $buffer
-        set net $buffered
-    }
-    foreach name $gates {
-        [[find_inst $name] findITerm CLK] connect $net
-        lappend trunk [find_inst $name]
-    }
-    set from_y $stop_y
+set spine_y [expr {$mux_y + 0.25 * ($hub_y - $mux_y)}]
+set spine [odb::dbInst_create $block $spine_master clk_core_spine]
+set spine_net [odb::dbNet_create $block clk_core_spine_out]
+$spine_net setSigType CLOCK
+[$spine findITerm A] connect $root_net
+[$spine findITerm X] connect $spine_net
+$spine setLocation [dbu [expr {$spine_x - 4.0}]] [dbu $spine_y]
+$spine setPlacementStatus PLACED
+set trunk [list $root_mux $spine {*}$trunk_extra]
+
+# The core reset synchronizer stands at the hub and takes the spine there, so that the root
+# mux drives the spine buffer alone.
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $spine} continue
+    $iterm disconnect
+    $iterm connect $spine_net
+}
+foreach name [concat $lane_gates $hub_gates] {
+    [[find_inst $name] findITerm CLK] connect $spine_net
+    lappend trunk [find_inst $name]
 }
 
 # the trunk is legalized once and then fixed
@@ -114,7 +125,7 @@ foreach inst $trunk {
     $inst setPlacementStatus FIRM
 }
 set report [open $out/trunk.rpt w]
-puts $report [format "spine x %.2f, lane stop y %.2f, hub y %.2f, bank gap %.2f to %.2f" $spine_x $lane_y $hub_y $gap_left $gap_right]
+puts $report [format "spine x %.2f, spine buffer y %.2f, lane stop y %.2f, hub y %.2f, bank gap %.2f to %.2f" $spine_x $spine_y $lane_y $hub_y $gap_left $gap_right]
 foreach inst $trunk {
     lassign [$inst getLocation] x y
     puts $report [format "%-24s %-28s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
@@ -122,27 +133,109 @@ foreach inst $trunk {
 close $report
 
 # region trees
-# The SRAM clock pins come off the gate nets while the trees are built, since the tree builder
-# would give them a branch of their own and clock them early. Each is joined after to the
-# leaf net whose driver is nearest to it.
-set tree_roots {}
-foreach name [concat $lane_gates $hub_gates u_mux_obs.u_cell u_obs_fifo.u_storage_gate.u_cell u_mux_hclk.u_cell] {
-    lappend tree_roots [output_net [find_inst $name]]
-}
-set macro_pins {}
-foreach net $tree_roots {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend macro_pins $iterm $net
-            $iterm disconnect
-        }
-    }
+# Every clk_core region gets the same three levels of clkbuf_16 below its gate: root
+# buffers beside the gate, branch buffers out in the region and leaf buffers. Each net
+# is kept to about 0.2 pF, which holds a stage near 0.5 ns at ss, and the regions then
+# differ only in wire and balance with a few delay cells. Sinks, the SRAM clock pins among
+# them, are split by halving the longer side of their box until a group is small and
+# compact enough.
+set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set leaf_size 24
+set leaf_span 200.0
+set branch_size 4
+set branch_span 400.0
+set root_count 8
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] \
+proc split_groups {items size span} {
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && [microns [expr {$width + $height}]] <= $span} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_groups [lrange $sorted $half end] $size $span]]
+}
+
+# Each group gets a buffer at the median of its loads, whose pins move to the new net.
+proc drive_groups {groups prefix} {
+    global block tree_master
+    set drivers {}
+    set index 0
+    foreach group $groups {
+        set name ${prefix}_$index
+        set buffer [odb::dbInst_create $block $tree_master $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm X] connect $net
+        set x [lindex [lsort -integer [lmap item $group { lindex $item 0 }]] [expr {[llength $group] / 2}]]
+        set y [lindex [lsort -integer [lmap item $group { lindex $item 1 }]] [expr {[llength $group] / 2}]]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend drivers [list $x $y [$buffer findITerm A]]
+        incr index
+    }
+    return $drivers
+}
+
+set region_tags {u_gate_tx.u_cell tx u_gate_cap.u_cell cap u_gate_acc.u_cell acc u_gate_sol.u_cell sol
+    u_gate_free.u_cell free}
+set report [open $out/trees.rpt w]
+dict for {name tag} $region_tags {
+    set gate [find_inst $name]
+    set gate_net [output_net $gate]
+    $gate_net setSigType CLOCK
+    set sinks {}
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks [list {*}[pin_centre $iterm] $iterm] }
+    }
+    set leaves [drive_groups [split_groups $sinks $leaf_size $leaf_span] clk_${tag}_leaf]
+    set branches [drive_groups [split_groups $leaves $branch_size $branch_span] clk_${tag}_branch]
+    set root_size [expr {int(ceil([llength $branches] / double($root_count)))}]
+    set roots [drive_groups [split_groups $branches $root_size 1e9] clk_${tag}_root]
+
+    # roots stand in rows of three above their gate
+    lassign [$gate getLocation] gate_x gate_y
+    set offset 0
+    foreach root $roots {
+        set inst [[lindex $root 2] getInst]
+        set x [expr {$gate_x + [dbu [expr {8.0 * ($offset % 3)}]]}]
+        set y [expr {$gate_y + [dbu [expr {$row_height * (1 + $offset / 3)}]]}]
+        $inst setLocation $x $y
+        [lindex $root 2] connect $gate_net
+        incr offset
+    }
+    puts $report [format "%-6s %5d sinks  %3d leaves  %2d branches  %d roots" $tag [llength $sinks] \
+        [llength $leaves] [llength $branches] [llength $roots]]
+}
+close $report
+
+# other clocks
+# clk_obs, the FIFO storage gate and hclk are not held to the trunk's limits and get the
+# tree builder's trees.
+set other_roots {}
+foreach name {u_mux_obs.u_cell u_obs_fifo.u_storage_gate.u_cell u_mux_hclk.u_cell} {
+    lappend other_roots [[output_net [find_inst $name]] getName]
+}
+clock_tree_synthesis -clk_nets $other_roots \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
     -apply_ndr none -repair_clock_nets
+# the tree builder leaves its own wire parasitics behind
+apply_kit_rules
 
 set buffer_pattern {^sky130_fd_sc_hd__(clk)?(buf|dlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$}
 proc is_buffer {inst} {
@@ -160,38 +253,6 @@ proc is_sink {iterm} {
     set pin [[$iterm getMTerm] getName]
     if {[$master isBlock]} { return [regexp {^clk[01]$} $pin] }
     return [expr {$pin eq "CLK" && [string match sky130_fd_sc_hd__*df* [$master getName]]}]
-}
-
-# a leaf net drives flops, not only the dummy loads
-proc leaf_nets {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} { lappend pending {*}[buffer_output $inst] }
-            if {[is_sink $iterm]} { set leaf 1 }
-        }
-        if {$leaf} { lappend leaves $net }
-    }
-    return $leaves
-}
-
-foreach {iterm root} $macro_pins {
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 1e18
-    foreach leaf [leaf_nets $root] {
-        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
-    }
-    $iterm connect $best
 }
 
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
@@ -237,19 +298,6 @@ proc mean_latency {sinks} {
     return [expr {$total / [llength $sinks]}]
 }
 
-set regions {}
-foreach name [concat $lane_gates $hub_gates] {
-    set gate [find_inst $name]
-    dict set regions $name [list [region_sinks [output_net $gate]] [list "$name/CLK"]]
-}
-set root_sinks [region_sinks $root_net]
-dict set regions root [list $root_sinks $root_sinks]
-
-set target 0.0
-dict for {name entry} $regions {
-    set target [expr {max($target, [mean_latency [lindex $entry 0]])}]
-}
-
 proc remove_delay {inst} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
@@ -262,11 +310,77 @@ proc remove_delay {inst} {
     odb::dbNet_destroy $output
 }
 
+# leaf balance
+# Every leaf buffer of the five regions is brought to the latest leaf's mean latency by delay
+# cells at its input, placed on the leaf buffer so that a weak delay cell drives no long wire.
+# A cell goes in only where it overshoots the target by less than the tolerance, taking its
+# delay at ss ahead of a clkbuf_16 input, and each pass measures again before the next.
+set leaf_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.50
+    sky130_fd_sc_hd__clkbuf_2 0.21}
+set leaf_tolerance 0.04
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(tx|cap|acc|sol|free)_leaf_[0-9]+$} [$inst getName]]} {
+        lappend leaves [$inst getName] [region_sinks [[$inst findITerm X] getNet]]
+    }
+}
+set leaf_target 0.0
+dict for {name sinks} $leaves {
+    set leaf_target [expr {max($leaf_target, [mean_latency $sinks])}]
+}
+set leaf_report [open $out/leaf_balance.rpt w]
+puts $leaf_report [format "%d leaves, target mean latency %.3f ns" [dict size $leaves] $leaf_target]
+foreach pass {1 2 3} {
+    set inserted 0
+    set spread 0.0
+    dict for {name sinks} $leaves {
+        set gap [expr {$leaf_target - [mean_latency $sinks]}]
+        set spread [expr {max($spread, $gap)}]
+        set leaf [$block findInst $name]
+        foreach {cell delay} $leaf_delays {
+            while {$gap - $delay > -$leaf_tolerance && $gap > $leaf_tolerance} {
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] -buffer_name clock_delay
+                [[[[$leaf findITerm A] getNet] getFirstOutput] getInst] setLocation {*}[$leaf getLocation]
+                set gap [expr {$gap - $delay}]
+                incr inserted
+            }
+        }
+    }
+    estimate_parasitics -placement
+    puts $leaf_report [format "pass %d: largest gap %.3f ns before, %d delay cells inserted" $pass $spread $inserted]
+}
+set late 0.0
+set early 1e9
+dict for {name sinks} $leaves {
+    set mean [mean_latency $sinks]
+    set late [expr {max($late, $mean)}]
+    set early [expr {min($early, $mean)}]
+}
+puts $leaf_report [format "leaf means after balance %.3f to %.3f ns" $early $late]
+close $leaf_report
+
+set regions {}
+foreach name [concat $lane_gates $hub_gates] {
+    set gate [find_inst $name]
+    dict set regions $name [list [region_sinks [output_net $gate]] [list "$name/CLK"]]
+}
+set root_sinks [region_sinks $spine_net]
+dict set regions root [list $root_sinks $root_sinks]
+
+set target 0.0
+dict for {name entry} $regions {
+    set target [expr {max($target, [mean_latency [lindex $entry 0]])}]
+}
+
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
 set tolerance 0.04
 set max_delays 12
 set report [open $out/balance.rpt w]
 puts $report [format "target mean latency %.3f ns" $target]
+foreach name [concat $lane_gates $hub_gates] {
+    puts $report [format "%-20s CLK %.3f GCLK %.3f" $name [get_property [get_pins $name/CLK] arrival_max_rise] \
+        [get_property [get_pins $name/GCLK] arrival_max_rise]]
+}
 dict for {name entry} $regions {
     lassign $entry sinks roots
     set before [mean_latency $sinks]
@@ -312,7 +426,7 @@ set_placement_padding -masters $tie_master -left $tie_padding -right $tie_paddin
 detailed_placement
 check_placement -verbose
 global_connect
-write_db $out/cts.odb
+write_db $out/cts_func.odb
 
 # reports in the func mode
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -57,6 +57,23 @@ if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} m
     exit 1
 }
 
+# repair on global routes
+# Slew and load are repaired with 30% to spare, since the antenna diodes that follow load the
+# same nets. Each repair is routed again incrementally before the next one reads the wires.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $out/global_route_timing.rpt
+report_worst_slack -min -digits 3 >> $out/global_route_timing.rpt
+repair_design -slew_margin 30 -cap_margin 20 -max_utilization $repair_max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin 0.05 -max_utilization $repair_max_utilization -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+
 # antennas
 # The ratio margin of 30% leaves room for the wires that detailed routing lengthens. Repair
 # uses diodes only, which leaves each net's wiring as global routing laid it out.
@@ -64,13 +81,25 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_o
 check_placement -verbose
 check_antennas -report_file $out/global_route_antennas.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3 > $out/global_route_timing.rpt
+report_worst_slack -max -digits 3 >> $out/global_route_timing.rpt
 report_worst_slack -min -digits 3 >> $out/global_route_timing.rpt
+report_tns -digits 3 >> $out/global_route_timing.rpt
+report_check_types -max_slew -max_capacitance -violators >> $out/global_route_timing.rpt
 write_db $out/global_route.odb
 
 # detailed route
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $out/route_antennas.rpt
+
+# antennas left by detailed routing
+# Each round adds diodes where the routed wires still break the ratio and routes the
+# changed nets again.
+set round 0
+while {[check_antennas -report_file $out/route_antennas.rpt] > 0 && $round < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
+    detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
+    incr round
+}
+puts "antenna rounds after detailed routing: $round"
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

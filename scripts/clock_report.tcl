@@ -33,8 +33,13 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+# The extraction reaches the timer only through a SPEF read back, so it is written beside the
+# database and read again.
 if {$routed} {
     extract_parasitics -ext_model_file $rc_rules
+    set spef [file rootname $::env(CLOCK_DB)]_clock_report.spef
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     estimate_parasitics -placement
