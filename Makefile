@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 
 TOP := hmc_top
 BUILD := build/flow
+export BUILD
 THREADS := 8
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -120,6 +121,11 @@ ci-place: $(GLOBAL_DB)
 # the project's floorplan and scan rules
 check-floorplan: $(GLOBAL_DB)
 	CHECK_DB=$(GLOBAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	@grep -o '\["met5", [0-9.]*, [0-9.]*\]' $(BUILD)/floorplan/power_sources.toml | sort > $(BUILD)/floorplan/sources.floorplan
+	@grep -o '\["met5", [0-9.]*, [0-9.]*\]' $(SIGNOFF_CONFIG) | sort > $(BUILD)/floorplan/sources.signoff
+	@if ! cmp -s $(BUILD)/floorplan/sources.floorplan $(BUILD)/floorplan/sources.signoff || [ ! -s $(BUILD)/floorplan/sources.signoff ]; then \
+	    echo "FAIL the power sources in $(SIGNOFF_CONFIG) differ from the floorplan's $(BUILD)/floorplan/power_sources.toml" >&2; exit 1; fi
+	@echo "power sources in $(SIGNOFF_CONFIG) match the floorplan: $$(wc -l < $(BUILD)/floorplan/sources.signoff) points"
 
 clean:
 	rm -rf $(BUILD)

@@ -440,6 +440,11 @@ Each enable is raised at least one edge before the first edge that its region
 needs. Because CAP is open while the engine is armed, the FIFO read side and
 the capture unit see the trigger edge.
 
+The firmware read words of the control unit (cap_word and bank_word) are
+clocked through a local gate, u_read_gate, which is open in shift and otherwise
+only while read_stage[1] is set, for the one edge at which the macro read data
+is taken.
+
 
 Unit interfaces
 ---------------

@@ -3,14 +3,16 @@ BACKEND := build/backend
 SCAN_DB := $(BACKEND)/scan.odb
 CTS_DB := $(BACKEND)/cts.odb
 ROUTE_DB := $(BACKEND)/route.odb
+FINAL_DB := $(BACKEND)/final.odb
 FINAL_GDS := $(BACKEND)/$(TOP).gds
 BACKEND_ENV := env BACKEND_DIR=$(BACKEND) PLACED_DB=$(PLACED_DB)
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: scan cts route gds clock-report
+.PHONY: scan cts route eco gds clock-report
 scan: $(SCAN_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
 # scan chains
@@ -44,9 +46,19 @@ $(ROUTE_DB): $(BACKEND)/route.sha
 	$(call run,route,$(BACKEND_ENV) $(OPENROAD) flow/route.tcl)
 	@grep -E "Number of violations|overflow" $(BACKEND)/route.log | tail -3
 
+# timing repair on the routed database, func then shift
+$(BACKEND)/eco.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+
+$(FINAL_DB): $(BACKEND)/eco.sha
+	$(call run,eco_func,$(BACKEND_ENV) ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+	@cat $(BACKEND)/eco_func.rpt
+	$(call run,eco_shift,$(BACKEND_ENV) ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+	@cat $(BACKEND)/final.rpt
+
 # layout
-$(BACKEND)/gds.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/finish.tcl $(SETTINGS))
+$(BACKEND)/gds.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) flow/finish.tcl $(SETTINGS))
 
 $(FINAL_GDS): $(BACKEND)/gds.sha
 	$(call run,finish,$(BACKEND_ENV) tclsh flow/finish.tcl)

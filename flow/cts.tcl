@@ -191,21 +191,30 @@ proc drive_groups {groups prefix} {
     return $drivers
 }
 
-set region_tags {u_gate_tx.u_cell tx u_gate_cap.u_cell cap u_gate_acc.u_cell acc u_gate_sol.u_cell sol
-    u_gate_free.u_cell free}
-set report [open $out/trees.rpt w]
-dict for {name tag} $region_tags {
-    set gate [find_inst $name]
+# The free branch is never closed, so it is built lean, without the branch level, and takes
+# its delay ahead of its gate in the region balance. A local clock gate on the free branch
+# (the control unit's read gate) stays on the free gate's net and gets a lean tree of its own.
+proc build_tree {gate tag levels roots_wanted} {
+    global leaf_size leaf_span branch_size branch_span row_height report
     set gate_net [output_net $gate]
     $gate_net setSigType CLOCK
     set sinks {}
+    set local_gates {}
     foreach iterm [$gate_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend sinks [list {*}[pin_centre $iterm] $iterm] }
+        if {![$iterm isInputSignal]} continue
+        if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend local_gates [$iterm getInst]
+            continue
+        }
+        lappend sinks [list {*}[pin_centre $iterm] $iterm]
     }
     set leaves [drive_groups [split_groups $sinks $leaf_size $leaf_span] clk_${tag}_leaf]
-    set branches [drive_groups [split_groups $leaves $branch_size $branch_span] clk_${tag}_branch]
-    set root_size [expr {int(ceil([llength $branches] / double($root_count)))}]
-    set roots [drive_groups [split_groups $branches $root_size 1e9] clk_${tag}_root]
+    set tops $leaves
+    if {$levels == 3} {
+        set tops [drive_groups [split_groups $leaves $branch_size $branch_span] clk_${tag}_branch]
+    }
+    set root_size [expr {int(ceil([llength $tops] / double($roots_wanted)))}]
+    set roots [drive_groups [split_groups $tops $root_size 1e9] clk_${tag}_root]
 
     # roots stand in rows of three above their gate
     lassign [$gate getLocation] gate_x gate_y
@@ -218,8 +227,24 @@ dict for {name tag} $region_tags {
         [lindex $root 2] connect $gate_net
         incr offset
     }
-    puts $report [format "%-6s %5d sinks  %3d leaves  %2d branches  %d roots" $tag [llength $sinks] \
-        [llength $leaves] [llength $branches] [llength $roots]]
+    puts $report [format "%-11s %5d sinks  %3d leaves  %2d branches  %d roots" $tag [llength $sinks] \
+        [llength $leaves] [expr {$levels == 3 ? [llength $tops] : 0}] [llength $roots]]
+    return $local_gates
+}
+
+set report [open $out/trees.rpt w]
+foreach {name tag} {u_gate_tx.u_cell tx u_gate_cap.u_cell cap u_gate_acc.u_cell acc u_gate_sol.u_cell sol} {
+    set local_gates [build_tree [find_inst $name] $tag 3 $root_count]
+    if {[llength $local_gates]} { error "local clock gates behind $name: [lmap gate $local_gates { $gate getName }]" }
+}
+set free_gate [find_inst u_gate_free.u_cell]
+set index 0
+foreach local_gate [build_tree $free_gate free 2 2] {
+    lassign [$free_gate getLocation] free_x free_y
+    $local_gate setLocation [expr {$free_x + [dbu 30.0]}] $free_y
+    $local_gate setPlacementStatus PLACED
+    build_tree $local_gate free_gated$index 2 1
+    incr index
 }
 close $report
 
@@ -311,29 +336,39 @@ proc remove_delay {inst} {
 }
 
 # leaf balance
-# Every leaf buffer of the five regions is brought to the latest leaf's mean latency by delay
+# Every leaf buffer is brought to the latest mean latency among its region's leaves by delay
 # cells at its input, placed on the leaf buffer so that a weak delay cell drives no long wire.
+# The regions are then brought together ahead of their gates.
 # A cell goes in only where it overshoots the target by less than the tolerance, taking its
 # delay at ss ahead of a clkbuf_16 input, and each pass measures again before the next.
 set leaf_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.50
     sky130_fd_sc_hd__clkbuf_2 0.21}
 set leaf_tolerance 0.04
 set leaves {}
+set leaf_region {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_(tx|cap|acc|sol|free)_leaf_[0-9]+$} [$inst getName]]} {
-        lappend leaves [$inst getName] [region_sinks [[$inst findITerm X] getNet]]
+    if {[regexp {^clk_(tx|cap|acc|sol|free)(_gated[0-9]+)?_leaf_[0-9]+$} [$inst getName] -> region]} {
+        dict set leaves [$inst getName] [region_sinks [[$inst findITerm X] getNet]]
+        dict set leaf_region [$inst getName] $region
     }
 }
-set leaf_target 0.0
+set leaf_targets {}
 dict for {name sinks} $leaves {
-    set leaf_target [expr {max($leaf_target, [mean_latency $sinks])}]
+    set region [dict get $leaf_region $name]
+    set mean [mean_latency $sinks]
+    if {![dict exists $leaf_targets $region] || [dict get $leaf_targets $region] < $mean} {
+        dict set leaf_targets $region $mean
+    }
 }
 set leaf_report [open $out/leaf_balance.rpt w]
-puts $leaf_report [format "%d leaves, target mean latency %.3f ns" [dict size $leaves] $leaf_target]
+dict for {region target} $leaf_targets {
+    puts $leaf_report [format "%-5s target mean latency %.3f ns" $region $target]
+}
 foreach pass {1 2 3} {
     set inserted 0
     set spread 0.0
     dict for {name sinks} $leaves {
+        set leaf_target [dict get $leaf_targets [dict get $leaf_region $name]]
         set gap [expr {$leaf_target - [mean_latency $sinks]}]
         set spread [expr {max($spread, $gap)}]
         set leaf [$block findInst $name]
@@ -349,14 +384,14 @@ foreach pass {1 2 3} {
     estimate_parasitics -placement
     puts $leaf_report [format "pass %d: largest gap %.3f ns before, %d delay cells inserted" $pass $spread $inserted]
 }
-set late 0.0
-set early 1e9
+set spreads {}
 dict for {name sinks} $leaves {
-    set mean [mean_latency $sinks]
-    set late [expr {max($late, $mean)}]
-    set early [expr {min($early, $mean)}]
+    dict lappend spreads [dict get $leaf_region $name] [mean_latency $sinks]
 }
-puts $leaf_report [format "leaf means after balance %.3f to %.3f ns" $early $late]
+dict for {region means} $spreads {
+    puts $leaf_report [format "%-5s leaf means after balance %.3f to %.3f ns" $region \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
 close $leaf_report
 
 set regions {}

@@ -32,7 +32,7 @@ foreach layout $layouts {
     if {![file readable $layout]} { error "no layout $layout" }
 }
 set log $gds_dir/klayout.log
-exec klayout -zz -rd design_name=$top -rd in_def=[file normalize $out/route.def] \
+exec klayout -zz -rd design_name=$top -rd in_def=[file normalize $out/final.def] \
     -rd in_files=[join $layouts " "] -rd seal_file= -rd layer_map= \
     -rd out_file=[file normalize $out/$top.gds] -rd tech_file=[file normalize $gds_dir/sky130hd.lyt] \
     -r $::env(FLOW_HOME)/util/def2stream.py > $log 2>@1

@@ -9,8 +9,8 @@ VIEWS_ENV := env BACKEND_DIR=$(BACKEND)
 .PHONY: views utilization clock-report-routed project-checks signoff scan-flush four-state power-ratio
 views: $(VIEWS)/SHA256SUMS
 
-$(VIEWS)/inputs.sha: $(ROUTE_DB) $(SRAM_LIBS) FORCE
-	$(call stamp,$(ROUTE_DB) flow/views.tcl flow/kit.tcl $(SETTINGS) $(SDC) $(SRAM_LIBS))
+$(VIEWS)/inputs.sha: $(FINAL_DB) $(SRAM_LIBS) FORCE
+	$(call stamp,$(FINAL_DB) flow/views.tcl flow/kit.tcl $(SETTINGS) $(SDC) $(SRAM_LIBS))
 
 $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pwr.v $(VIEWS)/$(TOP).lef &: $(VIEWS)/inputs.sha
 	$(call run,views_layout,$(VIEWS_ENV) VIEW=layout $(OPENROAD) flow/views.tcl)
@@ -30,13 +30,13 @@ $(VIEWS)/SHA256SUMS: $(VIEW_FILES)
 	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > $(notdir $@)
 
 # utilization of the routed design, and the starting figure against 46%
-UTILIZATION_DB ?= $(ROUTE_DB)
+UTILIZATION_DB ?= $(FINAL_DB)
 utilization: $(UTILIZATION_DB)
 	UTILIZATION_DB=$(UTILIZATION_DB) $(OPENROAD) scripts/utilization.tcl
 
 # clock limits on the routed database
-clock-report-routed: $(ROUTE_DB)
-	CLOCK_DB=$(ROUTE_DB) $(OPENROAD) scripts/clock_report.tcl
+clock-report-routed: $(FINAL_DB)
+	CLOCK_DB=$(FINAL_DB) $(OPENROAD) scripts/clock_report.tcl
 
 # shift through every chain of the final netlist
 scan-flush: $(VIEWS)/SHA256SUMS
@@ -47,10 +47,9 @@ four-state: $(VIEWS)/SHA256SUMS
 	FOUR_STATE_DIR=build/checks/four_state python3 scripts/four_state.py rtl
 	FOUR_STATE_DIR=build/checks/four_state python3 scripts/four_state.py netlist $(VIEWS)/$(TOP).v
 
-# checks still to come
-power-ratio:
-	@echo "$@: not written yet"
-	@exit 1
+# idle over sustained-transmit standard-cell power on the final netlist, against 15%
+power-ratio: $(VIEWS)/SHA256SUMS
+	POWER_DB=$(FINAL_DB) POWER_NETLIST=$(VIEWS)/$(TOP).v POWER_DIR=build/checks/power_ratio scripts/power_ratio.sh
 
 # the project's own checks
 # Every check runs whatever the others give, and the target fails if any of them failed.

@@ -26,7 +26,7 @@ proc centre {inst} {
 # Chains on clk_core run through the regions in this order, so that neighbours in a chain
 # are also neighbours on the die.
 set core_roots {u_mux_core.u_cell u_gate_acc.u_cell u_gate_sol.u_cell u_gate_tx.u_cell
-    u_gate_free.u_cell u_gate_cap.u_cell}
+    u_gate_free.u_cell u_ctrl.u_read_gate.u_cell u_gate_cap.u_cell}
 set domain_roots [dict create clk_core $core_roots clk_obs {u_mux_obs.u_cell u_obs_fifo.u_storage_gate.u_cell} hclk u_mux_hclk.u_cell]
 set chain_counts {clk_core 6 clk_obs 1 hclk 1}
 set by_root {}

@@ -30,7 +30,8 @@ set clock_layers {met3 met4}
 
 # build folders
 set top hmc_top
-set build_dir build/flow
+# make passes its BUILD folder, so that a trial build elsewhere never writes into build/flow
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set kit_dir $build_dir/kit
 
 # synthesis

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set out $::env(BACKEND_DIR)
 set views $out/views
 set view $::env(VIEW)
-set database $out/route.odb
+set database $out/final.odb
 file mkdir $views
 
 set rc_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}

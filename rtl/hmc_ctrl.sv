@@ -4,6 +4,7 @@ module hmc_ctrl #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             tx_in_rx_slot,
   input  logic             tx_in_trigger,
@@ -175,6 +176,7 @@ module hmc_ctrl #(
   logic [6:0]       read_target;
   logic [2:0]       read_stage;
   logic             read_busy;
+  logic             read_clk;
   logic [2:0][31:0] cap_word;
   logic [3:0][31:0] bank_word;
   logic [31:0]      memory_value;
@@ -516,8 +518,17 @@ module hmc_ctrl #(
     end
   end
 
+  // The macros take the read at the edge that sets read_stage[1], so read_stage[1] opens the
+  // gate for the next edge alone, the one that loads their data.
+  hmc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // macro data arrives after the falling edge, so nothing sits in front of these registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     cap_word <= cap_rdata;
     bank_word <= bank_rd_data;
   end

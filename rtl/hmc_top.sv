@@ -502,6 +502,7 @@ module hmc_top #(
   ) u_ctrl (
     .clk                   (free_clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .tx_in_rx_slot         (tx_in_rx_slot),
     .tx_in_trigger         (tx_in_trigger),
     .tx_in_ready           (tx_in_ready),

@@ -6,8 +6,9 @@ import klayout.lay as lay
 table, picture = sys.argv[1], sys.argv[2]
 
 # colours by kind of instance
-colours = {"core": 0x000000, "logic": 0x9db8d9, "buffer": 0xf2b134, "register": 0xc0392b, "macro": 0x2e4053}
-order = ["core", "logic", "buffer", "register", "macro"]
+colours = {"core": 0x000000, "logic": 0x9db8d9, "buffer": 0xf2b134, "register": 0xc0392b, "macro": 0x2e4053,
+           "clock": 0x1e8449, "wire": 0x1e8449}
+order = ["core", "logic", "buffer", "register", "macro", "clock", "wire"]
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -15,6 +16,10 @@ top = layout.create_cell("placement")
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(order)}
 for line in open(table):
     kind, name, x0, y0, x1, y1 = line.strip().split(",")
+    if kind == "wire":
+        path = db.DPath([db.DPoint(float(x0), float(y0)), db.DPoint(float(x1), float(y1))], 3.0)
+        top.shapes(layers[kind]).insert(path)
+        continue
     box = db.DBox(float(x0), float(y0), float(x1), float(y1))
     if kind in ("core", "macro"):
         outline = db.DPolygon(box).to_itype(layout.dbu)
@@ -38,6 +43,8 @@ for kind in order:
     properties.frame_color = colours[kind]
     properties.dither_pattern = 0
     properties.width = 2 if kind in ("core", "macro") else 0
+    if kind == "clock":
+        properties.width = 3
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

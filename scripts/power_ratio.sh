@@ -4,9 +4,9 @@ set -euo pipefail
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 export TMPDIR=/tmp
 
-database=${1:-${POWER_DB:-build/backend/route.odb}}
+database=${1:-${POWER_DB:-build/backend/final.odb}}
 netlist=${2:-${POWER_NETLIST:-build/backend/views/hmc_top.v}}
-out=${3:-${POWER_DIR:-build/h2}}
+out=${3:-${POWER_DIR:-build/power_ratio}}
 limit_pct=${POWER_LIMIT_PCT:-15}
 threads=${POWER_THREADS:-4}
 scope=${POWER_SCOPE:-power_ratio_dump/bench/dut}
@@ -23,7 +23,7 @@ stop() {
 
 # tools and inputs
 [ -f design.json ] || stop "run from the project's root"
-for tool in verilator yosys openroad timeout awk sha256sum; do
+for tool in verilator yosys openroad timeout awk perl sha256sum; do
     command -v $tool > /dev/null || stop "$tool is not on the PATH"
 done
 [[ $limit_pct =~ ^[0-9]+([.][0-9]+)?$ ]] || stop "POWER_LIMIT_PCT '$limit_pct' is not a number"
@@ -47,7 +47,8 @@ echo "netlist $netlist"
 # nets named like an instance
 # OpenROAD can write a net and an instance of the same name, which Verilator refuses. The
 # bench reads a copy with such nets renamed, since activity is matched by instance and pin.
-mkdir -p "$out/models"
+models=$out/models
+mkdir -p "$models"
 sim_netlist=$netlist
 clashes=$(awk 'NR == FNR { if (/^ / && $3 ~ /^\(/) instance[$2] = 1; next }
     $1 ~ /^(wire|input|output|inout)$/ { name = $NF; sub(/;$/, "", name); if (name in instance) print $1, name }' \
@@ -58,7 +59,7 @@ if [ -n "$clashes" ]; then
         grep -q "^ *wire ${name}_net;" "$netlist" && stop "${name}_net is already a net of $netlist"
     done
     echo "$clashes" | grep -qv "^wire " && stop "a port of $netlist has an instance's name"
-    sim_netlist=$out/models/netlist.v
+    sim_netlist=$models/netlist.v
     CLASHES=$(echo "$clashes" | awk '{ print $2 }') perl -pe '
         BEGIN { %clash = map { $_ => 1 } split " ", $ENV{CLASHES} }
         my $head = /^( \S+ \S+ +\()/ ? $1 : "";
@@ -72,7 +73,6 @@ fi
 # Verilator leaves out every signal whose name starts with an underscore, and the netlist
 # names most instances _NNNNN_, so the build traces them with --trace-underscore. The
 # models' own wires are then hidden by pragmas to keep the file to the cells' pins.
-models=$out/models
 yosys -q -l "$models/yosys.log" -p "read_liberty -ignore_miss_func $cell_views/lib/sky130_fd_sc_hd__tt_025C_1v80.lib;
     write_verilog -noattr $models/cells_raw.v" > /dev/null || stop "yosys could not model the cells, see $models/yosys.log"
 awk '
@@ -163,7 +163,7 @@ measure() {
     POWER_DB=$database POWER_VCD=$dir/activity.vcd POWER_SCOPE=$scope POWER_REPORTS=$dir \
         timeout 3600 $openroad scripts/power_ratio.tcl > "$dir/power.log" 2>&1 \
         || { grep "^FAIL" "$dir/power.log" >&2 || true; stop "power of run $test, see $dir/power.log"; }
-    grep "^parasitics\|^annotated\|^note\|^power" "$dir/power.log" | sed "s/^/$test: /"
+    grep "^parasitics\|^annotated\|^note\|^power" "$dir/power.log" | sed "s/^/$test: /" || true
     local result
     result=$(awk '$1 == "RESULT" { print $3 }' "$dir/power.log")
     [[ $result =~ ^[0-9.]+$ ]] || stop "no result in $dir/power.log"
@@ -174,9 +174,10 @@ start=$SECONDS
 measure idle
 measure workload
 
-ratio=$(awk -v idle=$idle_mw -v load=$workload_mw 'BEGIN { if (load <= 0) exit 1; printf "%.2f", 100 * idle / load }') \
-    || stop "the workload's standard-cell power is not positive"
-verdict=$(awk -v ratio=$ratio -v limit=$limit_pct 'BEGIN { print (ratio <= limit ? "PASS" : "FAIL") }')
+read -r ratio verdict < <(awk -v idle=$idle_mw -v load=$workload_mw -v limit=$limit_pct 'BEGIN {
+    if (load <= 0) exit 1
+    ratio = 100 * idle / load
+    printf "%.2f %s\n", ratio, ratio <= limit ? "PASS" : "FAIL" }') || stop "the workload's standard-cell power is not positive"
 {
     printf "idle standard-cell power %.3f mW\n" $idle_mw
     printf "workload standard-cell power %.3f mW\n" $workload_mw

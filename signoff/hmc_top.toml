@@ -1,10 +1,14 @@
 include = "signoff/hmc_top.limits.toml"
 design = "design.json"
 
+# the back end's folder, which a trial run can name with -D backend=...
+[vars]
+backend = "build/backend"
+
 [files]
 synth = "build/flow/synth/hmc_top.v"
-odb = "build/backend/route.odb"
-gds = "build/backend/hmc_top.gds"
+odb = "$backend/final.odb"
+gds = "$backend/hmc_top.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -57,183 +61,183 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VPWR = [
     ["met5", 5.06, 1755.44],
-    ["met5", 2381.88, 1755.44],
+    ["met5", 2382.34, 1755.44],
     ["met5", 5.06, 1715.44],
-    ["met5", 2381.88, 1715.44],
+    ["met5", 2382.34, 1715.44],
     ["met5", 5.06, 1675.44],
-    ["met5", 2381.88, 1675.44],
+    ["met5", 2382.34, 1675.44],
     ["met5", 5.06, 1635.44],
-    ["met5", 2381.88, 1635.44],
+    ["met5", 2382.34, 1635.44],
     ["met5", 5.06, 1595.44],
-    ["met5", 2381.88, 1595.44],
+    ["met5", 2382.34, 1595.44],
     ["met5", 5.06, 1555.44],
-    ["met5", 2381.88, 1555.44],
+    ["met5", 2382.34, 1555.44],
     ["met5", 5.06, 1515.44],
-    ["met5", 2381.88, 1515.44],
+    ["met5", 2382.34, 1515.44],
     ["met5", 5.06, 1475.44],
-    ["met5", 2381.88, 1475.44],
+    ["met5", 2382.34, 1475.44],
     ["met5", 5.06, 1435.44],
-    ["met5", 2381.88, 1435.44],
+    ["met5", 2382.34, 1435.44],
     ["met5", 5.06, 1395.44],
-    ["met5", 2381.88, 1395.44],
+    ["met5", 2382.34, 1395.44],
     ["met5", 5.06, 1355.44],
-    ["met5", 2381.88, 1355.44],
+    ["met5", 2382.34, 1355.44],
     ["met5", 5.06, 1315.44],
-    ["met5", 2381.88, 1315.44],
+    ["met5", 2382.34, 1315.44],
     ["met5", 5.06, 1275.44],
-    ["met5", 2381.88, 1275.44],
+    ["met5", 2382.34, 1275.44],
     ["met5", 5.06, 1235.44],
-    ["met5", 2381.88, 1235.44],
+    ["met5", 2382.34, 1235.44],
     ["met5", 5.06, 1195.44],
-    ["met5", 2381.88, 1195.44],
+    ["met5", 2382.34, 1195.44],
     ["met5", 5.06, 1155.44],
-    ["met5", 2381.88, 1155.44],
+    ["met5", 2382.34, 1155.44],
     ["met5", 5.06, 1115.44],
-    ["met5", 2381.88, 1115.44],
+    ["met5", 2382.34, 1115.44],
     ["met5", 5.06, 1075.44],
-    ["met5", 2381.88, 1075.44],
+    ["met5", 2382.34, 1075.44],
     ["met5", 5.06, 1035.44],
-    ["met5", 2381.88, 1035.44],
+    ["met5", 2382.34, 1035.44],
     ["met5", 5.06, 995.44],
-    ["met5", 2381.88, 995.44],
+    ["met5", 2382.34, 995.44],
     ["met5", 5.06, 955.44],
-    ["met5", 2381.88, 955.44],
+    ["met5", 2382.34, 955.44],
     ["met5", 5.06, 915.44],
-    ["met5", 2381.88, 915.44],
+    ["met5", 2382.34, 915.44],
     ["met5", 5.06, 875.44],
-    ["met5", 2381.88, 875.44],
+    ["met5", 2382.34, 875.44],
     ["met5", 5.06, 835.44],
-    ["met5", 2381.88, 835.44],
+    ["met5", 2382.34, 835.44],
     ["met5", 5.06, 795.44],
-    ["met5", 2381.88, 795.44],
+    ["met5", 2382.34, 795.44],
     ["met5", 5.06, 755.44],
-    ["met5", 2381.88, 755.44],
+    ["met5", 2382.34, 755.44],
     ["met5", 5.06, 715.44],
-    ["met5", 2381.88, 715.44],
+    ["met5", 2382.34, 715.44],
     ["met5", 5.06, 675.44],
-    ["met5", 2381.88, 675.44],
+    ["met5", 2382.34, 675.44],
     ["met5", 5.06, 635.44],
-    ["met5", 2381.88, 635.44],
+    ["met5", 2382.34, 635.44],
     ["met5", 5.06, 595.44],
-    ["met5", 2381.88, 595.44],
+    ["met5", 2382.34, 595.44],
     ["met5", 5.06, 555.44],
-    ["met5", 2381.88, 555.44],
+    ["met5", 2382.34, 555.44],
     ["met5", 5.06, 515.44],
-    ["met5", 2381.88, 515.44],
+    ["met5", 2382.34, 515.44],
     ["met5", 5.06, 475.44],
-    ["met5", 2381.88, 475.44],
+    ["met5", 2382.34, 475.44],
     ["met5", 5.06, 435.44],
-    ["met5", 2381.88, 435.44],
+    ["met5", 2382.34, 435.44],
     ["met5", 5.06, 395.44],
-    ["met5", 2381.88, 395.44],
+    ["met5", 2382.34, 395.44],
     ["met5", 5.06, 355.44],
-    ["met5", 2381.88, 355.44],
+    ["met5", 2382.34, 355.44],
     ["met5", 5.06, 315.44],
-    ["met5", 2381.88, 315.44],
+    ["met5", 2382.34, 315.44],
     ["met5", 5.06, 275.44],
-    ["met5", 2381.88, 275.44],
+    ["met5", 2382.34, 275.44],
     ["met5", 5.06, 235.44],
-    ["met5", 2381.88, 235.44],
+    ["met5", 2382.34, 235.44],
     ["met5", 5.06, 195.44],
-    ["met5", 2381.88, 195.44],
+    ["met5", 2382.34, 195.44],
     ["met5", 5.06, 155.44],
-    ["met5", 2381.88, 155.44],
+    ["met5", 2382.34, 155.44],
     ["met5", 5.06, 115.44],
-    ["met5", 2381.88, 115.44],
+    ["met5", 2382.34, 115.44],
     ["met5", 5.06, 75.44],
-    ["met5", 2381.88, 75.44],
+    ["met5", 2382.34, 75.44],
     ["met5", 5.06, 35.44],
-    ["met5", 2381.88, 35.44],
+    ["met5", 2382.34, 35.44],
 ]
 sources.VGND = [
     ["met5", 5.06, 1775.44],
-    ["met5", 2381.88, 1775.44],
+    ["met5", 2382.34, 1775.44],
     ["met5", 5.06, 1735.44],
-    ["met5", 2381.88, 1735.44],
+    ["met5", 2382.34, 1735.44],
     ["met5", 5.06, 1695.44],
-    ["met5", 2381.88, 1695.44],
+    ["met5", 2382.34, 1695.44],
     ["met5", 5.06, 1655.44],
-    ["met5", 2381.88, 1655.44],
+    ["met5", 2382.34, 1655.44],
     ["met5", 5.06, 1615.44],
-    ["met5", 2381.88, 1615.44],
+    ["met5", 2382.34, 1615.44],
     ["met5", 5.06, 1575.44],
-    ["met5", 2381.88, 1575.44],
+    ["met5", 2382.34, 1575.44],
     ["met5", 5.06, 1535.44],
-    ["met5", 2381.88, 1535.44],
+    ["met5", 2382.34, 1535.44],
     ["met5", 5.06, 1495.44],
-    ["met5", 2381.88, 1495.44],
+    ["met5", 2382.34, 1495.44],
     ["met5", 5.06, 1455.44],
-    ["met5", 2381.88, 1455.44],
+    ["met5", 2382.34, 1455.44],
     ["met5", 5.06, 1415.44],
-    ["met5", 2381.88, 1415.44],
+    ["met5", 2382.34, 1415.44],
     ["met5", 5.06, 1375.44],
-    ["met5", 2381.88, 1375.44],
+    ["met5", 2382.34, 1375.44],
     ["met5", 5.06, 1335.44],
-    ["met5", 2381.88, 1335.44],
+    ["met5", 2382.34, 1335.44],
     ["met5", 5.06, 1295.44],
-    ["met5", 2381.88, 1295.44],
+    ["met5", 2382.34, 1295.44],
     ["met5", 5.06, 1255.44],
-    ["met5", 2381.88, 1255.44],
+    ["met5", 2382.34, 1255.44],
     ["met5", 5.06, 1215.44],
-    ["met5", 2381.88, 1215.44],
+    ["met5", 2382.34, 1215.44],
     ["met5", 5.06, 1175.44],
-    ["met5", 2381.88, 1175.44],
+    ["met5", 2382.34, 1175.44],
     ["met5", 5.06, 1135.44],
-    ["met5", 2381.88, 1135.44],
+    ["met5", 2382.34, 1135.44],
     ["met5", 5.06, 1095.44],
-    ["met5", 2381.88, 1095.44],
+    ["met5", 2382.34, 1095.44],
     ["met5", 5.06, 1055.44],
-    ["met5", 2381.88, 1055.44],
+    ["met5", 2382.34, 1055.44],
     ["met5", 5.06, 1015.44],
-    ["met5", 2381.88, 1015.44],
+    ["met5", 2382.34, 1015.44],
     ["met5", 5.06, 975.44],
-    ["met5", 2381.88, 975.44],
+    ["met5", 2382.34, 975.44],
     ["met5", 5.06, 935.44],
-    ["met5", 2381.88, 935.44],
+    ["met5", 2382.34, 935.44],
     ["met5", 5.06, 895.44],
-    ["met5", 2381.88, 895.44],
+    ["met5", 2382.34, 895.44],
     ["met5", 5.06, 855.44],
-    ["met5", 2381.88, 855.44],
+    ["met5", 2382.34, 855.44],
     ["met5", 5.06, 815.44],
-    ["met5", 2381.88, 815.44],
+    ["met5", 2382.34, 815.44],
     ["met5", 5.06, 775.44],
-    ["met5", 2381.88, 775.44],
+    ["met5", 2382.34, 775.44],
     ["met5", 5.06, 735.44],
-    ["met5", 2381.88, 735.44],
+    ["met5", 2382.34, 735.44],
     ["met5", 5.06, 695.44],
-    ["met5", 2381.88, 695.44],
+    ["met5", 2382.34, 695.44],
     ["met5", 5.06, 655.44],
-    ["met5", 2381.88, 655.44],
+    ["met5", 2382.34, 655.44],
     ["met5", 5.06, 615.44],
-    ["met5", 2381.88, 615.44],
+    ["met5", 2382.34, 615.44],
     ["met5", 5.06, 575.44],
-    ["met5", 2381.88, 575.44],
+    ["met5", 2382.34, 575.44],
     ["met5", 5.06, 535.44],
-    ["met5", 2381.88, 535.44],
+    ["met5", 2382.34, 535.44],
     ["met5", 5.06, 495.44],
-    ["met5", 2381.88, 495.44],
+    ["met5", 2382.34, 495.44],
     ["met5", 5.06, 455.44],
-    ["met5", 2381.88, 455.44],
+    ["met5", 2382.34, 455.44],
     ["met5", 5.06, 415.44],
-    ["met5", 2381.88, 415.44],
+    ["met5", 2382.34, 415.44],
     ["met5", 5.06, 375.44],
-    ["met5", 2381.88, 375.44],
+    ["met5", 2382.34, 375.44],
     ["met5", 5.06, 335.44],
-    ["met5", 2381.88, 335.44],
+    ["met5", 2382.34, 335.44],
     ["met5", 5.06, 295.44],
-    ["met5", 2381.88, 295.44],
+    ["met5", 2382.34, 295.44],
     ["met5", 5.06, 255.44],
-    ["met5", 2381.88, 255.44],
+    ["met5", 2382.34, 255.44],
     ["met5", 5.06, 215.44],
-    ["met5", 2381.88, 215.44],
+    ["met5", 2382.34, 215.44],
     ["met5", 5.06, 175.44],
-    ["met5", 2381.88, 175.44],
+    ["met5", 2382.34, 175.44],
     ["met5", 5.06, 135.44],
-    ["met5", 2381.88, 135.44],
+    ["met5", 2382.34, 135.44],
     ["met5", 5.06, 95.44],
-    ["met5", 2381.88, 95.44],
+    ["met5", 2382.34, 95.44],
     ["met5", 5.06, 55.44],
-    ["met5", 2381.88, 55.44],
+    ["met5", 2382.34, 55.44],
     ["met5", 5.06, 15.44],
-    ["met5", 2381.88, 15.44],
+    ["met5", 2382.34, 15.44],
 ]

@@ -1,0 +1,119 @@
+source flow/settings.tcl
+source flow/kit.tcl
+set out $::env(BACKEND_DIR)
+
+# The func round repairs setup and hold on route.odb and the shift round hold on its result.
+# Each mode is read in a session of its own, as sign-off reads it.
+set mode $::env(ECO_MODE)
+set rounds {func {route eco_func} shift {eco_func final}}
+if {![dict exists $rounds $mode]} { error "ECO_MODE is $mode, not func or shift" }
+lassign [dict get $rounds $mode] input output
+
+read_db $out/$input.odb
+apply_kit_rules
+set ::clock_tree_built 1
+foreach sdc [set ${mode}_sdc] {
+    read_sdc $sdc
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# extracted parasitics
+# The extraction reaches the timer only through a SPEF read back.
+proc read_extraction {name} {
+    global rc_rules out
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $out/$name.spef
+    read_spef $out/$name.spef
+}
+
+proc report_round {file} {
+    report_worst_slack -max -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    report_tns -digits 3 >> $file
+}
+
+read_extraction ${output}_before
+set report $out/$output.rpt
+file delete $report
+report_round $report
+
+# pins of every net before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_pins $net]
+}
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+set hold_margin 0.05
+if {$mode eq "func"} {
+    repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+
+# Every net whose pins changed, or whose cells moved or were resized, loses its wires and is
+# routed again. The rest keep their detailed routes.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $out/${output}_congestion.rpt
+
+# detailed route and antennas
+detailed_route -output_drc $out/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
+set round 0
+while {[check_antennas -report_file $out/${output}_antennas.rpt] > 0 && $round < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
+    detailed_route -output_drc $out/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
+    incr round
+}
+puts "antenna rounds: $round"
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $out/$output.odb
+write_def $out/$output.def
+
+read_extraction ${output}_after
+report_round $report
