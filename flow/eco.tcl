@@ -66,6 +66,7 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+set_placement_padding -masters {sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 detailed_placement
 
 # Every net whose pins changed, or whose cells moved or were resized, loses its wires and is

@@ -24,7 +24,14 @@ foreach inst [$block getInsts] {
     incr probes
 }
 puts "probe buffers replaced: $probes"
+
+# pin access
+# Detailed routing of the first TAPS = 2 trial stalled at 54 met1 spacing and short markers in
+# a cluster of 153 a222oi_1 cells, whose six inputs crowd met1. Each of those cells gets a free site
+# on both sides from here on.
+set dense_masters {sky130_fd_sc_hd__a222oi_1}
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+set_placement_padding -masters $dense_masters -left 1 -right 1
 detailed_placement
 
 # SRAM antenna values
