@@ -68,44 +68,16 @@ Clock trunk
 -----------
 
 clk_core enters at the middle of the south edge and passes the root clock mux
-(mux2_8), which drives a spine on met4 north through the centre gap of the bank
-row to the clock hub in the TX band. The spine is buffered with clkbuf_16 at
-most every 700 um. The ACC and SOL gates leave the spine at the lane band, and
-the TX and CAP gates and the free branch's gate at the hub. Each gate drives its
-own tree, built by clock_tree_synthesis on the gate's output net, with the SRAM
-clock pins on the same trees as the flops. The region trees are then balanced
-to one target latency at their roots.
-
-=================================================  ===========
-Budget at ss with 5% late derate                   ns
-=================================================  ===========
-Port, root mux and spine to the gate outputs       1.45
-Region tree, four levels                           1.95
-Total, against the 3.5 ns limit                    3.40
-=================================================  ===========
-
-The skew budget of 0.6 ns is 0.3 ns inside a region, 0.2 ns between regions and
-0.1 ns reserve.
-
-The trunk is built by ``flow/cts.tcl`` and measured by
-``scripts/clock_report.tcl``. On the TAPS = 2 placement, with parasitics
-estimated from placement, it misses both limits (run route-t2):
-
-======  ======  ==========  ==========  ==========
-Region  Sinks   Min (ns)    Max (ns)    Skew (ns)
-======  ======  ==========  ==========  ==========
-TX      1196    4.030       4.327       0.297
-CAP     89      4.221       4.563       0.342
-ACC     735     3.698       4.488       0.791
-SOL     1495    3.671       4.354       0.683
-free    462     3.719       4.235       0.516
-all     3979    3.671       4.563       0.892
-======  ======  ==========  ==========  ==========
-
-The trunk reaches the gate outputs at about 1.9 ns against the 1.45 ns budget,
-and the region trees have three to four levels of clkbuf_16. Balancing then
-pads every region up to the slowest one. Shallower region trees and a faster
-spine are open work.
+(mux2_8) on its pin and one clkbuf_16 in the centre gap of the bank row, which
+drives the spine on met3 and met4 to the ACC and SOL gates at the lane band and
+the TX, CAP and free gates at the hub. Each gate drives its own tree of
+clkbuf_16 roots, branches and leaves, built and balanced by ``flow/cts.tcl``.
+Cell positions, tree sizes and the budget against measured latency are in the
+specification (Godavari-HMC specification, Clock trunk). The skew budget of
+0.6 ns is 0.3 ns inside a region, 0.2 ns between regions and 0.1 ns reserve.
+``scripts/clock_report.tcl`` measures insertion delay and skew from the
+clk_core port to every clk_core register and SRAM clock pin, per region and
+overall, and fails above 3.5 ns or 0.6 ns.
 
 Power grid
 ----------

@@ -64,6 +64,17 @@ Replayed samples                               513 - TAPS            511        
 =============================================  ====================  ==========  ==========
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0f78df1, whose last change put the control unit's
+read-data registers behind a local clock gate for the idle power ratio. Its
+synthesis gives 40,124 cells, 37,549 without buffers and ties, and 333,168 um^2
+of standard cells. With the seven macros that is 1,949,634 um^2, and 46%
+utilization in a 4:3 rectangle gives a core of 2,377.3 x 1,784.3 um (die
+2,387.4 x 1,795.2 um). A later change to the RTL names, in its commit, the
+report, review or failing test that asks for it.
+
 Number formats
 --------------
 
@@ -445,6 +456,63 @@ clocked through a local gate, u_read_gate, which is open in shift and otherwise
 only while read_stage[1] is set, for the one edge at which the macro read data
 is taken.
 
+
+Clock trunk
+-----------
+
+clk_core enters at the middle of the south edge. The root clock mux (mux2_8)
+stands on the pin and drives one clkbuf_16 a quarter of the way to the hub, in
+the centre gap of the bank row. That buffer drives the spine on met3 and met4
+north past the lane band, where the ACC and SOL gates stand, to the hub, where
+the TX, CAP and free gates stand beside the core reset synchronizer. The clk_obs
+and hclk muxes stand on their own pins.
+
+==================  ==========  ==========  ===========================
+Cell                x (um)      y (um)      Master
+==================  ==========  ==========  ===========================
+u_mux_core          1193.2      8.2         mux2_8
+clk_core_spine      1189.6      236.6       clkbuf_16
+u_gate_acc          1173.9      514.1       sdlclkp_4
+u_gate_sol          1213.5      516.8       sdlclkp_4
+u_gate_tx           1163.8      930.2       sdlclkp_4
+u_gate_cap          1193.7      930.2       sdlclkp_4
+u_gate_free         1223.6      930.2       sdlclkp_4
+u_mux_obs           1202.9      8.2         mux2_8
+u_mux_hclk          1592.5      1784.3      mux2_8
+==================  ==========  ==========  ===========================
+
+Below each gate the tree is built by the clock script, not by the tree builder.
+Sinks, the SRAM clock pins among them, are split by halving the longer side of
+their box into leaf groups of at most 24 sinks within 200 um. A clkbuf_16 leaf
+buffer stands at the median of each group. In TX, CAP, ACC and SOL the leaves
+are grouped again, at most 4 within 400 um, under clkbuf_16 branch buffers, and
+the branches are shared among at most 8 clkbuf_16 roots in rows beside the gate.
+Every net then stays near 0.2 pF, which holds a stage near 0.5 ns at ss. The
+free branch, never closed, has roots and leaves only, and the control unit's
+read gate hangs on the free gate's net with a tree of one root and its leaves.
+
+Each leaf is brought to the latest leaf mean of its region by delay cells at
+its input, and each region then to the latest region mean by delay cells ahead
+of its gate. The two reset synchronizer flops of clk_core get theirs at their
+clock pins.
+
+Budget and measurement at ss, 5% late derate, latest sink (run route-t2c, after
+the tree, placement parasitics):
+
+==========================================  ===========  ===========
+Stage                                       Budget (ns)  Measured
+==========================================  ===========  ===========
+Port and root mux                           -            0.45
+Spine, at the gate inputs                   -            0.99
+Gate outputs, region balance included       1.45         1.65 to 2.00
+Region tree, leaf balance included          1.95         1.32 to 1.72
+Insertion delay, all sinks                  3.50         3.37
+Skew, all sinks                             0.60         0.35
+==========================================  ===========  ===========
+
+The gates come out 0.2 ns later than planned, since each drives up to eight
+roots, and the trees come in under their share. The routed figures per region
+are in the run records.
 
 Unit interfaces
 ---------------

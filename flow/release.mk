@@ -66,13 +66,15 @@ project-checks:
 # the full sign-off, then the project's checks, from a clean checkout
 # Sign-off's verdict is kept until the project's checks have run, and only SIGNOFF PASS passes.
 SIGNOFF_FULL := build/signoff/full
+SIGNOFF_JOBS := 12
+SIGNOFF_FLAGS ?=
 signoff:
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory gds views; then \
 	    failed=""; \
 	    mkdir -p $(dir $(SIGNOFF_FULL)); \
-	    echo "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)"; \
-	    signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log || failed=" sign-off"; \
+	    echo "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)"; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log || failed=" sign-off"; \
 	    tail -1 $(SIGNOFF_FULL).log | grep -q "^SIGNOFF PASS" || failed=" sign-off"; \
 	    $(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	else \

@@ -52,6 +52,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are replaced by scan flops at the floorplan and stitched into chains in layout, so the synthesized netlist has neither."
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "The slave answers every transfer alike: a burst is taken beat by beat, protection and locking change nothing, and SEQ and NONSEQ are told from IDLE and BUSY by HTRANS[1] alone, as the interface manual states."
+
+# crossings, func mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge_request", "bridge_acknowledge", "core_irq", "fifo_request", "u_obs_fifo.u_pointer_sync.d"]
+reason = "Two-flop synchronizers: the AHB bridge's request and acknowledge, the interrupt into hclk, the FIFO's arm enable into clk_obs and its Gray-coded write pointer into clk_core."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_obs_n", "rst_ahb_n"]
+reason = "Each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_obs_fifo.obs_alive"]
+reason = "The observation domain's reset state reaches clk_core through a two-flop reset synchronizer, which fails a capture in progress."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_fifo.storage"]
+reason = "FIFO words, read only below the synchronized Gray write pointer, so a word is settled before the pointer that releases it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_address", "bridge_write", "bridge_write_data"]
+reason = "Held by the AHB side from the request until the acknowledge, and taken by clk_core only after the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_error", "bridge_read_data"]
+reason = "Held by clk_core while the acknowledge is up, and taken by hclk only after the synchronized acknowledge."
+
 # Power is taken over sustained transmit, between the workload run's own markers. The feed
 # points, at both ends of the met5 straps on the west and east core edges, are generated:
 # flow/floorplan.tcl writes them to build/flow/floorplan/power_sources.toml.
