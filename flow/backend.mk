@@ -48,9 +48,10 @@ $(ROUTE_DB): $(BACKEND)/route.sha
 
 # timing repair on the routed database, func then shift
 $(BACKEND)/eco.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/kit.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/extract.tcl flow/kit.tcl $(SETTINGS) $(SDC))
 
 $(FINAL_DB): $(BACKEND)/eco.sha
+	$(call run,extract_route,$(BACKEND_ENV) EXTRACT_DB=route $(OPENROAD) flow/extract.tcl)
 	$(call run,eco_func,$(BACKEND_ENV) ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 	@cat $(BACKEND)/eco_func.rpt
 	$(call run,eco_shift,$(BACKEND_ENV) ECO_MODE=shift $(OPENROAD) flow/eco.tcl)

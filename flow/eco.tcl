@@ -19,13 +19,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # extracted parasitics
-# The extraction reaches the timer only through a SPEF read back.
-proc read_extraction {name} {
-    global rc_rules out
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $out/$name.spef
-    read_spef $out/$name.spef
-}
+# The input's SPEF comes from a session of its own, since the extraction leaves the router's
+# patches out of the database it runs on and the detailed router then refuses the wires.
+read_spef $out/$input.spef
 
 proc report_round {file} {
     report_worst_slack -max -digits 3 >> $file
@@ -33,7 +29,6 @@ proc report_round {file} {
     report_tns -digits 3 >> $file
 }
 
-read_extraction ${output}_before
 set report $out/$output.rpt
 file delete $report
 report_round $report
@@ -116,5 +111,8 @@ check_placement -verbose
 write_db $out/$output.odb
 write_def $out/$output.def
 
-read_extraction ${output}_after
+# the result, extracted after the database is written
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out/$output.spef
+read_spef $out/$output.spef
 report_round $report
