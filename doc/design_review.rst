@@ -107,3 +107,43 @@ Second review
      - A sample accepted as the TX gate closed was frozen in the input register
      - Ready moves to the free branch. A CLOSING state drops ready first and closes the gate only after the drain count
      - ``rxslot``
+
+Review of the read gate and the rebuilt trunk
+---------------------------------------------
+
+The local gate of the control unit's read registers and the rebuilt clk_core
+trunk were reviewed against the requirements and the specification. The review
+found no serious fault. It worked a firmware read in each cycle around a
+trigger, reads at the release of rst_core_n, scan shift and capture through the
+new gate, the enable's timing at the latch, the balance of the gate's sinks
+against the other clk_core sinks, and the trunk in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 30 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - minor
+     - The physical plan said every gate drives roots, branches and leaves, while the free gate has no branch level and the read gate hangs on its net
+     - Physical plan corrected
+     - document
+   * - T2
+     - minor
+     - The region table put all of ctrl behind the free gate
+     - Table names cap_word and bank_word behind u_read_gate
+     - document
+   * - T3
+     - minor
+     - Routed ACC skew is 0.303 ns against the 0.3 ns share inside a region, which the clock report does not check
+     - None yet. The overall skew of 0.470 ns is within 0.6 ns, and the shares are a budget, not a limit
+     - run route-t2c, clock report
+   * - T4
+     - minor
+     - Shift hold misses at ff and tt (bridge_write_data[8] to align[8], -0.060 ns at ff), since the ECO repaired shift hold at ss only. The D pins involved are not selected in shift
+     - The ECO's shift round repairs at ff
+     - sign-off ``slack``, shift mode

@@ -444,7 +444,8 @@ ACC     gram, mac lanes, u_bank0 .. u_bank3                accumulation, solve, 
                                                            firmware bank read
 SOL     solver, tap_update                                 solve, update, TAP_CLEAR and its
                                                            load
-free    ctrl, AHB bridge core side, mem_arb registers      always
+free    ctrl (cap_word and bank_word behind u_read_gate),  always
+        AHB bridge core side, mem_arb registers
 ======  =================================================  ===================================
 
 Each enable is raised at least one edge before the first edge that its region

@@ -54,6 +54,7 @@ $(FINAL_DB): $(BACKEND)/eco.sha
 	$(call run,extract_route,$(BACKEND_ENV) EXTRACT_DB=route $(OPENROAD) flow/extract.tcl)
 	$(call run,eco_func,$(BACKEND_ENV) ECO_MODE=func $(OPENROAD) flow/eco.tcl)
 	@cat $(BACKEND)/eco_func.rpt
+	$(call run,extract_eco_func,$(BACKEND_ENV) EXTRACT_DB=eco_func EXTRACT_RULES=min $(OPENROAD) flow/extract.tcl)
 	$(call run,eco_shift,$(BACKEND_ENV) ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 	@cat $(BACKEND)/final.rpt
 

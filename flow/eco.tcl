@@ -1,13 +1,18 @@
 source flow/settings.tcl
+
+# The func round repairs setup and hold at ss on route.odb, and the slew of the test nets. The
+# shift round repairs hold on its result at ff, where shift hold binds, since shift setup has
+# more than 13 ns to spare. Each mode is read in a session of its own, as sign-off reads it.
+set mode $::env(ECO_MODE)
+set rounds {func {route route eco_func} shift {eco_func eco_func_ff final}}
+if {![dict exists $rounds $mode]} { error "ECO_MODE is $mode, not func or shift" }
+lassign [dict get $rounds $mode] input parasitics output
+if {$mode eq "shift"} {
+    set slow_lib $cell_views/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    set rc_rules $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+}
 source flow/kit.tcl
 set out $::env(BACKEND_DIR)
-
-# The func round repairs setup and hold on route.odb and the shift round hold on its result.
-# Each mode is read in a session of its own, as sign-off reads it.
-set mode $::env(ECO_MODE)
-set rounds {func {route eco_func} shift {eco_func final}}
-if {![dict exists $rounds $mode]} { error "ECO_MODE is $mode, not func or shift" }
-lassign [dict get $rounds $mode] input output
 
 read_db $out/$input.odb
 apply_kit_rules
@@ -21,7 +26,7 @@ set block [ord::get_db_block]
 # extracted parasitics
 # The input's SPEF comes from a session of its own, since the extraction leaves the router's
 # patches out of the database it runs on and the detailed router then refuses the wires.
-read_spef $out/$input.spef
+read_spef $out/$parasitics.spef
 
 proc report_round {file} {
     report_worst_slack -max -digits 3 >> $file
@@ -60,6 +65,17 @@ if {$mode eq "func"} {
     repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
+
+# test nets
+# scan_en and test_mode are constant in both modes, so the repairs so far have left their slew
+# alone, while sign-off holds every pin to 0.75 ns. They are repaired with the case analysis off,
+# on placement parasitics, since repair_design stopped on the incremental global routes (RSZ-0074).
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20 -max_utilization $repair_max_utilization
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 set_placement_padding -masters {sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 detailed_placement

@@ -15,9 +15,18 @@ backend-first-pass  routing     3      -6.135     -503.8      0.116     0       
 place-t2            placement   2      -0.177     -0.199      -         -         -      core 2376 x 1784 um, 49%
 route-t2            routing     2      -0.353     -0.516      0.188     0         0      21 antenna nets left
 place-t2b           placement   2      -0.077     -0.298      -         -         -      core 2376 x 1784 um
+trunk-t2b           routing     2      -0.024     -0.024      0.424     0         54     stopped in detailed routing
+place-t2c           placement   2      -0.143     -0.554      -         -         -      core 2377 x 1784 um, 46.0%
+route-t2c           sign-off    2      +0.473     0.000       0.326     0         0      49.7% routed, 2,107,685 um^2
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
 were still being integrated. Its record is folded into ``backend-first-pass``,
 which carried that database through scan, the clock trunk and routing to show
 that the stages work.
+
+``trunk-t2b`` gives the slack after the tree and its repair; detailed routing
+stopped with 54 markers. ``place-t2c`` is the placement of the frozen RTL, whose
+record is part of ``route-t2c``. The ``route-t2c`` slack is the ECO stage's
+extraction of the routed database in ``func`` at ss, and its hold at ss; the
+sign-off figures of every mode and corner are in its record.

@@ -18,7 +18,7 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -36,6 +36,21 @@ load_ff = 10
 # the clock, reset and test pins in the func mode
 [[timing.port]]
 name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# the scan ports in the func mode, where they carry nothing and take the transmit ports' budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.3]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
