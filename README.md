@@ -74,8 +74,6 @@ build/ holds every result and is not committed.
 
 ## Status
 
-Open, each with its record or pending row:
-
 The last full sign-off (run route-t2c) passed 25 checks and failed four, each
 listed in `signoff/pending` with its figure:
 
