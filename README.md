@@ -12,7 +12,9 @@ AHB-Lite.
 
 The block is one flat level, `hmc_top`, on sky130hd with seven sky130 SRAM
 macros and a 75 MHz clk_core, with TAPS = 2 taps per basis. The RTL is frozen
-(specification, RTL freeze). It is **not signed off**: the first full pass from
+at commit 0f78df1: 40,124 cells (37,549 without buffers and ties) and
+333,168 um^2 of standard cells, which at 46% utilization give a core of
+2,377.3 x 1,784.3 um (specification, RTL freeze). It is **not signed off**: the first full pass from
 RTL to GDS (run route-t2c) routes clean, meets setup and hold in `func` at all
 three corners and the clock trunk's limits, and passes DRC and LVS, but the
 sign-off still lists the misses in `signoff/pending`.
