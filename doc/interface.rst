@@ -118,12 +118,14 @@ An access that needs clk_core while rst_core_n is asserted, as seen in hclk,
 gets ERROR after one wait state. A transfer whose address is not word aligned
 gets ERROR.
 
-The slave takes transfers from the third hclk edge after rst_ahb_n rises,
+The slave performs transfers from the third hclk edge after rst_ahb_n rises,
 because its reset is released through a two-flop synchronizer. A transfer whose
-address phase ends at the first or second edge is not seen. ahb_hreadyout is
-high in reset, as AHB-Lite requires, so such a transfer completes as OKAY with
-zero read data and a write is lost. The master must therefore drive IDLE for the
-first two cycles after the release.
+address phase ends at the first or second edge after the release gets the
+two-cycle ERROR response and has no effect, so a write there is never reported
+as done. Firmware repeats it once the reset has ended. The response registers
+(ahb_hreadyout, ahb_hresp) have no asynchronous reset. They read high and OKAY
+from the first hclk edge after rst_ahb_n falls until the release, so hclk must
+run while rst_ahb_n is low, as the minimum reset length already requires.
 
 Register map
 ------------
@@ -188,7 +190,8 @@ Bit     Name        Type   Set by
 7       TX_OPEN     RO     the TX gate is open (state not CLOSED)
 10:8    PHASE       RO     0 idle, 1 capture, 2 accumulation, 3 solve,
                            4 update (from the first solution word)
-20:16   FILL        RO     FIFO fill at the first pop of the last capture
+20:16   FILL        RO     FIFO fill at the first pop of the last capture,
+                           8 to 16, or 0 if it failed before that pop
 ======  ==========  =====  ===============================================
 
 The W1C bits of one run are all valid when DONE rises. Writing 1 to a W1C bit

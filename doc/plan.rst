@@ -253,14 +253,17 @@ When the run starts, the read pointer is loaded from the synchronized write
 pointer, which primes the FIFO. Popping starts once the fill
 (synchronized write pointer minus read pointer) reaches 8, and then one word is
 popped every cycle until the end of capture. The fill seen at the first pop is
-the primed level and is kept in STATUS.FILL.
+the primed level and is kept in STATUS.FILL. A fill above 16 cannot come from
+writes alone. It means that the write pointer went back to zero on rst_obs_n,
+which its synchronizer can show an edge before the reset itself, so such a
+level is never popped or kept, and it fails the capture.
 
 The capture fails (STATUS.CAP_FAIL) when any of these happens between the
 trigger and the last observation word:
 
 - ALIGN is below 16, or popping has not started by edge T + 5 + ALIGN
 - a popped word in the observation window has obs_valid low
-- rst_obs_n is asserted, or the FIFO would pop from empty
+- rst_obs_n is asserted, the fill is above 16, or the FIFO would pop from empty
 - the trigger edge T comes before the third clk_obs edge after rst_obs_n is
   released, because the release passes the reset synchronizer in clk_obs and a
   second synchronizer into clk_core

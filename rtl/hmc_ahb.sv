@@ -37,6 +37,8 @@ module hmc_ahb (
 
   state_t state;
   state_t state_next;
+  state_t state_taken;
+  logic   window_error;
   logic   core_ready;
   logic   acknowledge_seen;
   logic   transfer;
@@ -120,22 +122,38 @@ module hmc_ahb (
     endcase
   end
 
-  // response registers
+  // the first error cycle of a transfer that met the reset's release
+  always_ff @(posedge clk) begin
+    window_error <= ~rst_n & transfer;
+  end
+
+  assign state_taken = window_error ? ERROR_LAST : state_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
       hrdata <= '0;
       bridge_request <= 1'b0;
     end else begin
-      state <= state_next;
-      hreadyout <= (state_next == IDLE) | (state_next == ERROR_LAST);
-      hresp <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
+      state <= state_taken;
       bridge_request <= request_next;
       if (state == WAIT && acknowledge_seen && !bridge_write) begin
         hrdata <= bridge_read_data;
       end
+    end
+  end
+
+  // response registers
+  // rst_n stays low for two hclk edges after rst_ahb_n rises, and a master may start a transfer
+  // in that time. The response registers therefore have no asynchronous reset. They answer such
+  // a transfer with the two-cycle ERROR response and otherwise idle from the first edge in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hreadyout <= ~transfer;
+      hresp <= transfer | window_error;
+    end else begin
+      hreadyout <= (state_taken == IDLE) | (state_taken == ERROR_LAST);
+      hresp <= (state_taken == ERROR_FIRST) | (state_taken == ERROR_LAST);
     end
   end
 

@@ -43,6 +43,7 @@ module hmc_capture (
   logic              obs_open;
   logic              obs_close;
   logic              align_short;
+  logic              level_wrapped;
   logic signed [5:0] drift;
   logic              slip_event;
   logic              slip_pending;
@@ -116,15 +117,18 @@ module hmc_capture (
   end
 
   // prime at the start, pop from half full until the end
+  // A level above 16 is the write pointer moving back on rst_obs_n, seen before the reset
+  // itself. It fails the capture and is never taken as a fill.
   assign fifo_prime = run_start;
-  assign fifo_pop = active & ~capture_fail & (popping | fifo_level[4] | fifo_level[3]);
+  assign level_wrapped = fifo_level[4] & (fifo_level[3:0] != 4'd0);
+  assign fifo_pop = active & ~capture_fail & ~level_wrapped & (popping | fifo_level[4] | fifo_level[3]);
 
   // an empty fifo is caught here too, since the primed level is at least 8
   assign drift = $signed({1'b0, fifo_level}) - $signed({1'b0, fifo_fill});
   assign slip_event = fifo_pop & popping & ((drift > 6'sd1) | (drift < -6'sd1));
 
   assign align_short = (align < 10'd16);
-  assign fail_event = obs_reset | slip_event | (obs_window & ~(fifo_pop & fifo_head[24]));
+  assign fail_event = obs_reset | level_wrapped | slip_event | (obs_window & ~(fifo_pop & fifo_head[24]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
