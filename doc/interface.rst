@@ -125,7 +125,10 @@ two-cycle ERROR response and has no effect, so a write there is never reported
 as done. Firmware repeats it once the reset has ended. The response registers
 (ahb_hreadyout, ahb_hresp) have no asynchronous reset. They read high and OKAY
 from the first hclk edge after rst_ahb_n falls until the release, so hclk must
-run while rst_ahb_n is low, as the minimum reset length already requires.
+run while rst_ahb_n is low, as the minimum reset length already requires. The
+slave cannot tell the window from the reset itself, so a transfer presented
+while rst_ahb_n is low, which AHB-Lite does not allow, is answered with ERROR
+in the same way.
 
 Register map
 ------------
