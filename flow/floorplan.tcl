@@ -8,8 +8,8 @@ link_design $top
 apply_kit_rules
 
 # outline
-# The core holds the synthesized cells and macros at the starting utilization, in a rectangle
-# whose long side runs west to east. Its sides are whole sites and rows, and so is the margin.
+# The core is the outline frozen with the RTL, not one computed from this synthesis, so the
+# starting utilization is reported here and held to its target by the floorplan check.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set instance_area 0.0
@@ -22,15 +22,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_width [expr {sqrt($instance_area / $core_utilization / $core_aspect)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $pitch - round($size / $pitch)) > 1e-6} { error "outline side $size um is not a whole number of $pitch um" }
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "starting utilization %.2f%% (%.0f um2 of cells and macros in %.2f x %.2f um)" \
+    [expr {100 * $instance_area / ($core_width * $core_height)}] $instance_area $core_width $core_height]
 make_tracks
 odb::dbDoubleProperty_create $block synth_instance_area $instance_area
 

@@ -41,9 +41,9 @@ set synth_delay_target_ps 8000
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 10
 
-# floorplan outline
-set core_utilization 0.46
-set core_aspect 0.75
+# floorplan outline, frozen with the RTL
+set core_width 2377.28
+set core_height 1784.32
 set core_margin 5.0
 
 # macro rows, west to east, with the gap marked -

@@ -42,8 +42,6 @@ set target_edges {
 }
 
 # the flow's settings
-result [expr {$core_utilization == $target_utilization}] "setting core_utilization $core_utilization, target $target_utilization"
-result [expr {$core_aspect == $target_aspect}] "setting core_aspect $core_aspect, target $target_aspect"
 result [expr {$macro_halo == $target_halo}] "setting macro_halo $macro_halo, target $target_halo"
 result [expr {$signal_layers eq $target_signal_layers}] "setting signal_layers $signal_layers, target $target_signal_layers"
 result [expr {[lindex $clock_layers 1] eq [lindex $target_signal_layers 1]}] "setting clock_layers $clock_layers, top layer [lindex $target_signal_layers 1]"
