@@ -80,6 +80,11 @@ specification (Godavari-HMC specification, Clock trunk). The skew budget of
 ``scripts/clock_report.tcl`` measures insertion delay and skew from the
 clk_core port to every clk_core register and SRAM clock pin, per region and
 overall, and fails above 3.5 ns or 0.6 ns.
+The limits apply at ss_100C_1v60. With CLOCK_CORNER set to tt_025C_1v80 or
+ff_n40C_1v95, the report is made with that corner's cell Liberty and the
+typical or minimum extraction rules, and it fails only when it cannot be made.
+These figures are for the integrator, who balances the chip's clock against
+the block's insertion delay at each corner.
 
 Power grid
 ----------

@@ -6,7 +6,8 @@ VIEW_FILES := $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pwr.v $(VIEWS)/$(TOP).lef \
               $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 VIEWS_ENV := env BACKEND_DIR=$(BACKEND)
 
-.PHONY: views utilization clock-report-routed project-checks signoff scan-flush four-state power-ratio
+.PHONY: views utilization clock-report-routed clock-report-corners project-checks signoff scan-flush four-state \
+        power-ratio latency
 views: $(VIEWS)/SHA256SUMS
 
 $(VIEWS)/inputs.sha: $(FINAL_DB) $(SRAM_LIBS) FORCE
@@ -38,6 +39,15 @@ utilization: $(UTILIZATION_DB)
 clock-report-routed: $(FINAL_DB)
 	CLOCK_DB=$(FINAL_DB) $(OPENROAD) scripts/clock_report.tcl
 
+# clock figures at the typical and fast corners, each in its own session
+# The limits hold at the slow corner only, so these fail only when the report cannot be made.
+CLOCK_CORNERS := tt_025C_1v80 ff_n40C_1v95
+CLOCK_CORNER_REPORTS := $(CLOCK_CORNERS:%=clock-report-%)
+.PHONY: $(CLOCK_CORNER_REPORTS)
+clock-report-corners: $(CLOCK_CORNER_REPORTS)
+$(CLOCK_CORNER_REPORTS): clock-report-%: $(FINAL_DB)
+	CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$* $(OPENROAD) scripts/clock_report.tcl
+
 # shift through every chain of the final netlist
 scan-flush: $(VIEWS)/SHA256SUMS
 	NETLIST=$(VIEWS)/$(TOP).v SCAN_FLUSH_DIR=build/checks/scan_flush python3 scripts/scan_flush.py
@@ -47,13 +57,19 @@ four-state: $(VIEWS)/SHA256SUMS
 	FOUR_STATE_DIR=build/checks/four_state python3 scripts/four_state.py rtl
 	FOUR_STATE_DIR=build/checks/four_state python3 scripts/four_state.py netlist $(VIEWS)/$(TOP).v
 
+# port-to-port latency of the transmit workload, on the RTL and on the final netlist
+latency: $(VIEWS)/SHA256SUMS
+	LATENCY_DIR=build/checks/latency python3 scripts/latency.py rtl
+	LATENCY_DIR=build/checks/latency python3 scripts/latency.py netlist $(VIEWS)/$(TOP).v
+
 # idle over sustained-transmit standard-cell power on the final netlist, against 15%
 power-ratio: $(VIEWS)/SHA256SUMS
 	POWER_DB=$(FINAL_DB) POWER_NETLIST=$(VIEWS)/$(TOP).v POWER_DIR=build/checks/power_ratio scripts/power_ratio.sh
 
 # the project's own checks
 # Every check runs whatever the others give, and the target fails if any of them failed.
-PROJECT_CHECKS := clock-report clock-report-routed utilization scan-flush four-state power-ratio
+PROJECT_CHECKS := clock-report clock-report-routed $(CLOCK_CORNER_REPORTS) utilization scan-flush four-state \
+                  power-ratio latency
 project-checks:
 	@failed=""; \
 	for check in $(PROJECT_CHECKS); do \

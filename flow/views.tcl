@@ -142,6 +142,41 @@ if {$view eq "check"} {
         }
     }
     puts "abstract and [dict size $rc_corners] timing models agree on [llength $lef_pins] pins"
+
+    # each mode's SDC against the view netlist
+    # The SDC goes to the integrator alone, so every object it names must be in the netlist and
+    # no path of this machine may be left in it. read_sdc only warns on an object it cannot find,
+    # so its messages are captured and any warning fails the view.
+    read_lef $cell_lef
+    foreach master $sram_masters {
+        read_lef $sram_views/lef/$master.lef
+    }
+    read_liberty $slow_lib
+    foreach master $sram_masters {
+        read_liberty $kit_dir/$master$sram_lib_suffix
+    }
+    read_verilog $views/$top.v
+    link_design $top
+    set local_path {(/(var|opt|work|tmp|home|root|usr)/|(^|[^[:alnum:]_])build/)}
+    foreach mode $modes {
+        set sdc $views/${top}_$mode.sdc
+        set source [open $sdc]
+        set lines [split [read -nonewline $source] \n]
+        close $source
+        set number 0
+        foreach line $lines {
+            incr number
+            if {[regexp $local_path $line]} { error "$sdc line $number names a local path: $line" }
+        }
+        sta::redirect_string_begin
+        set status [catch { read_sdc $sdc } result]
+        set messages [sta::redirect_string_end]
+        puts -nonewline $messages
+        if {$status} { error "$sdc does not read: $result" }
+        set warnings [regexp -all -line {^\[(WARNING|ERROR)} $messages]
+        if {$warnings} { error "$sdc does not match $views/$top.v, $warnings STA messages" }
+        puts "$mode SDC: [llength $lines] lines match the view netlist"
+    }
     exit 0
 }
 

@@ -1,4 +1,22 @@
 source flow/settings.tcl
+
+# corner
+# The limits hold at the slow corner. The typical and fast corners are reported for the
+# integrator with their own cell views and extraction rules, and fail only when they cannot run.
+set rc_corners {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : $slow_corner}]
+if {![dict exists $rc_corners $corner]} {
+    puts "FAIL CLOCK_CORNER is $corner, not one of [dict keys $rc_corners]"
+    exit 2
+}
+set slow_lib $cell_views/lib/sky130_fd_sc_hd__$corner.lib
+set rc_rules $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_corners $corner].calibre
+foreach file [list $slow_lib $rc_rules] {
+    if {![file readable $file]} {
+        puts "FAIL cannot read $file"
+        exit 2
+    }
+}
 source flow/kit.tcl
 
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
@@ -34,10 +52,11 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 # The extraction reaches the timer only through a SPEF read back, so it is written beside the
-# database and read again.
+# database, or to CLOCK_SPEF, and read again.
 if {$routed} {
     extract_parasitics -ext_model_file $rc_rules
-    set spef [file rootname $::env(CLOCK_DB)]_clock_report.spef
+    set spef [file rootname $::env(CLOCK_DB)]_clock_report[expr {$corner eq $slow_corner ? "" : "_$corner"}].spef
+    if {[info exists ::env(CLOCK_SPEF)]} { set spef $::env(CLOCK_SPEF) }
     write_spef $spef
     read_spef $spef
     set parasitics extracted
@@ -145,7 +164,7 @@ foreach region {root TX CAP ACC SOL free} {
 }
 if {!$count} { stop "no clk_core sinks found" }
 
-puts "clk_core latency at $slow_corner, late derate, parasitics $parasitics, [llength $core_pins] register clock pins in STA"
+puts "clk_core latency at $corner, late derate, parasitics $parasitics, [llength $core_pins] register clock pins in STA"
 puts [format "%-8s %6s %6s %9s %9s %9s %9s" region sinks srams min mean max skew]
 foreach row $rows {
     puts $row
@@ -155,15 +174,19 @@ foreach line $extremes {
     puts $line
 }
 
-if {$overall_max > $insertion_limit} {
+if {$corner eq $slow_corner && $overall_max > $insertion_limit} {
     fail [format "insertion delay %.3f ns exceeds %.3f ns" $overall_max $insertion_limit]
 }
-if {$overall_max - $overall_min > $skew_limit} {
+if {$corner eq $slow_corner && $overall_max - $overall_min > $skew_limit} {
     fail [format "skew %.3f ns exceeds %.3f ns" [expr {$overall_max - $overall_min}] $skew_limit]
 }
 if {$failures} {
     puts "clock report: $failures failures"
     exit 1
+}
+if {$corner ne $slow_corner} {
+    puts "clock report at $corner: reported, the limits apply at $slow_corner only"
+    exit 0
 }
 puts "clock report: insertion and skew within [format %.2f $insertion_limit] and [format %.2f $skew_limit] ns"
 exit 0

@@ -34,12 +34,16 @@ with `-j 12`) unless another run is named.
 |---|---|---|---|
 | Transmit throughput | 1 cycle per sample | 1.000 | bench `workload` |
 | Port-to-port latency, every sample | 8 cycles, no spread | 8 to 8 | bench `workload`, `rxslot` |
+| Port-to-port latency, final netlist | 8 cycles, no spread | 8 to 8 | route-t2c, `make latency` |
 | Accumulation | at most 87 cycles per sample | 26.02 | bench `estimate` |
 | Cells (synthesis, buffers and ties left out) | about 38,000 | 37,549 | route-t2c |
 | Setup and hold, func, ss/tt/ff, routed | met | met | route-t2c, sign-off `slack` |
 | Hold, shift, routed | met | missed: -0.060 ns at ff, -0.036 ns at tt (+0.014 ns after the ECO change, trial) | route-t2c, sign-off `slack` |
 | clk_core insertion delay, all sinks, routed | 3.5 ns at most | 3.342 ns | route-t2c, `make clock-report-routed` |
 | clk_core skew, all sinks, routed | 0.6 ns at most | 0.470 ns | route-t2c, `make clock-report-routed` |
+| clk_core insertion delay and skew, routed, tt | reported | 1.822 and 0.234 ns | route-t2c, `make clock-report-corners` |
+| clk_core insertion delay and skew, routed, ff | reported | 1.200 and 0.149 ns | route-t2c, `make clock-report-corners` |
+| SDC of each mode against the view netlist | every object found, no local path | func and shift clean | route-t2c, `make views` |
 | Idle over sustained-transmit standard-cell power | 15% at most | 11.80% (2.740 of 23.227 mW) | route-t2c, `make power-ratio` |
 | Static IR drop per rail | 3% at most | 0.21% VPWR, 0.20% VGND | route-t2c, sign-off `ir` |
 | Starting utilization | 46% | 45.96% (49.69% routed) | route-t2c, `make utilization` |
@@ -63,10 +67,11 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint and layout checks, `signoff run --early` on the placed database and the floorplan rules |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make scan`, `make cts`, `make route`, `make eco`, `make gds` | the back end: scan chains, clock trunk and trees, routing, timing repair on the routed database, GDS |
-| `make views` | the hand-off views in `build/backend/views`: netlist, abstract LEF, Liberty and SPEF for ss, tt and ff, and the SDC of each mode |
+| `make views` | the hand-off views in `build/backend/views`: netlist, abstract LEF, Liberty and SPEF for ss, tt and ff, and the SDC of each mode, which is read against the view netlist and must match every object and name no local path |
 | `make signoff` | everything from a clean checkout to GDS and views, the full sign-off and the project's checks below; it passes only on SIGNOFF PASS |
 | `make clock-report`, `make clock-report-routed` | clk_core insertion delay and skew per region after the tree and on the final layout, against 3.5 and 0.6 ns |
-| `make scan-flush`, `make four-state`, `make power-ratio`, `make utilization` | the project's own checks on the final netlist |
+| `make clock-report-corners` | the same report on the final layout at tt and ff, each corner in its own session, without limits |
+| `make scan-flush`, `make four-state`, `make power-ratio`, `make latency`, `make utilization` | the project's own checks on the final netlist |
 | `make model` | the reference model's self-test, and the committed vectors against a fresh generation |
 
 `make ci` took 19 minutes on 8 threads from a clean clone. The stages of
@@ -113,6 +118,6 @@ followed it. Also open:
   budget are in the specification)
 - doc/model.rst: the reference model, the transmitter model and the vectors
 - doc/design_review.rst: the review's cases and what covers them
-- scripts/scan_flush.rst, scripts/four_state.rst, scripts/power_ratio.rst: the
-  project's own checks on the final netlist
+- scripts/scan_flush.rst, scripts/four_state.rst, scripts/power_ratio.rst,
+  scripts/latency.rst: the project's own checks on the final netlist
 - runs/: the run table and the records of runs that decided something
