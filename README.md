@@ -111,6 +111,8 @@ followed it. Also open:
 - doc/interface.rst: ports, registers and the outcome where requests meet
 - doc/physical.rst: floorplan, clock trunk and power grid (the trunk plan and its
   budget are in the specification)
+- doc/integration.rst: the block as the chip sees it (outline, pins, routing
+  over the block, power feed, clocks, resets, port budgets, test, views)
 - doc/model.rst: the reference model, the transmitter model and the vectors
 - doc/design_review.rst: the review's cases and what covers them
 - scripts/scan_flush.rst, scripts/four_state.rst, scripts/power_ratio.rst: the
