@@ -10,17 +10,38 @@ foreach master $sram_masters {
 }
 
 # design
-read_slang -D SYNTHESIS --top $top --ignore-assertions {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# register names
+# A register's output net has other names in the units it feeds, and flattening keeps the
+# first of them in alphabetical order. An attribute on the register's own net keeps its name.
+yosys proc
+setattr -set hmc_register 1 {t:$*dff*} {%co:+[Q]} w:* %i
 
 # generic synthesis
 # Multipliers are Booth coded, adder chains become carry-save trees and carry chains are
 # Kogge-Stone. Without the Kogge-Stone map the adders came out rippled, 6.8 ns over the
-# 13.3 ns period at ss before placement.
-synth -top $top -flatten -booth -arith_tree -noabc -extra-map +/choices/kogge-stone.v
+# 13.3 ns period at ss before placement. State machines keep their RTL encoding, since a
+# one-hot recoding gave u_solver.phase another reset value than the RTL's.
+synth -top $top -flatten -nofsm -booth -arith_tree -noabc -run :fine
+opt -fast -full
+memory_map
+opt -full
+
+# register set
+# From here on no flip-flop is merged with an equal one or dropped for a constant input, so the
+# netlist keeps every register of the RTL under its own name, as the RTL comparison reads it.
+# Only flops that drive nothing are removed.
+setattr -set keep 1 {t:$dff} {t:$dffe} {t:$adff} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff} {t:$aldffe} {t:$dffsr} {t:$dffsre}
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+setattr -unset keep {t:$_*DFF*}
+opt_clean
+setattr -set keep 1 {t:$_*DFF*}
+opt -fast
 opt_clean -purge
 
-# register names
+# flip-flop names
 splitnets
 yosys rename -wire {t:$_*DFF*}
 

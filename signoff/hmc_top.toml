@@ -75,7 +75,7 @@ reason = "The slave answers every transfer alike: a burst is taken beat by beat,
 # crossings, func mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["bridge_request", "bridge_acknowledge", "core_irq", "fifo_request", "u_obs_fifo.u_pointer_sync.d"]
+from = ["u_ahb.bridge_request", "u_ctrl.bridge_acknowledge", "u_ctrl.irq", "u_capture.fifo_request", "u_obs_fifo.u_pointer_sync.d"]
 reason = "Two-flop synchronizers: the AHB bridge's request and acknowledge, the interrupt into hclk, the FIFO's arm enable into clk_obs and its Gray-coded write pointer into clk_core."
 
 [[crossing]]
@@ -95,12 +95,12 @@ reason = "FIFO words, read only below the synchronized Gray write pointer, so a 
 
 [[crossing]]
 scheme = "qualified"
-from = ["bridge_address", "bridge_write", "bridge_write_data"]
+from = ["u_ahb.bridge_address", "u_ahb.bridge_write", "u_ahb.bridge_write_data"]
 reason = "Held by the AHB side from the request until the acknowledge, and taken by clk_core only after the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
-from = ["bridge_error", "bridge_read_data"]
+from = ["u_ctrl.bridge_error", "u_ctrl.bridge_read_data"]
 reason = "Held by clk_core while the acknowledge is up, and taken by hclk only after the synchronized acknowledge."
 
 # Power is taken over sustained transmit, between the workload run's own markers. The feed
