@@ -49,11 +49,26 @@ proc apply_kit_rules {} {
     close $rules_file
     set tech [[ord::get_db] getTech]
     set metal 1
+    set layer_values {}
     foreach layer_name {met1 met2 met3 met4 met5} {
         incr metal
         lassign [layer_rc $rules_lines [$tech findLayer $layer_name] $metal] resistance capacitance
         set_layer_rc -layer $layer_name -resistance $resistance -capacitance $capacitance
+        dict set layer_values $layer_name [list $resistance $capacitance]
     }
-    set_wire_rc -signal -layers {met2 met3}
+
+    # signal wires by direction, weighted by the routed layer shares
+    set wire_rc {}
+    foreach {direction shares} [list h $::signal_horizontal_shares v $::signal_vertical_shares] {
+        set resistance 0.0
+        set capacitance 0.0
+        foreach {layer_name share} $shares {
+            lassign [dict get $layer_values $layer_name] layer_resistance layer_capacitance
+            set resistance [expr {$resistance + $share * $layer_resistance}]
+            set capacitance [expr {$capacitance + $share * $layer_capacitance}]
+        }
+        lappend wire_rc -${direction}_resistance $resistance -${direction}_capacitance $capacitance
+    }
+    set_wire_rc -signal {*}$wire_rc
     set_wire_rc -clock -layers {met3 met4}
 }

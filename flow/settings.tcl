@@ -28,6 +28,14 @@ set dont_use {
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 
+# signal wire shares by direction
+# The placement estimate takes each direction's wire as this mix of layers. Routing lays 61% of
+# the horizontal wire on met1 and 83% of the vertical on met2, and met1 has seven times the
+# resistance of met3, so an estimate on met3 alone gave nets over 20 fF a fifth to a third
+# of their extracted resistance.
+set signal_horizontal_shares {met1 0.6 met3 0.4}
+set signal_vertical_shares {met2 0.8 met4 0.2}
+
 # build folders
 set top hmc_top
 # make passes its BUILD folder, so that a trial build elsewhere never writes into build/flow

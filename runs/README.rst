@@ -18,6 +18,7 @@ place-t2b           placement   2      -0.077     -0.298      -         -       
 trunk-t2b           routing     2      -0.024     -0.024      0.424     0         54     stopped in detailed routing
 place-t2c           placement   2      -0.143     -0.554      -         -         -      core 2377 x 1784 um, 46.0%
 route-t2c           sign-off    2      +0.473     0.000       0.326     0         0      49.7% routed, 2,107,685 um^2
+correlation         routing     2      -1.152     -225.998    -         0         -      first global route of cts.odb
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
