@@ -124,7 +124,7 @@ address phase ends at the first or second edge after the release gets the
 two-cycle ERROR response and has no effect, so a write there is never reported
 as done. Firmware repeats it once the reset has ended. The response registers
 (ahb_hreadyout, ahb_hresp) have no asynchronous reset. They read high and OKAY
-from the first hclk edge after rst_ahb_n falls until the release, so hclk must
+from the second hclk edge after rst_ahb_n falls until the release, so hclk must
 run while rst_ahb_n is low, as the minimum reset length already requires. The
 slave cannot tell the window from the reset itself, so a transfer presented
 while rst_ahb_n is low, which AHB-Lite does not allow, is answered with ERROR
@@ -194,7 +194,8 @@ Bit     Name        Type   Set by
 10:8    PHASE       RO     0 idle, 1 capture, 2 accumulation, 3 solve,
                            4 update (from the first solution word)
 20:16   FILL        RO     FIFO fill at the first pop of the last capture,
-                           8 to 16, or 0 if it failed before that pop
+                           8 to 16, or 0 if it failed before that pop or
+                           by rst_obs_n at the next edge
 ======  ==========  =====  ===============================================
 
 The W1C bits of one run are all valid when DONE rises. Writing 1 to a W1C bit

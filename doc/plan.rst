@@ -253,10 +253,14 @@ When the run starts, the read pointer is loaded from the synchronized write
 pointer, which primes the FIFO. Popping starts once the fill
 (synchronized write pointer minus read pointer) reaches 8, and then one word is
 popped every cycle until the end of capture. The fill seen at the first pop is
-the primed level and is kept in STATUS.FILL. A fill above 16 cannot come from
-writes alone. It means that the write pointer went back to zero on rst_obs_n,
-which its synchronizer can show an edge before the reset itself, so such a
-level is never popped or kept, and it fails the capture.
+the primed level and is kept in STATUS.FILL.
+
+The write pointer goes back to zero on rst_obs_n, and its synchronizer can show
+the jump an edge before the reset synchronizer shows the reset. A level above
+16 cannot come from writes alone, so it is never popped or kept, and it fails
+the capture. A level of 8 to 16 made by the jump looks like a primed FIFO, so a
+fill taken at the edge before the reset is seen is cleared to 0 at the next
+edge. STATUS.FILL therefore never holds a level made by the jump.
 
 The capture fails (STATUS.CAP_FAIL) when any of these happens between the
 trigger and the last observation word:
@@ -401,9 +405,11 @@ rst_core_n    16 clk_core  every clk_core register to its reset value: taps and
                            answers ERROR for every access that needs clk_core.
 rst_obs_n     16 clk_obs   FIFO write pointer and write enable cleared. A capture
               cycles       in progress fails (STATUS.CAP_FAIL)
-rst_ahb_n     16 hclk      AHB slave idle, ahb_hreadyout high, ahb_hresp OKAY,
-              cycles       ahb_irq low. A register access in flight in clk_core
-                           completes there and its response is dropped.
+rst_ahb_n     16 hclk      AHB slave idle, ahb_hreadyout high and ahb_hresp OKAY
+              cycles       from the second hclk edge, ahb_irq low. A transfer
+                           presented in reset gets ERROR. A register access in
+                           flight in clk_core completes there and its response
+                           is dropped.
 ============  ===========  =======================================================
 
 Each reset is asserted asynchronously and released through a two-flop reset

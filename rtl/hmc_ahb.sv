@@ -146,11 +146,12 @@ module hmc_ahb (
   // response registers
   // rst_n stays low for two hclk edges after rst_ahb_n rises, and a master may start a transfer
   // in that time. The response registers therefore have no asynchronous reset. They answer such
-  // a transfer with the two-cycle ERROR response and otherwise idle from the first edge in reset.
+  // a transfer with the two-cycle ERROR response, finish an ERROR that the reset cut in half, and
+  // otherwise idle from the second edge in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hreadyout <= ~transfer;
-      hresp <= transfer | window_error;
+      hresp <= transfer | window_error | (hresp & ~hreadyout);
     end else begin
       hreadyout <= (state_taken == IDLE) | (state_taken == ERROR_LAST);
       hresp <= (state_taken == ERROR_FIRST) | (state_taken == ERROR_LAST);

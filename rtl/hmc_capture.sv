@@ -44,6 +44,7 @@ module hmc_capture (
   logic              obs_close;
   logic              align_short;
   logic              level_wrapped;
+  logic              fill_taken;
   logic signed [5:0] drift;
   logic              slip_event;
   logic              slip_pending;
@@ -143,10 +144,23 @@ module hmc_capture (
       if (fifo_pop & ~popping) begin
         popping <= 1'b1;
         fifo_fill <= fifo_level;
+      end else if (fill_taken & obs_reset) begin
+        fifo_fill <= '0;
       end
       if (fail_event) begin
         capture_fail <= 1'b1;
       end
+    end
+  end
+
+  // The write pointer's jump to zero can reach this side an edge before obs_reset, and a level
+  // between 8 and 16 made by the jump looks like a primed FIFO. A fill taken at that edge is
+  // cleared when the reset shows at the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_taken <= 1'b0;
+    end else begin
+      fill_taken <= active & fifo_pop & ~popping;
     end
   end
 

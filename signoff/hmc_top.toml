@@ -72,19 +72,28 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "The slave answers every transfer alike: a burst is taken beat by beat, protection and locking change nothing, and SEQ and NONSEQ are told from IDLE and BUSY by HTRANS[1] alone, as the interface manual states."
 
+# crossings, shift mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_obs_n", "rst_ahb_n"]
+reason = "In shift the reset synchronizers are bypassed and the tester drives each reset pin on scan_clk with the shift budgets, so the pins reach their flops directly."
+
 # crossings, func mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.bridge_request", "u_ctrl.bridge_acknowledge", "u_ctrl.irq", "u_capture.fifo_request", "u_obs_fifo.u_pointer_sync.d"]
+from = ["u_ahb.bridge_request", "u_ctrl.bridge_acknowledge", "u_ctrl.irq", "u_capture.fifo_request", "u_obs_fifo.write_gray"]
 reason = "Two-flop synchronizers: the AHB bridge's request and acknowledge, the interrupt into hclk, the FIFO's arm enable into clk_obs and its Gray-coded write pointer into clk_core."
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_core_n", "rst_obs_n", "rst_ahb_n"]
 reason = "Each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain."
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["u_obs_fifo.obs_alive"]
 reason = "The observation domain's reset state reaches clk_core through a two-flop reset synchronizer, which fails a capture in progress."
 
