@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
-# The func round repairs setup and hold at ss on route.odb, and the slew of the test nets. The
-# shift round repairs hold on its result at ff, where shift hold binds, since shift setup has
+# The func round repairs setup and hold at ss on route.odb and checks the slew of the test nets.
+# The shift round repairs hold on its result at ff, where shift hold binds, since shift setup has
 # more than 13 ns to spare. Each mode is read in a session of its own, as sign-off reads it.
 set mode $::env(ECO_MODE)
 set rounds {func {route route eco_func} shift {eco_func eco_func_ff final}}
@@ -66,16 +66,6 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
 
-# test nets
-# scan_en and test_mode are constant in both modes, so the repairs so far have left their slew
-# alone, while sign-off holds every pin to 0.75 ns. They are repaired with the case analysis off,
-# on placement parasitics, since repair_design stopped on the incremental global routes (RSZ-0074).
-if {$mode eq "func"} {
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    estimate_parasitics -placement
-    repair_design -slew_margin 20 -cap_margin 20 -max_utilization $repair_max_utilization
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-}
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 set_placement_padding -masters {sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 detailed_placement
@@ -132,3 +122,43 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $out/$output.spef
 read_spef $out/$output.spef
 report_round $report
+
+# test nets on the extracted wires
+# The scan stage builds the scan_en and test_mode trees, and no later repair looks at them,
+# because both are constant in both modes. Their slew is checked here at ss with the case
+# analysis off, since sign-off holds every pin to 0.75 ns.
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set test_slew_limit 0.75
+    set failed {}
+    set test_report [open $report a]
+    foreach port {scan_en test_mode} {
+        set nets [list [[$block findBTerm $port] getNet]]
+        set pending $nets
+        set worst 0.0
+        set worst_pin none
+        set over 0
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set name "[$inst getName]/[[$iterm getMTerm] getName]"
+                set slew [get_property [get_pins $name] slew_max]
+                if {$slew > $test_slew_limit} { incr over }
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin $name
+                }
+                if {![$iterm isInputSignal] || ![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+        puts $test_report [format "%-9s worst slew %.3f ns at %s, %d pins over %.2f ns" $port $worst $worst_pin $over $test_slew_limit]
+        if {$over} { lappend failed "$port ($over pins, worst $worst_pin $worst ns)" }
+    }
+    close $test_report
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    if {[llength $failed]} { error "test net pins over $test_slew_limit ns at $slow_corner: [join $failed {, }]" }
+}

@@ -92,3 +92,8 @@ set repair_max_utilization 70
 # Repair leaves 10% of the slew and load limits, since legalizing moves cells afterwards.
 set repair_margin 10
 set repair_tns_percent 100
+
+# scan chains
+# The test nets keep 20% of the slew and load limits, since the clock tree stage and
+# routing later move their cells and lengthen their wires.
+set test_net_margin 20
