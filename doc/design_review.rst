@@ -147,3 +147,55 @@ against the other clk_core sinks, and the trunk in shift.
      - Shift hold misses at ff and tt (bridge_write_data[8] to align[8], -0.060 ns at ff), since the ECO repaired shift hold at ss only. The D pins involved are not selected in shift
      - The ECO's shift round repairs at ff
      - sign-off ``slack``, shift mode
+
+Review of the AHB reset window and the FIFO fill
+------------------------------------------------
+
+Two behaviour changes were reviewed against the requirements and the
+specification: the AHB slave's answer to a transfer in the two hclk cycles
+after rst_ahb_n rises, and STATUS.FILL on a capture that rst_obs_n fails. The
+first two rows are the faults that led to the changes, the others were found in
+the review of the changed RTL, which worked each slave state at the reset's
+assertion, the transfers at the first three edges after the release, scan,
+power-up, and rst_obs_n in each cycle around the trigger, the priming and the
+first pop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 30 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - A transfer whose address phase ended at the first or second hclk edge after rst_ahb_n rose completed as OKAY with no effect, so a write was lost without an error
+     - The response registers lose their asynchronous reset and answer such a transfer with the two-cycle ERROR response. The transfer at the third edge is performed
+     - ``reset``: a read and a write ending at each of the first three edges, at five release points in the hclk cycle
+   * - W2
+     - minor
+     - rst_obs_n falling during the priming made the FIFO level wrap above 16, and the wrapped level was popped and kept as STATUS.FILL
+     - A level above 16 is never popped or kept and fails the capture
+     - ``reset``: FILL read after rst_obs_n in each cycle from 4 before to 13 after the trigger
+   * - W3
+     - minor
+     - With the read pointer at 16 to 24, the jump leaves a level of 8 to 16, which is popped and kept as FILL an edge before obs_reset fails the capture
+     - A fill taken at the edge before obs_reset shows is cleared at the next edge
+     - ``reset`` FILL check, which does not aim at those read pointer values
+   * - W4
+     - minor
+     - An ERROR response cut by rst_ahb_n after its first cycle ended as HREADYOUT high with HRESP OKAY
+     - The response registers keep HRESP high for the second cycle in reset
+     - not covered by a test
+   * - W5
+     - minor
+     - At power-up HRESP is unknown until the second hclk edge in reset, since the window flag has no reset
+     - The interface manual states the second edge
+     - document, ``reset`` checks from the second edge
+   * - W6
+     - minor
+     - rst_ahb_n falling inside the setup window of an hclk edge reaches the D pins of the response registers, which have no asynchronous reset, so HREADYOUT can be metastable for one cycle in reset
+     - None. The master is in reset in that cycle, and an asynchronous clear from the raw pin would break the rule that a raw reset reaches only its synchronizer
+     - listed here

@@ -138,6 +138,8 @@ set overall_min 1e9
 set overall_max -1e9
 set count 0
 set extremes {}
+set region_skews {}
+set region_means {}
 foreach region {root TX CAP ACC SOL free} {
     if {![dict exists $sinks $region]} continue
     set low 1e9
@@ -159,6 +161,10 @@ foreach region {root TX CAP ACC SOL free} {
     incr count $size
     lappend rows [format "%-8s %6d %6d %9.3f %9.3f %9.3f %9.3f" $region $size $macros $low [expr {$total / $size}] $high [expr {$high - $low}]]
     lappend extremes [format "%-8s earliest %s, latest %s" $region $earliest $latest]
+    if {$region ne "root"} {
+        dict set region_skews $region [expr {$high - $low}]
+        dict set region_means $region [expr {$total / $size}]
+    }
     set overall_min [expr {min($overall_min, $low)}]
     set overall_max [expr {max($overall_max, $high)}]
 }
@@ -173,6 +179,20 @@ puts [format "%-8s %6d %6s %9.3f %9s %9.3f %9.3f" overall $count - $overall_min 
 foreach line $extremes {
     puts $line
 }
+
+# skew shares of the trunk plan
+# The plan gives 0.30 ns inside a region and 0.20 ns between the region means. They are a
+# budget under the 0.6 ns limit, so they are reported and not enforced.
+set inside_share 0.30
+set between_share 0.20
+set worst_region [lindex [lsort -stride 2 -index 1 -real -decreasing $region_skews] 0]
+set worst_skew [dict get $region_skews $worst_region]
+set means [lsort -real [dict values $region_means]]
+set spread [expr {[lindex $means end] - [lindex $means 0]}]
+puts [format "share inside a region %.2f ns: worst %s %.3f ns, %s" $inside_share $worst_region $worst_skew \
+    [expr {$worst_skew > $inside_share ? "over" : "within"}]]
+puts [format "share between region means %.2f ns: %.3f ns, %s" $between_share $spread \
+    [expr {$spread > $between_share ? "over" : "within"}]]
 
 if {$corner eq $slow_corner && $overall_max > $insertion_limit} {
     fail [format "insertion delay %.3f ns exceeds %.3f ns" $overall_max $insertion_limit]
