@@ -188,12 +188,12 @@ first pop.
      - minor
      - An ERROR response cut by rst_ahb_n after its first cycle ended as HREADYOUT high with HRESP OKAY
      - The response registers keep HRESP high for the second cycle in reset
-     - not covered by a test
+     - ``reset``: rst_ahb_n falling at six points in the first ERROR cycle of a byte access
    * - W5
      - minor
      - At power-up HRESP is unknown until the second hclk edge in reset, since the window flag has no reset
      - The interface manual states the second edge
-     - document, ``reset`` checks from the second edge
+     - document, and the ``reset`` run's idle check from the second edge in reset
    * - W6
      - minor
      - rst_ahb_n falling inside the setup window of an hclk edge reaches the D pins of the response registers, which have no asynchronous reset, so HREADYOUT can be metastable for one cycle in reset
