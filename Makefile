@@ -127,6 +127,34 @@ check-floorplan: $(GLOBAL_DB)
 	    echo "FAIL the power sources in $(SIGNOFF_CONFIG) differ from the floorplan's $(BUILD)/floorplan/power_sources.toml" >&2; exit 1; fi
 	@echo "power sources in $(SIGNOFF_CONFIG) match the floorplan: $$(wc -l < $(BUILD)/floorplan/sources.signoff) points"
 
+# mutation proofs
+# Each proof compares a unit with a copy that carries one mutation, written here by sed. The
+# copy must differ from its source in exactly the module name and the mutated line, so a sed
+# that no longer matches stops the target instead of proving the unit against itself.
+FORMAL := build/formal
+SBY := sby -f
+
+define mutant_check
+	@test "$$(diff $(1) $(2) | grep -c '^>')" = 2 || { echo "proofs: the mutation of $(1) did not apply to $(2)" >&2; exit 1; }
+endef
+
+.PHONY: proofs
+proofs:
+	@mkdir -p $(FORMAL)
+	@sed -e 's/^module hmc_ctrl #(/module hmc_ctrl_mutant #(/' \
+	    -e 's/^      if (write_ok & is_tap_acc) begin$$/      if (!(write_ok \& is_tap_acc)) begin/' \
+	    rtl/hmc_ctrl.sv > $(FORMAL)/hmc_ctrl_mutant.sv
+	$(call mutant_check,rtl/hmc_ctrl.sv,$(FORMAL)/hmc_ctrl_mutant.sv)
+	@start=$$(date +%s); \
+	for job in acc_write:bridge acc_write:free_bridge; do \
+	    file=$${job%%:*}; task=$${job##*:}; \
+	    if (cd formal && $(SBY) -d ../$(FORMAL)/$${file}_$$task $$file.sby $$task) > $(FORMAL)/$${file}_$$task.log 2>&1; \
+	    then status=0; else status=1; fi; \
+	    grep "DONE" $(FORMAL)/$${file}_$$task.log | tail -1 | sed "s/^.*DONE/$$file $$task:/" || true; \
+	    [ $$status -eq 0 ] || { echo "proofs: $$file $$task did not give its expected result, see $(FORMAL)/$${file}_$$task.log" >&2; exit 1; }; \
+	done; \
+	echo "proofs $$(( $$(date +%s) - start )) s"
+
 clean:
 	rm -rf $(BUILD)
 

@@ -147,3 +147,87 @@ against the other clk_core sinks, and the trunk in shift.
      - Shift hold misses at ff and tt (bridge_write_data[8] to align[8], -0.060 ns at ff), since the ECO repaired shift hold at ss only. The D pins involved are not selected in shift
      - The ECO's shift round repairs at ff
      - sign-off ``slack``, shift mode
+
+Mutation survivors
+------------------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in the
+control logic. Each mutant that no testbench run caught is listed below with
+its answer, a testbench check derived from the specification or a formal
+equivalence proof of the unit with and without the mutation. The proofs are run
+by ``make proofs``, which fails when a proof fails or is undecided. It takes
+about 10 minutes (9 min 25 s for the proof and 41 s for its failing task with
+abc pdr), so it is kept out of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 40 22
+
+   * - Mutant
+     - Place
+     - Answer
+     - Result
+   * - 2
+     - hmc_capture, line 124: ``active`` stuck at 1 in the pop enable
+     - None. A proof of the capture unit with the observation FIFO stayed undecided
+     - survivor
+   * - 5
+     - hmc_ctrl, line 470: capture enable of ``acc_write_index`` and ``acc_write_data`` inverted
+     - Proof ``acc_write``, task ``bridge``, under the bridge handshake
+     - equivalent under the assumptions
+   * - 24
+     - hmc_gram, line 219: ``acc_done`` has no reset
+     - Testbench run ``idle``, core reset at the end of an accumulation
+     - caught
+   * - 91
+     - hmc_ctrl, line 490: ``command_clear`` stuck at 1 in the SOL enable
+     - Testbench run ``idle``, region gates while idle
+     - caught
+
+Mutant 2 lets the capture unit pop the observation FIFO outside a capture.
+The extra pops only move the FIFO's read pointer, which the prime at the start
+of every run reloads before any word is used (Godavari-HMC specification,
+Observation FIFO), so no test can see it. Its proof takes the capture unit and
+the observation FIFO together, with both clocks and both resets free, and
+compares every signal that leaves the pair, the observation write data only
+with its write strobe. With abc pdr it was still undecided after 10 minutes,
+and after 8 minutes with the data inputs held at zero, so the mutant stays a
+survivor and the proof is not part of ``make proofs``.
+
+Mutant 5 takes the accumulator index and data one cycle before the write
+strobe. The values differ only if the bridge's address or write data change in
+the cycle before the write, which the bridge never does, so the proof holds
+the bridge's handshake (Godavari-HMC interface, AHB transfers) as these
+assumptions on what clk_core samples:
+
+- a request rises only while the acknowledge is low
+- outside a core reset, a request stays up until the acknowledge rises
+- address, direction and write data hold while a request is up
+
+The index and data are compared only with the strobe, as hmc_tap_update takes
+them. The assumptions rest on hclk being slower than clk_core and do not cover
+an AHB reset that cuts a request off while a master keeps driving transfers,
+since the address register then follows the bus.
+
+Mutant 24 keeps ``acc_done`` high through a core reset that falls in the cycle
+after the last accumulation write. The next run then ends its accumulation at
+the first edge, although a run takes 511 x 26 accumulation cycles
+(Godavari-HMC specification, Cycle figures) and a core reset leaves the engine
+idle (Clock domains and resets). The ``idle`` run finds that cycle from a run
+that a held trigger starts as soon as the one before ends, resets the core
+there and one cycle either side, and checks that the next run is still in
+accumulation 1,000 cycles after its capture.
+
+Mutant 91 holds the SOL gate open. Each region gate is open only while its
+users need it (Godavari-HMC specification, Regions and gate enables), and in
+the ``idle`` run's quiet window, after reset with rx_slot high, none of those
+conditions holds. The run checks that the enable of every region gate stays
+low for the 1,500 cycles of the window. The enables are read at the gate cells
+through a bound watcher. Gate-level simulation flattens the cells into
+expressions that no bind reaches, so on the netlists the run notes that the
+gate enables were not checked and the check runs on the RTL and the mutants
+only.
+
+The proof has a task that must fail, to show that the miter can fail. It is
+the same mutant without the bridge assumptions, and abc pdr finds a
+counterexample at step 7.
