@@ -1,15 +1,15 @@
 source flow/settings.tcl
 
 # The func round repairs setup and hold at ss on route.odb, and the slew of the test nets. The
-# shift round repairs hold on its result at ff, where shift hold binds, since shift setup has
-# more than 13 ns to spare. Each mode is read in a session of its own, as sign-off reads it.
+# shift round repairs hold on its result with ss and ff loaded together, since shift hold binds
+# at ff while the slew limit binds at ss. Each mode is read in a session of its own.
 set mode $::env(ECO_MODE)
-set rounds {func {route route eco_func} shift {eco_func eco_func_ff final}}
+set rounds {func {route route eco_func} shift {eco_func {ss eco_func ff eco_func_ff} final}}
 if {![dict exists $rounds $mode]} { error "ECO_MODE is $mode, not func or shift" }
 lassign [dict get $rounds $mode] input parasitics output
 if {$mode eq "shift"} {
-    set slow_lib $cell_views/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-    set rc_rules $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+    set corner_libs [dict create ss $slow_lib ff $cell_views/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+    set corner_rules [dict create ss $rc_rules ff $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 }
 source flow/kit.tcl
 set out $::env(BACKEND_DIR)
@@ -26,12 +26,22 @@ set block [ord::get_db_block]
 # extracted parasitics
 # The input's SPEF comes from a session of its own, since the extraction leaves the router's
 # patches out of the database it runs on and the detailed router then refuses the wires.
-read_spef $out/$parasitics.spef
+if {[info exists corner_libs]} {
+    dict for {corner spef} $parasitics {
+        read_spef -corner $corner $out/$spef.spef
+    }
+} else {
+    read_spef $out/$parasitics.spef
+}
 
 proc report_round {file} {
+    global corner_libs
     report_worst_slack -max -digits 3 >> $file
     report_worst_slack -min -digits 3 >> $file
     report_tns -digits 3 >> $file
+    if {[info exists corner_libs]} {
+        report_corners $file
+    }
 }
 
 set report $out/$output.rpt
@@ -60,11 +70,16 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
-set hold_margin 0.05
 if {$mode eq "func"} {
+    set hold_margin 0.05
     repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
+} else {
+    # Every corner that shift hold is signed off at is loaded here, so the margin covers only the
+    # difference to sign-off's own extraction. Shift setup has more than 13 ns to spare.
+    set hold_margin 0.03
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
 
 # test nets
 # scan_en and test_mode are constant in both modes, so the repairs so far have left their slew
@@ -128,7 +143,18 @@ write_db $out/$output.odb
 write_def $out/$output.def
 
 # the result, extracted after the database is written
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out/$output.spef
-read_spef $out/$output.spef
-report_round $report
+if {[info exists corner_libs]} {
+    dict for {corner rules} $corner_rules {
+        set spef [expr {$corner eq "ss" ? $output : "${output}_$corner"}]
+        extract_parasitics -ext_model_file $rules
+        write_spef $out/$spef.spef
+        read_spef -corner $corner $out/$spef.spef
+    }
+    report_round $report
+    report_net_slews [dict keys $touched] ss $report
+} else {
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $out/$output.spef
+    read_spef $out/$output.spef
+    report_round $report
+}

@@ -4,14 +4,26 @@ foreach master $sram_masters {
     read_lef $sram_views/lef/$master.lef
 }
 
-read_liberty $slow_lib
-foreach master $sram_masters {
-    read_liberty $kit_dir/$master$sram_lib_suffix
+# The SRAMs have a typical view only, so every corner takes that one.
+if {[info exists corner_libs]} {
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner lib} $corner_libs {
+        read_liberty -corner $corner $lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit_dir/$master$sram_lib_suffix
+        }
+    }
+} else {
+    read_liberty $slow_lib
+    foreach master $sram_masters {
+        read_liberty $kit_dir/$master$sram_lib_suffix
+    }
 }
 
 # wire parasitics from the extraction rules
-# The max rules are the ones sign-off extracts the slow corner with. Each layer takes its resistance
-# at minimum width and its ground and coupling capacitance to neighbours on both adjacent tracks.
+# The max rules are the ones sign-off extracts the slow corner with, and the min rules the fast one.
+# Each layer takes its resistance at minimum width and its ground and coupling capacitance to
+# neighbours on both adjacent tracks.
 proc rules_table {lines metal kind} {
     set start [lsearch -exact $lines "Metal $metal $kind 0"]
     if {$start < 0} { error "no table 'Metal $metal $kind 0' in the extraction rules" }
@@ -41,19 +53,44 @@ proc layer_rc {lines layer metal} {
 
 # cell rules and wire parasitics, once a design is loaded
 proc apply_kit_rules {} {
-    global rc_rules dont_use
+    global rc_rules corner_rules dont_use
     set_dont_use $dont_use
 
-    set rules_file [open $rc_rules]
-    set rules_lines [split [read $rules_file] \n]
-    close $rules_file
     set tech [[ord::get_db] getTech]
-    set metal 1
-    foreach layer_name {met1 met2 met3 met4 met5} {
-        incr metal
-        lassign [layer_rc $rules_lines [$tech findLayer $layer_name] $metal] resistance capacitance
-        set_layer_rc -layer $layer_name -resistance $resistance -capacitance $capacitance
+    set rules_by_corner [expr {[info exists corner_rules] ? $corner_rules : [list {} $rc_rules]}]
+    dict for {corner rules} $rules_by_corner {
+        set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        set rules_file [open $rules]
+        set rules_lines [split [read $rules_file] \n]
+        close $rules_file
+        set metal 1
+        foreach layer_name {met1 met2 met3 met4 met5} {
+            incr metal
+            lassign [layer_rc $rules_lines [$tech findLayer $layer_name] $metal] resistance capacitance
+            set_layer_rc {*}$scope -layer $layer_name -resistance $resistance -capacitance $capacitance
+        }
+        set_wire_rc {*}$scope -signal -layers {met2 met3}
+        set_wire_rc {*}$scope -clock -layers {met3 met4}
     }
-    set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers {met3 met4}
+}
+
+# slacks and clock latency by corner
+proc report_corners {file} {
+    global corner_libs
+    foreach corner [dict keys $corner_libs] {
+        set scene [sta::find_scene $corner]
+        set channel [open $file a]
+        foreach side {max min} {
+            puts $channel "$corner worst slack $side [sta::format_time [sta::worst_slack_scene $scene $side] 3]"
+        }
+        close $channel
+        report_clock_latency -scenes $corner -digits 3 >> $file
+    }
+}
+
+# worst slew of each net at one corner
+proc report_net_slews {nets corner file} {
+    foreach net [lsort $nets] {
+        report_check_types -max_slew -scenes $corner -net [get_nets $net] -digits 3 >> $file
+    }
 }
