@@ -75,9 +75,9 @@ if {$mode eq "func"} {
     repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
 } else {
-    # Every corner that shift hold is signed off at is loaded here, so the margin covers only the
-    # difference to sign-off's own extraction. Shift setup has more than 13 ns to spare.
-    set hold_margin 0.03
+    # The margin covers the move from the repair's estimated wires to the detailed routes, which
+    # cost 0.04 ns at ff on a resized hold buffer. Shift setup has more than 13 ns to spare.
+    set hold_margin 0.05
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 }
 
