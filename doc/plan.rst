@@ -67,12 +67,19 @@ Replayed samples                               513 - TAPS            511        
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0f78df1, whose last change put the control unit's
-read-data registers behind a local clock gate for the idle power ratio. Its
-synthesis gives 40,124 cells, 37,549 without buffers and ties, and 333,168 um^2
-of standard cells. With the seven macros that is 1,949,634 um^2, and 46%
-utilization in a 4:3 rectangle gives a core of 2,377.3 x 1,784.3 um (die
-2,387.4 x 1,795.2 um). A later change to the RTL names, in its commit, the
+The outline was fixed from the synthesis of commit 0f78df1, the first frozen
+RTL, which gave 333,168 um^2 of standard cells. With the seven macros that is
+1,949,634 um^2, and 46% utilization in a 4:3 rectangle gives a core of
+2,377.28 x 1,784.32 um in whole sites and rows (die 2,387.4 x 1,795.2 um). The
+floorplan takes these figures as they stand and no longer derives them from a
+new synthesis.
+
+The RTL is now frozen at commit f38bbc4. Its two changes since 0f78df1 answer
+the review of the AHB reset window and the FIFO fill (design review, cases W1
+to W4). Synthesis, which keeps every register under its RTL name and every
+state machine in its RTL encoding, gives 40,228 cells, 37,648 without buffers
+and ties, and 331,895 um^2 of standard cells, which is 45.93% of the fixed
+core with the macros. A later change to the RTL names, in its commit, the
 report, review or failing test that asks for it.
 
 Number formats

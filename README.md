@@ -12,12 +12,11 @@ AHB-Lite.
 
 The block is one flat level, `hmc_top`, on sky130hd with seven sky130 SRAM
 macros and a 75 MHz clk_core, with TAPS = 2 taps per basis. The RTL is frozen
-at commit 0f78df1: 40,124 cells (37,549 without buffers and ties) and
-333,168 um^2 of standard cells, which at 46% utilization give a core of
-2,377.3 x 1,784.3 um (specification, RTL freeze). It is **not signed off**: the first full pass from
-RTL to GDS (run route-t2c) routes clean, meets setup and hold in `func` at all
-three corners and the clock trunk's limits, and passes DRC and LVS, but the
-sign-off still lists the misses in `signoff/pending`.
+at commit f38bbc4: 40,228 cells (37,648 without buffers and ties) and
+331,895 um^2 of standard cells, 45.93% of the core of 2,377.28 x 1,784.32 um
+that was fixed at the first freeze (specification, RTL freeze). It is **not
+signed off** until a full run of `make signoff` gives SIGNOFF PASS; the status
+below names the run.
 
 ![routed layout](runs/route-t2c/layout.png)
 
@@ -35,7 +34,7 @@ with `-j 12`) unless another run is named.
 | Transmit throughput | 1 cycle per sample | 1.000 | bench `workload` |
 | Port-to-port latency, every sample | 8 cycles, no spread | 8 to 8 | bench `workload`, `rxslot` |
 | Port-to-port latency, final netlist | 8 cycles, no spread | 8 to 8 | route-t2c, `make latency` |
-| Accumulation | at most 87 cycles per sample | 26.02 | bench `estimate` |
+| Accumulation | at most 27 cycles per sample | 26.02 | bench `estimate` |
 | Cells (synthesis, buffers and ties left out) | about 38,000 | 37,549 | route-t2c |
 | Setup and hold, func, ss/tt/ff, routed | met | met | route-t2c, sign-off `slack` |
 | Hold, shift, routed | met | missed: -0.060 ns at ff, -0.036 ns at tt (+0.014 ns after the ECO change, trial) | route-t2c, sign-off `slack` |
