@@ -220,7 +220,7 @@ abc pdr), so it is kept out of CI.
      - Answer
      - Result
    * - 2
-     - hmc_capture, line 124: ``active`` stuck at 1 in the pop enable
+     - hmc_capture, line 125: ``active`` stuck at 1 in the pop enable
      - None. A proof of the capture unit with the observation FIFO stayed undecided
      - survivor
    * - 5
@@ -231,10 +231,14 @@ abc pdr), so it is kept out of CI.
      - hmc_gram, line 219: ``acc_done`` has no reset
      - Testbench run ``idle``, core reset at the end of an accumulation
      - caught
+   * - 26
+     - hmc_capture, line 163: ``active & fifo_pop`` inverted in ``fill_taken``
+     - Testbench run ``reset``, write pointer jump in the priming
+     - caught
    * - 91
      - hmc_ctrl, line 490: ``command_clear`` stuck at 1 in the SOL enable
-     - Testbench run ``idle``, region gates while idle
-     - caught
+     - None. The mutant changes no port
+     - survivor
 
 Mutant 2 lets the capture unit pop the observation FIFO outside a capture.
 The extra pops only move the FIFO's read pointer, which the prime at the start
@@ -270,15 +274,21 @@ that a held trigger starts as soon as the one before ends, resets the core
 there and one cycle either side, and checks that the next run is still in
 accumulation 1,000 cycles after its capture.
 
-Mutant 91 holds the SOL gate open. Each region gate is open only while its
-users need it (Godavari-HMC specification, Regions and gate enables), and in
-the ``idle`` run's quiet window, after reset with rx_slot high, none of those
-conditions holds. The run checks that the enable of every region gate stays
-low for the 1,500 cycles of the window. The enables are read at the gate cells
-through a bound watcher. Gate-level simulation flattens the cells into
-expressions that no bind reaches, so on the netlists the run notes that the
-gate enables were not checked and the check runs on the RTL and the mutants
-only.
+Mutant 26 stops the capture unit from marking the edge of its first pop, so a
+fill taken from a level that the write pointer's jump made is kept when the
+observation reset is seen at the next edge. STATUS.FILL must then read 0
+(Godavari-HMC specification, Observation FIFO). The ``reset`` run clears the
+write pointer with rst_obs_n before the trigger and waits 17 to 27 clk_obs
+edges, which loads the read pointer with 14 to 24 at the priming. A second
+rst_obs_n of 16 clk_obs cycles then falls about three clk_core edges after the
+trigger, before the fill reaches 8. Each of these captures must fail with DONE
+set, the taps untouched and FILL at 0. Under the mutant the waits of 19 to 27
+edges leave FILL at 16 down to 8.
+
+Mutant 91 holds the SOL gate open whenever the core is out of reset, so the
+solver region takes clock edges while the engine is idle. No port differs
+under the mutant in any testbench run, and the testbench observes the design
+only at its ports, so the mutant stays a survivor.
 
 The proof has a task that must fail, to show that the miter can fail. It is
 the same mutant without the bridge assumptions, and abc pdr finds a
