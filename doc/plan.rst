@@ -531,6 +531,21 @@ The gates come out 0.2 ns later than planned, since each drives up to eight
 roots, and the trees come in under their share. The routed figures per region
 are in the run records.
 
+The 0.6 ns skew limit is shared out as follows. The clock report
+(``scripts/clock_report.tcl``) gives each figure at ss with the late derate, on
+extracted parasitics once the design is routed. The shares are a budget under
+the limit, so the report states where a share is exceeded and holds only the
+limit itself.
+
+==========================================  ===========
+Share of the skew                           Budget (ns)
+==========================================  ===========
+Inside a region (latest minus earliest)     0.30
+Between the region means                    0.20
+Reserve                                     0.10
+All clk_core sinks, the limit               0.60
+==========================================  ===========
+
 Unit interfaces
 ---------------
 
