@@ -17,7 +17,7 @@ SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_LIBS := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
              $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SETTINGS := flow/settings.tcl
-SDC := constraints/func.sdc constraints/shift.sdc
+SDC := constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb

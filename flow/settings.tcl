@@ -87,7 +87,7 @@ set strap_pitch_met5 40.0
 set strap_offset_met5 10.0
 
 # constraints by mode
-set func_sdc {constraints/func.sdc}
+set func_sdc {constraints/func.sdc constraints/func_scan.sdc}
 set shift_sdc {constraints/shift.sdc}
 
 # placement

@@ -39,7 +39,37 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
-# the scan ports in the func mode, where they carry nothing and take the transmit ports' budgets
+# the scan ports in the func mode, where they carry nothing and take the budgets of their
+# chain's clock: the observation input for chain 6, the AHB port for chain 7, the transmit
+# ports for the rest
+[[timing.port]]
+name = "scan_in[6]"
+modes = ["func"]
+input_ns = [0.0, 6.7]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[6]"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 9.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
