@@ -253,15 +253,20 @@ obs_valid, obs_i, obs_q                    func    clk_obs    6.7
 AHB inputs (ahb_hsel to ahb_hwdata)        func    hclk       10.0
 ahb_hreadyout, ahb_hresp, ahb_hrdata,      func    hclk               9.0
 ahb_irq
-scan_in                                    func    clk_core   5.3
-scan_out                                   func    clk_core           6.0
+scan_in[0] to scan_in[5]                   func    clk_core   5.3
+scan_out[0] to scan_out[5]                 func    clk_core           6.0
+scan_in[6]                                 func    clk_obs    6.7
+scan_out[6]                                func    clk_obs            6.0
+scan_in[7]                                 func    hclk       10.0
+scan_out[7]                                func    hclk               9.0
 scan_in, resets, functional inputs         shift   scan_clk   10.0
 every output                               shift   scan_clk           10.0
 =========================================  ======  =========  ======  =======
 
-In ``func`` the scan ports carry nothing, because scan_en is held low. They
-take the budgets of the transmit ports on the same clock so that every port is
-timed. The clock pins carry no budget, and test_mode and scan_en are held constant
+In ``func`` the scan ports carry nothing, because scan_en is held low. Each
+takes the clock of its chain and the budgets of that clock's functional
+interface, so that every port is timed and no path to or from it crosses
+between clocks. The clock pins carry no budget, and test_mode and scan_en are held constant
 in each mode.
 
 Every budget is counted from the clock edge as it reaches the block's
@@ -407,10 +412,6 @@ half a slot.
 
 The timing models describe ``func`` only. ``shift`` is given by its SDC view,
 and no mode times a capture cycle (test_mode 1 with scan_en 0).
-
-The ``func`` SDC view is read from the ``func`` constraints alone, so it
-carries no budget on the scan ports. Only sign-off adds the scan ports' ``func``
-budgets of Port timing.
 
 The ``func`` constraints drive the clock pins from buf_2 as well, and the
 timing models count that cell's delay and slew into every clock's arrival.
