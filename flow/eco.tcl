@@ -137,6 +137,9 @@ while {[check_antennas -report_file $out/${output}_antennas.rpt] > 0 && $round <
 puts "antenna rounds: $round"
 
 # fill
+# As in the route stage, the a222oi_1 sites are dropped before the check, since later cells
+# may stand in them.
+set_placement_padding -masters {sky130_fd_sc_hd__a222oi_1} -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

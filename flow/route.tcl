@@ -109,6 +109,9 @@ while {[check_antennas -report_file $out/route_antennas.rpt] > 0 && $round < 3} 
 puts "antenna rounds after detailed routing: $round"
 
 # fill
+# The a222oi_1 sites served the router only, and a cell placed since may stand in one, which
+# check_placement would take for a padding fault (DPL-0033). The tie cells keep theirs.
+set_placement_padding -masters $dense_masters -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
