@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# The func round repairs setup, hold and slew at ss on route.odb and reports the test nets. The
+# The func round repairs setup and hold at ss on route.odb, and the test nets' slew. The
 # shift round repairs hold on its result with ss and ff loaded together, since shift hold binds
 # at ff while the slew limit binds at ss. Each mode is read in a session of its own.
 set mode $::env(ECO_MODE)
@@ -81,15 +81,40 @@ if {$mode eq "func"} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 }
 
-# slew on every net, the test nets included
+# test nets
 # The scan stage builds the scan_en and test_mode trees, and the case analysis keeps every later
-# repair off them. A last repair with it lifted takes in what routing added to them and to the
-# other nets, on placement parasitics, since repair_design stopped on the incremental global
-# routes (RSZ-0074).
+# repair off them. A last repair with it lifted takes in what routing added to them, on
+# placement parasitics, since repair_design stopped on the incremental global routes (RSZ-0074).
+# Every other net is held: a slew repair of all nets here put a buffer on a routed net of many
+# pins, whose new route then found a flop's RESET_B without an access point (DRT-1231).
 if {$mode eq "func"} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     estimate_parasitics -placement
+    set test_nets {}
+    foreach port {scan_en test_mode} {
+        set pending [list [[$block findBTerm $port] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            dict set test_nets $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[dict exists $test_nets $net] || [$net isDoNotTouch] || [$net isSpecial]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
     repair_design -slew_margin 20 -cap_margin 20 -max_utilization $repair_max_utilization
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
