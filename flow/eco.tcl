@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# The func round repairs setup and hold at ss on route.odb, and the test nets' slew. The
+# The func round repairs setup and hold at ss on route.odb and reports the test nets. The
 # shift round repairs hold on its result with ss and ff loaded together, since shift hold binds
 # at ff while the slew limit binds at ss. Each mode is read in a session of its own.
 set mode $::env(ECO_MODE)
@@ -81,45 +81,9 @@ if {$mode eq "func"} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 }
 
-# test nets
-# The scan stage builds the scan_en and test_mode trees, and the case analysis keeps every later
-# repair off them. A last repair with it lifted takes in what routing added to them, on
-# placement parasitics, since repair_design stopped on the incremental global routes (RSZ-0074).
-# Every other net is held: a slew repair of all nets here put a buffer on a routed net of many
-# pins, whose new route then found a flop's RESET_B without an access point (DRT-1231).
-if {$mode eq "func"} {
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    estimate_parasitics -placement
-    set test_nets {}
-    foreach port {scan_en test_mode} {
-        set pending [list [[$block findBTerm $port] getNet]]
-        while {[llength $pending]} {
-            set pending [lassign $pending net]
-            dict set test_nets $net 1
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-                }
-            }
-        }
-    }
-    set held {}
-    foreach net [$block getNets] {
-        if {[dict exists $test_nets $net] || [$net isDoNotTouch] || [$net isSpecial]} continue
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-    repair_design -slew_margin 20 -cap_margin 20 -max_utilization $repair_max_utilization
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-}
-
+# The a222oi_1 sites of the route stage are not restored here. The route stage gave them up
+# before its fill, so a neighbour may stand in one, and legalizing would move that cell.
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-set_placement_padding -masters {sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 detailed_placement
 
 # Every net whose pins changed, or whose cells moved or were resized, loses its wires and is
@@ -162,9 +126,6 @@ while {[check_antennas -report_file $out/${output}_antennas.rpt] > 0 && $round <
 puts "antenna rounds: $round"
 
 # fill
-# As in the route stage, the a222oi_1 sites are dropped before the check, since later cells
-# may stand in them.
-set_placement_padding -masters {sky130_fd_sc_hd__a222oi_1} -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
