@@ -116,7 +116,32 @@ puts "nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $out/${output}_congestion.rpt
 
 # detailed route and antennas
-detailed_route -output_drc $out/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router can stop on a pin of an untouched net that finds no access point beside the wires
+# that stay (DRT-1231), as u_ctrl.align[3]/RESET_B did on the routed database of the release
+# run with no net changed. The net of each pin it names loses its wires as well and the route
+# runs again. The names are read from this session's log, which the make recipe writes.
+set log $out/eco_$mode.log
+set attempts 0
+while {[catch {detailed_route -output_drc $out/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || [incr attempts] > 3 || ![file exists $log]} { error $message }
+    set channel [open $log]
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $channel]]]
+    close $channel
+    set cleared 0
+    foreach line $pins {
+        regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "route attempt $attempts: wires of $cleared nets cleared for pins without access"
+    if {!$cleared} { error $message }
+}
 set round 0
 while {[check_antennas -report_file $out/${output}_antennas.rpt] > 0 && $round < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
