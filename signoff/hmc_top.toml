@@ -84,6 +84,15 @@ output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
+# registers on port paths that sit on another tree than the port's mean
+[[timing.offset]]
+name = ["u_reset_obs.stage1*"]
+reason = "The first flop of scan chain 6 is on a port path only through its scan input from scan_in[6], which func never selects. It is the clk_obs reset synchronizer on the ungated clk_obs root, so it is clocked about 1 ns ahead of the FIFO storage that sets the clk_obs mean."
+
+[[timing.offset]]
+name = ["u_obs_fifo.storage*", "u_obs_fifo.write_pointer*", "u_obs_fifo.write_gray*"]
+reason = "In shift every tree runs from scan_clk, and the observation inputs and rst_obs_n reach the FIFO's write side (storage and pointers) behind its own gate on the clk_obs tree, which is not balanced to the clk_core trees because the two clocks never meet in func. It arrives 1.24 ns after the shift mean, against the 10 ns shift budgets of the observation pins."
+
 [[timing.macro_pin]]
 name = [
     "u_cap_*.u_macro/addr0*", "u_cap_*.u_macro/addr1*", "u_cap_*.u_macro/wmask0*",
