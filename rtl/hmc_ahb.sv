@@ -127,7 +127,13 @@ module hmc_ahb (
     window_error <= ~rst_n & transfer;
   end
 
-  assign state_taken = window_error ? ERROR_LAST : state_next;
+  always_comb begin
+    if (window_error) begin
+      state_taken = ERROR_LAST;
+    end else begin
+      state_taken = state_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

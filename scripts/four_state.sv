@@ -151,9 +151,17 @@ module four_state;
     look("tx_out_q", tx_out_q);
   end
 
+  // The AHB response registers have no asynchronous reset and hold their reset values from the
+  // second hclk edge in reset (Godavari-HMC interface, AHB transfers), so the first two sampled
+  // edges with rst_ahb_n low are left out for them.
+  int ahb_reset_edges = 0;
+
   always @(posedge hclk) begin
-    look("ahb_hreadyout", ahb_hreadyout);
-    look("ahb_hresp", ahb_hresp);
+    ahb_reset_edges = rst_ahb_n ? 0 : ahb_reset_edges + 1;
+    if (rst_ahb_n || ahb_reset_edges > 2) begin
+      look("ahb_hreadyout", ahb_hreadyout);
+      look("ahb_hresp", ahb_hresp);
+    end
     look("ahb_hrdata", ahb_hrdata);
     look("ahb_irq", ahb_irq);
   end
