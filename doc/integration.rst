@@ -11,8 +11,8 @@ registers are specified in the interface manual (Godavari-HMC interface), and
 the floorplan behind this manual in the physical plan (Godavari-HMC physical
 plan).
 
-Figures measured on a layout are from run route-t2c, the first full pass of
-the frozen RTL, and are collected under Measured figures. The block is not
+Figures measured on a layout are from run release-1.0 unless another run is
+named, and are collected under Measured figures. The block is not
 signed off yet (see Known limits).
 
 
@@ -166,7 +166,7 @@ end raises it.
 Sign-off computes the static IR drop with ideal supplies at the west and east
 ends of the straps, from the activity of sustained transmit and 6 mW for each SRAM. It is
 given under Measured figures against the block's limit of 3% per rail, and
-the VPWR drop of run route-t2c is 7% of that limit. It adds to the chip's own drop up to the
+the VPWR drop of run release-1.0 is 7% of that limit. It adds to the chip's own drop up to the
 west and east edges, so a chip that holds 3% from its supply to every cell
 keeps 2.79% for its own grid.
 
@@ -293,20 +293,20 @@ n runs from scan_in[n] to scan_out[n]. Within a chain the flops are taken
 region by region, each region in 50 um strips from south to north. No chain
 ends on the first stage of a synchronizer.
 
-=====  ===========  ===========  ================  =====================
-Chain  Input        Output       Functional clock  Flops (run route-t2c)
-=====  ===========  ===========  ================  =====================
+=====  ===========  ===========  ================  =======================
+Chain  Input        Output       Functional clock  Flops (run release-1.0)
+=====  ===========  ===========  ================  =======================
 0      scan_in[0]   scan_out[0]  clk_core          664
 1      scan_in[1]   scan_out[1]  clk_core          664
 2      scan_in[2]   scan_out[2]  clk_core          664
 3      scan_in[3]   scan_out[3]  clk_core          664
 4      scan_in[4]   scan_out[4]  clk_core          664
-5      scan_in[5]   scan_out[5]  clk_core          664
-6      scan_in[6]   scan_out[6]  clk_obs           414
-7      scan_in[7]   scan_out[7]  hclk              95
-=====  ===========  ===========  ================  =====================
+5      scan_in[5]   scan_out[5]  clk_core          662
+6      scan_in[6]   scan_out[6]  clk_obs           415
+7      scan_in[7]   scan_out[7]  hclk              94
+=====  ===========  ===========  ================  =======================
 
-The 4,493 flops of run route-t2c shift through all eight chains on the final
+The 4,491 flops of run release-1.0 are in the eight chains of the final
 netlist. The chain lengths depend on the netlist, and the scan step writes
 every chain's flops in order to ``scan_chains.txt`` in the back-end folder.
 
@@ -349,47 +349,46 @@ checks that they agree on every pin before the checksums are written.
 Measured figures
 ----------------
 
-All figures are from run route-t2c, on the routed and extracted database.
-The pin positions under Pins and the chain lengths under Test are from the
-same run.
+All figures are from run release-1.0, on the routed and extracted database.
+The pin positions under Pins are from run route-t2c, whose outline and pin
+placement the floorplan script gives again, and the chain lengths under Test
+are from run release-1.0.
 
 =============================================  =======  ==================  =====================
 Figure                                         Limit    Measured            Source
 =============================================  =======  ==================  =====================
-clk_core insertion delay, latest sink, ss,     3.5 ns   3.342 ns            clock report
+clk_core insertion delay, latest sink, ss,     3.5 ns   3.142 ns            clock report
 5% late derate
-clk_core skew, all sinks, same conditions      0.6 ns   0.470 ns            clock report
-clk_core earliest sink, same conditions        -        2.872 ns            clock report
-Clock tree path, ss model, rising edge,        -        2.733 to 3.183 ns   ss timing model
-clk_core
-Clock tree path, ss model, rising edge,        -        1.736 to 2.915 ns   ss timing model
-clk_obs
-Clock tree path, ss model, rising edge, hclk   -        1.454 to 1.476 ns   ss timing model
-Static IR drop, VPWR                           3%       0.21% (3.9 mV)      sign-off ``ir``
-Static IR drop, VGND                           3%       0.20%               sign-off ``ir``
-Power, sustained transmit                      -        72.46 mW, 42.09 mW  sign-off ``power``
+clk_core skew, all sinks, same conditions      0.6 ns   0.336 ns            clock report
+clk_core earliest sink, same conditions        -        2.806 ns            clock report
+clk_core insertion and skew, tt                -        1.718, 0.172 ns     clock report
+clk_core insertion and skew, ff                -        1.139, 0.116 ns     clock report
+Mean clock arrival at ss, clk_core             -        2.841 ns            sign-off ``slack``
+Mean clock arrival at ss, clk_obs              -        2.792 ns            sign-off ``slack``
+Mean clock arrival at ss, hclk                 -        1.406 ns            sign-off ``slack``
+Static IR drop, VPWR                           3%       0.21% (3.7 mV)      sign-off ``ir``
+Power, sustained transmit                      -        72.06 mW, 42.09 mW  sign-off ``power``
                                                         of it the SRAMs
-Setup slack, both modes, all corners           0        +0.047 ns           sign-off ``slack``
-Hold slack, both modes, all corners            0        -0.060 ns (shift,   sign-off ``slack``
-                                                        ff)
-Utilization, routed                            -        49.69%              ``make utilization``
+Setup slack, both modes, all corners           0        +0.818 ns           sign-off ``slack``
+Hold slack, both modes, all corners            0        +0.092 ns           sign-off ``slack``
+Utilization, routed                            -        49.53%              ``make utilization``
 =============================================  =======  ==================  =====================
 
 clk_core per region, ss, 5% late derate, from the clock report of run
-route-t2c (``make clock-report-routed``), in ns:
+release-1.0 (``make clock-report-routed``), in ns:
 
 =======  =====  =====  =====  =====  =====  =====
 Region   Sinks  SRAMs  Min    Mean   Max    Skew
 =======  =====  =====  =====  =====  =====  =====
-root     2      0      3.072  3.072  3.072  0.000
-TX       1196   0      2.872  3.000  3.116  0.244
-CAP      89     3      3.027  3.113  3.209  0.182
-ACC      751    8      3.039  3.146  3.342  0.303
-SOL      1495   0      3.029  3.118  3.235  0.206
-free     462    0      3.076  3.118  3.148  0.073
+root     2      0      2.977  2.977  2.977  0.000
+TX       1196   0      2.806  2.954  3.135  0.329
+CAP      90     3      2.827  2.920  3.004  0.177
+ACC      751    8      2.834  2.932  3.106  0.271
+SOL      1494   0      2.917  3.025  3.142  0.225
+free     460    0      2.982  3.030  3.071  0.089
 =======  =====  =====  =====  =====  =====  =====
 
-The 3,995 sinks of the regions make up the overall figures above. The root
+The 3,993 sinks of the regions make up the overall figures above. The root
 sinks are the two flops of the core reset synchronizer, and the free region
 includes the control unit's read gate.
 
@@ -421,26 +420,9 @@ and input setup smaller.
 Sign-off's DRC does not check density, and DRC and LVS take the SRAMs as the
 kit's cells without looking inside.
 
-The last full sign-off (run route-t2c) passed 25 checks and failed four. Its
-misses are held in the pending list (``signoff/pending``).
-
-================  ============================================================
-Check             Miss in run route-t2c
-================  ============================================================
-rtl               264 registers' next states differ from the RTL, and 128 SRAM
-                  inputs with them, because synthesis names flops after the
-                  top-level nets they drive and the register correspondence
-                  fails. One register's reset also differs, which is not yet
-                  shown to have the same cause. Equivalence with the
-                  synthesized netlist and the bench on both netlists pass.
-electrical        71 pins over the 0.75 ns slew limit at ss, all on scan_en,
-                  which is constant in both modes
-slack             ``shift`` hold, -0.060 ns at ff and -0.036 ns at tt, and
-                  output hold on ahb_hrdata, -0.032 ns at ff and -0.010 ns at
-                  tt
-constrained       no ``func`` budget on the scan ports
-================  ============================================================
-
-The ECO and constraint changes made since answer the electrical, slack and
-constrained misses on trial runs, but the full sign-off has not been run on
-them.
+The last full sign-off (run release-1.0) passed 27 checks and failed clocks,
+on the port skew of the chain-6 reset synchronizer in ``func`` and of the
+FIFO's write side in ``shift``. Both are since listed as clocked apart, with
+their reasons, in the sign-off configuration, and the clocks check passes on
+that database. The block is not signed off until a full ``make signoff`` gives
+SIGNOFF PASS.

@@ -74,12 +74,13 @@ RTL, which gave 333,168 um^2 of standard cells. With the seven macros that is
 floorplan takes these figures as they stand and no longer derives them from a
 new synthesis.
 
-The RTL is now frozen at commit f38bbc4. Its two changes since 0f78df1 answer
-the review of the AHB reset window and the FIFO fill (design review, cases W1
-to W4). Synthesis, which keeps every register under its RTL name and every
-state machine in its RTL encoding, gives 40,228 cells, 37,648 without buffers
-and ties, and 331,895 um^2 of standard cells, which is 45.93% of the fixed
-core with the macros. A later change to the RTL names, in its commit, the
+The RTL is now frozen at commit 2035590. Its changes since 0f78df1 answer the
+review of the AHB reset window and the FIFO fill (design review, cases W1 to
+W4), and the last one writes one assignment of the AHB slave as an if/else
+that the four-state check's simulator accepts. Synthesis, which keeps every
+register under its RTL name and every state machine in its RTL encoding, gives
+40,252 cells, 37,679 without buffers and ties, and 331,598 um^2 of standard
+cells, which is 45.93% of the fixed core with the macros. A later change to the RTL names, in its commit, the
 report, review or failing test that asks for it.
 
 Number formats

@@ -19,6 +19,8 @@ trunk-t2b           routing     2      -0.024     -0.024      0.424     0       
 place-t2c           placement   2      -0.143     -0.554      -         -         -      core 2377 x 1784 um, 46.0%
 route-t2c           sign-off    2      +0.473     0.000       0.326     0         0      49.7% routed, 2,107,685 um^2
 correlation         routing     2      -1.152     -225.998    -         0         -      first global route of cts.odb
+route-t2d           routing     2      -1.485     -           0.228     0         0      stopped at the fill check
+release-1.0         sign-off    2      +0.818     0.000       0.340     0         0      49.53% routed, 45.93% start
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -31,3 +33,10 @@ stopped with 54 markers. ``place-t2c`` is the placement of the frozen RTL, whose
 record is part of ``route-t2c``. The ``route-t2c`` slack is the ECO stage's
 extraction of the routed database in ``func`` at ss, and its hold at ss; the
 sign-off figures of every mode and corner are in its record.
+
+``correlation`` timed the tree-stage database of ``route-t2c`` on placement and
+on first global-route parasitics. ``route-t2d`` is a trial of the frozen RTL of
+f38bbc4 through the route stage, which stopped at its fill check; its slack is
+that of the first global route and its hold that after the tree. ``release-1.0``
+is the release run, whose slack and hold are the ECO stage's extraction in
+``func`` at ss; ``runs/signoff.csv`` was recorded by its sign-off.

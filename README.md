@@ -12,45 +12,54 @@ AHB-Lite.
 
 The block is one flat level, `hmc_top`, on sky130hd with seven sky130 SRAM
 macros and a 75 MHz clk_core, with TAPS = 2 taps per basis. The RTL is frozen
-at commit f38bbc4: 40,228 cells (37,648 without buffers and ties) and
-331,895 um^2 of standard cells, 45.93% of the core of 2,377.28 x 1,784.32 um
-that was fixed at the first freeze (specification, RTL freeze). It is **not
-signed off** until a full run of `make signoff` gives SIGNOFF PASS; the status
-below names the run.
+at commit 2035590: 40,252 cells (37,679 without buffers and ties) and
+331,598 um^2 of standard cells, 45.93% of the core of 2,377.28 x 1,784.32 um
+that was fixed at the first freeze (specification, RTL freeze).
 
-![routed layout](runs/route-t2c/layout.png)
+Release 1.0 is the commit that carries this README. Its figures come from run
+release-1.0, one `make signoff` from a clean checkout, whose database was built
+at 6f7e243 (record runs/release-1.0.rst). The block is **not signed off**: that
+run's sign-off gave SIGNOFF FAIL on one check, clocks (the port skew of three
+groups of registers), and its project checks failed the four-state check, which
+could not compile the RTL. Both were answered after the run, as the status
+below says, but no full `make signoff` has run since. Only SIGNOFF PASS from
+`make signoff` signs the block off.
 
-*Run route-t2c, routed: logic blue, buffers yellow, registers red, SRAMs
+![routed layout](runs/release-1.0/layout.png)
+
+*Run release-1.0, routed: logic blue, buffers yellow, registers red, SRAMs
 outlined, and in green the clk_core trunk, the region gates, roots and branches
 with a line from each to its loads.*
 
 ## Targets and measured results
 
-Figures from run route-t2c (frozen RTL, `make signoff` on 8 threads, sign-off
-with `-j 12`) unless another run is named.
+Figures from run release-1.0 (database built at 6f7e243, `make signoff`, 8
+threads to the tree and 12 from routing on, sign-off with `-j 12`) unless
+another run is named.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, check |
 |---|---|---|---|
-| Transmit throughput | 1 cycle per sample | 1.000 | bench `workload` |
-| Port-to-port latency, every sample | 8 cycles, no spread | 8 to 8 | bench `workload`, `rxslot` |
-| Port-to-port latency, final netlist | 8 cycles, no spread | 8 to 8 | route-t2c, `make latency` |
-| Accumulation | at most 27 cycles per sample | 26.02 | bench `estimate` |
-| Cells (synthesis, buffers and ties left out) | about 38,000 | 37,549 | route-t2c |
-| Setup and hold, func, ss/tt/ff, routed | met | met | route-t2c, sign-off `slack` |
-| Hold, shift, routed | met | missed: -0.060 ns at ff, -0.036 ns at tt (+0.014 ns after the ECO change, trial) | route-t2c, sign-off `slack` |
-| clk_core insertion delay, all sinks, routed | 3.5 ns at most | 3.342 ns | route-t2c, `make clock-report-routed` |
-| clk_core skew, all sinks, routed | 0.6 ns at most | 0.470 ns | route-t2c, `make clock-report-routed` |
-| clk_core insertion delay and skew, routed, tt | reported | 1.822 and 0.234 ns | route-t2c, `make clock-report-corners` |
-| clk_core insertion delay and skew, routed, ff | reported | 1.200 and 0.149 ns | route-t2c, `make clock-report-corners` |
-| SDC of each mode against the view netlist | every object found, no local path | func and shift clean | route-t2c, `make views` |
-| Idle over sustained-transmit standard-cell power | 15% at most | 11.80% (2.740 of 23.227 mW) | route-t2c, `make power-ratio` |
-| Static IR drop per rail | 3% at most | 0.21% VPWR, 0.20% VGND | route-t2c, sign-off `ir` |
-| Starting utilization | 46% | 45.96% (49.69% routed) | route-t2c, `make utilization` |
-| Scan shift through every chain | every chain | 8 of 8 chains, 4,493 flops | route-t2c, `make scan-flush` |
-| Control outputs known after reset (four-state) | no unknown | none, RTL and final netlist | route-t2c, `make four-state` |
-| DRC and LVS | clean | clean, clean | route-t2c, sign-off `drc`, `lvs` |
-| Line and branch coverage | 90% | 99.2% and 98.3% | `make ci` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make ci` |
+| Transmit throughput | 1 cycle per sample | 1.000 | release-1.0, bench `workload` |
+| Port-to-port latency, RTL, every sample | at most 8 cycles, no spread | 8 to 8 | release-1.0, bench `workload`, `make latency` |
+| Port-to-port latency, final netlist | at most 8 cycles, no spread | @LATNET@ | release-1.0, `make latency` |
+| Accumulation | at most 27 cycles per sample | 26.02 | release-1.0, bench `estimate` |
+| Cells (synthesis, buffers and ties left out) | about 38,000 | 37,648 | release-1.0 |
+| Starting utilization | 46% | 45.93% (49.53% routed) | release-1.0, floorplan, `make utilization` |
+| Setup, func, ss with OCV, routed | met | +0.818 ns at ss, +3.491 tt, +4.356 ff; shift +14.794 ns | release-1.0, sign-off `slack` |
+| Hold, func and shift, ss/tt/ff, routed | met | +0.092 ns worst (func, ff); shift +0.113 ns (ff) | release-1.0, sign-off `slack` |
+| clk_core insertion delay, all sinks, ss, 5% late derate, routed | 3.5 ns at most | 3.142 ns | release-1.0, `make clock-report-routed` |
+| clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.336 ns (worst region TX 0.329 ns, over its 0.30 ns share) | release-1.0, `make clock-report-routed` |
+| clk_core insertion delay and skew, routed, tt and ff | reported | tt 1.718 and 0.172 ns, ff 1.139 and 0.116 ns | release-1.0, `make clock-report-corners` |
+| Idle over sustained-transmit standard-cell power | 15% at most | 12.02% (2.783 of 23.147 mW) | release-1.0, `make power-ratio` |
+| Static IR drop per rail | 3% at most | 0.21% (3.7 mV) | release-1.0, sign-off `ir` |
+| Slew, capacitance and fanout | Liberty and 0.75 ns | met, 19 of 19 items | release-1.0, sign-off `electrical` |
+| DRC and LVS | clean | clean, clean | release-1.0, sign-off `drc`, `lvs` |
+| Final netlist against the RTL | equivalent | equivalent (`rtl` 7 of 7, `equiv` 6 of 6) | release-1.0, sign-off `rtl`, `equiv` |
+| Scan shift through every chain | every chain | 8 of 8 chains, 4,491 flops | release-1.0, `make scan-flush` |
+| Control outputs known after reset (four-state) | no unknown | could not compile the RTL in the run; after 2035590 none unknown, RTL and final netlist | release-1.0, `make four-state` |
+| SDC of each mode against the view netlist | every object found, no local path | func 650 and shift 620 lines matched | release-1.0, `make views` |
+| Line and branch coverage | 90% | 99.2% and 98.3% | release-1.0, sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-1.0, sign-off `mutants` |
 
 The SRAMs have typical timing views only, so paths through them are estimates.
 
@@ -72,41 +81,47 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make clock-report-corners` | the same report on the final layout at tt and ff, each corner in its own session, without limits |
 | `make scan-flush`, `make four-state`, `make power-ratio`, `make latency`, `make utilization` | the project's own checks on the final netlist |
 | `make model` | the reference model's self-test, and the committed vectors against a fresh generation |
+| `make proofs` | the formal proof that mutant 5 changes no output under the bridge's handshake, and a task that must fail |
 
-`make ci` took 19 minutes on 8 threads from a clean clone. The stages of
-`make signoff` in run route-t2c took 2 hours 51 minutes on 8 threads, most of
-it detailed routing (67 minutes) and the sign-off itself (46 minutes at `-j 12`).
-build/ holds every result and is not committed.
+`make ci` took 18 minutes (1,074 s) from a clean clone at 705482c, on 4
+threads beside other runs. In run release-1.0 synthesis to the tree took 20
+minutes on 8 threads, routing 50 minutes on 12, the ECO about 7, and the
+sign-off 47 minutes at `-j 12` (DRC the longest, 42 minutes). `make proofs`
+runs the mutation proof (about 10 minutes, outside CI). build/ holds every
+result and is not committed.
 
 ## Status
 
-The last full sign-off (run route-t2c) passed 25 checks and failed four, each
-listed in `signoff/pending` with its figure:
+The release run's sign-off passed 27 checks, among them slack in both modes
+at ss, tt and ff (48 of 48 items), electrical, constrained, sdc, rtl, equiv,
+crossings, gatesim, power, ir, drc and lvs. It failed clocks, on the port skew
+of registers clocked apart from their clock's mean: the chain-6 reset
+synchronizer in `func` at clk_obs (1.089 ns at ss, against 0.5 ns), and the
+FIFO's write side in `shift` (1.239 ns, against 1.2 ns). Those registers are
+now listed with their reasons under `[[timing.offset]]`, and `signoff run
+--only clocks` on the release database passes. `signoff run --release` on the
+same database failed the same check and passed the rest (28). Among the project
+checks, four-state could not compile the RTL, since Icarus rejected an enum in a
+conditional expression; the RTL now writes it as an if/else (2035590), and the
+check passes on that RTL and on the release netlist. The other project checks
+passed in the run.
 
-- rtl: the final netlist's registers are named after the top-level nets they
-  drive, so 264 registers, most in the solver, find no partner in the RTL.
-  Equivalence with the synthesized netlist passes, and all twelve bench runs
-  pass on both netlists.
-- electrical: 71 pins over the 0.75 ns slew limit, on scan_en, which is
-  constant in both modes. The ECO now repairs it; on a trial 11 pins remain,
-  behind one hold buffer of the shift round.
-- slack: shift-mode hold at ff and tt, by at most 0.060 ns. The ECO now repairs
-  shift hold at ff, and the trial passed every slack item.
-- constrained: no func-mode delay on the scan ports, now given by
-  `constraints/func_scan.sdc`.
+A full sign-off of the release database with the new entries @FULL2@
 
-The full sign-off has not been rerun on the ECO and constraint changes that
-followed it. Also open:
+Also open, and listed in `signoff/pending` or in the design review:
 
 - The observation path's fractional delay is only partly absorbed
-  (signoff/pending, observation_fractional_delay).
-- An AHB transfer in the two cycles after rst_ahb_n is released is not seen, as
-  the interface manual states.
-- STATUS.FILL can read above 16 (a wrapped five-bit value) on a capture that
-  fails because rst_obs_n falls during priming. The capture still fails.
-- Three mutants survive (capture.sv:120, ctrl.sv:470, ctrl.sv:490); each changes
-  nothing that the specification makes visible, by reasoning and by comparing
-  every output over the twelve runs, not by proof.
+  (`observation_fractional_delay`).
+- Three mutants survive. Mutant 5 is proved equivalent under the AHB bridge's
+  handshake (`make proofs`, about 10 minutes, outside CI). Mutant 2 (extra FIFO
+  pops outside a capture) and mutant 91 (the SOL gate held open) change no
+  port, and their proofs were not decided (design review, Mutation survivors).
+- Placement and global-route timing still disagree by about 1.4 ns of setup,
+  because the global-route estimate is pessimistic on short nets (record
+  `correlation`); the extracted result follows the placement estimate.
+- A weakness of the reset window change: rst_ahb_n falling inside an hclk
+  setup window can leave HREADYOUT metastable for one cycle in reset (design
+  review, W6).
 
 ## Documents
 
