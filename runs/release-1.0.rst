@@ -3,22 +3,23 @@ release-1.0: make signoff from a clean checkout, release bars
 
 Run release-1.0 is the one ``make signoff`` of release 1.0. A clean clone of
 705482c was taken through synthesis, floorplan, placement, scan, the clock
-trunk and the shift hold session on 8 threads. Twice a stage stopped on a
-fault of the flow, and each time the fault was fixed, committed and the clone
-moved to the new commit. ``make`` then resumed at the first stage whose inputs
-had changed, by their content stamps, on 12 threads from routing on:
+trunk and the shift hold session on 8 threads. Faults of the flow then stopped
+it four times. Each time the fault was fixed and committed, the clone moved to
+the new commit, and ``make`` resumed at the first stage whose inputs had
+changed, by their content stamps, on 12 threads from routing on:
 
-- The route stage stopped at its last placement check in the trial run
-  ``route-t2d`` (DPL-0033 on the padding of an a222oi_1), so the release run's
-  first route was stopped and the route stage restarted at ebc8d7b.
-- The ECO's detailed route stopped on ``u_ctrl.align[3]/RESET_B``, a pin of an
-  untouched net that had no access point (DRT-1231). It did so with 14 nets
-  changed, with 3 and with none, so the fault was in the routed database and
-  not in the changes. The ECO now clears the wires of the nets whose pins the
-  router names and routes again (6f7e243). One net (net13956) was cleared, and
-  the route converged to 0 violations.
+- The trial ``route-t2d`` stopped at the route stage's last placement check
+  (DPL-0033 on the padding of an a222oi_1), so the release run's first route
+  was stopped by hand and the route stage ran again at ebc8d7b.
+- The ECO's detailed route stopped on ``u_ctrl.align[3]/RESET_B``, a pin that
+  found no access point (DRT-1231), at ebc8d7b with 14 nets changed, at
+  db1f3eb with 3 and at f7cb9a3 with none, so the fault was in the routed
+  database and not in the changes. At 6f7e243 the ECO clears the wires of the
+  nets whose pins the router names and routes again. One net (net13956, 12
+  pins) was cleared, and the route converged to 0 violations.
 
-Synthesis to the tree and the route stage ran once each on their final
+The clone was taken at 06:03 and ``make signoff`` ended at 09:37, 3 hours 34
+minutes with the stops. Synthesis to the tree and the route stage ran once each on their final
 content. The database is that of 6f7e243. Two commits followed the run: the
 sign-off configuration lists the registers that failed clocks, and the RTL
 rewrites one assignment for the four-state check's simulator (2035590).
@@ -40,7 +41,7 @@ shift hold             -0.590 to +0.453 ns at ss, +0.110 ns at ff       35 s
 route                  0 violations, 0 antenna nets, 0 overflow         3,020 s
 ECO func, shift        nothing to repair, one net routed again          about 7 min
 views and GDS          func 650 and shift 620 SDC lines matched         about 4 min
-sign-off (-j 12)       SIGNOFF FAIL, 27 passed, clocks failed           about 47 min
+sign-off (-j 12)       SIGNOFF FAIL, 27 passed, clocks failed           about 42 min
 =====================  ===============================================  ==========
 
 The scan stage's test-net trees (``test_nets.rpt``):
@@ -141,7 +142,7 @@ utilization            45.93% starting, 49.53% routed
 scan flush             8 chains, 4,491 flops, 1,364 shifts
 four-state             could not run: Icarus rejected ``hmc_ahb.sv:130``
 power ratio            12.02% (2.783 of 23.147 mW), limit 15%
-latency                RTL 8 cycles on every sample; netlist @LATNET@
+latency                RTL 8 cycles on every sample; netlist 8 to 8
 =====================  ===========================================================
 
 The four-state check's failure was a compile error, ``This assignment
@@ -151,9 +152,26 @@ and ahb_hresp from the first hclk edge in reset, while the interface manual
 gives them their reset values from the second. With both changes the check
 passes on the RTL and on this run's netlist (2,660 output samples).
 
+Sign-off with the offset entries
+--------------------------------
+
+A full ``signoff run`` of this database with the configuration of 8a94cd5 was
+started from the working tree with ``-j 6`` while the release bars ran. Its
+own lines are in ``release-1.0/signoff_offsets.txt``:
+
+.. code-block:: text
+
+   PASS  clocks       13 of 13 items passed, 745 s
+   PASS  drc          3 of 3 items passed, 2444 s
+   SIGNOFF PASS hmc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its checks that read the RTL (bench, coverage, mutants, rtl, gatesim) read
+f38bbc4, since the rewrite of 2035590 came during the run. The ``rtl`` check of
+2035590 against this database passed on its own.
+
 What was not run
 ----------------
 
-No full ``make signoff`` has run on the final configuration and RTL. The sign-off
-of this database with the offset entries is given in the README's status.
+No ``make signoff`` from a clean checkout has run on the final configuration
+and RTL, so the block is not signed off by the project's definition.
 

@@ -41,7 +41,7 @@ another run is named.
 |---|---|---|---|
 | Transmit throughput | 1 cycle per sample | 1.000 | release-1.0, bench `workload` |
 | Port-to-port latency, RTL, every sample | at most 8 cycles, no spread | 8 to 8 | release-1.0, bench `workload`, `make latency` |
-| Port-to-port latency, final netlist | at most 8 cycles, no spread | @LATNET@ | release-1.0, `make latency` |
+| Port-to-port latency, final netlist | at most 8 cycles, no spread | 8 to 8 | release-1.0, `make latency` |
 | Accumulation | at most 27 cycles per sample | 26.02 | release-1.0, bench `estimate` |
 | Cells (synthesis, buffers and ties left out) | about 38,000 | 37,648 | release-1.0 |
 | Starting utilization | 46% | 45.93% (49.53% routed) | release-1.0, floorplan, `make utilization` |
@@ -86,7 +86,7 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 `make ci` took 18 minutes (1,074 s) from a clean clone at 705482c, on 4
 threads beside other runs. In run release-1.0 synthesis to the tree took 20
 minutes on 8 threads, routing 50 minutes on 12, the ECO about 7, and the
-sign-off 47 minutes at `-j 12` (DRC the longest, 42 minutes). `make proofs`
+sign-off 42 minutes at `-j 12` (DRC the longest). `make proofs`
 runs the mutation proof (about 10 minutes, outside CI). build/ holds every
 result and is not committed.
 
@@ -106,7 +106,14 @@ conditional expression; the RTL now writes it as an if/else (2035590), and the
 check passes on that RTL and on the release netlist. The other project checks
 passed in the run.
 
-A full sign-off of the release database with the new entries @FULL2@
+A full `signoff run` of the release database with the committed configuration
+(offset entries included), started from the working tree at 8a94cd5, gave
+**SIGNOFF PASS**: 30 checks passed, lock included, none open (record
+release-1.0). It is not a `make signoff` from a clean checkout, and the RTL
+rewrite of 2035590 came while it ran, so its RTL checks read f38bbc4; the
+`rtl` check of 2035590 against the same database passed on its own. The block
+is therefore still not signed off by the project's definition: the next step is
+one `make signoff` from a clean checkout of this commit.
 
 Also open, and listed in `signoff/pending` or in the design review:
 
