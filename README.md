@@ -19,7 +19,7 @@ that was fixed at the first freeze (specification, RTL freeze).
 Release 1.0 is the commit that carries this README. Its figures come from run
 release-1.0, one `make signoff` from a clean checkout, whose database was built
 at 6f7e243 (record runs/release-1.0.rst). The block is **not signed off**: that
-run's sign-off gave SIGNOFF FAIL on one check, clocks (the port skew of three
+run's sign-off gave SIGNOFF FAIL on one check, clocks (the port skew of two
 groups of registers), and its project checks failed the four-state check, which
 could not compile the RTL. Both were answered after the run, as the status
 below says, but no full `make signoff` has run since. Only SIGNOFF PASS from
@@ -45,8 +45,8 @@ another run is named.
 | Accumulation | at most 27 cycles per sample | 26.02 | release-1.0, bench `estimate` |
 | Cells (synthesis, buffers and ties left out) | about 38,000 | 37,648 | release-1.0 |
 | Starting utilization | 46% | 45.93% (49.53% routed) | release-1.0, floorplan, `make utilization` |
-| Setup, func, ss with OCV, routed | met | +0.818 ns at ss, +3.491 tt, +4.356 ff; shift +14.794 ns | release-1.0, sign-off `slack` |
-| Hold, func and shift, ss/tt/ff, routed | met | +0.092 ns worst (func, ff); shift +0.113 ns (ff) | release-1.0, sign-off `slack` |
+| Setup, routed, 5% OCV | met | +0.818 ns at ss, +3.491 tt, +4.356 ff; shift +14.794 ns | release-1.0, sign-off `slack` |
+| Hold, routed, 5% OCV | met | +0.092 ns worst (func, ff); shift +0.113 ns (ff) | release-1.0, sign-off `slack` |
 | clk_core insertion delay, all sinks, ss, 5% late derate, routed | 3.5 ns at most | 3.142 ns | release-1.0, `make clock-report-routed` |
 | clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.336 ns (worst region TX 0.329 ns, over its 0.30 ns share) | release-1.0, `make clock-report-routed` |
 | clk_core insertion delay and skew, routed, tt and ff | reported | tt 1.718 and 0.172 ns, ff 1.139 and 0.116 ns | release-1.0, `make clock-report-corners` |
@@ -108,8 +108,7 @@ passed in the run.
 
 A full `signoff run` of the release database with the committed configuration
 (offset entries included), started from the working tree at 8a94cd5, gave
-**SIGNOFF PASS**: 30 checks passed, lock included, none open (record
-release-1.0). It is not a `make signoff` from a clean checkout, and the RTL
+**SIGNOFF PASS**: 30 checks passed, lock included (record release-1.0). It is not a `make signoff` from a clean checkout, and the RTL
 rewrite of 2035590 came while it ran, so its RTL checks read f38bbc4; the
 `rtl` check of 2035590 against the same database passed on its own. The block
 is therefore still not signed off by the project's definition: the next step is
@@ -122,7 +121,8 @@ Also open, and listed in `signoff/pending` or in the design review:
 - Three mutants survive. Mutant 5 is proved equivalent under the AHB bridge's
   handshake (`make proofs`, about 10 minutes, outside CI). Mutant 2 (extra FIFO
   pops outside a capture) and mutant 91 (the SOL gate held open) change no
-  port, and their proofs were not decided (design review, Mutation survivors).
+  port. The proof of mutant 2 was not decided, and mutant 91 has none (design
+  review, Mutation survivors).
 - Placement and global-route timing still disagree by about 1.4 ns of setup,
   because the global-route estimate is pessimistic on short nets (record
   `correlation`); the extracted result follows the placement estimate.
