@@ -83,8 +83,8 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make model` | the reference model's self-test, and the committed vectors against a fresh generation |
 | `make proofs` | the formal proof that mutant 5 changes no output under the bridge's handshake, and a task that must fail |
 
-`make ci` took 18 minutes (1,074 s) from a clean clone at 705482c, on 4
-threads beside other runs. In run release-1.0 synthesis to the tree took 20
+`make ci` took 20 minutes (1,220 s) from a clean clone at bb9a642 on 8
+threads. In run release-1.0 synthesis to the tree took 20
 minutes on 8 threads, routing 50 minutes on 12, the ECO about 7, and the
 sign-off 42 minutes at `-j 12` (DRC the longest). `make proofs`
 runs the mutation proof (about 10 minutes, outside CI). build/ holds every
