@@ -105,8 +105,8 @@ clock tree         placement estimate, clock wire on met3 and met4 at    set by 
 global route       global-route estimate, each layer's capacitance       30% slew, 20% load
                    scaled by 0.716 (met1), 0.770 (met2), 0.875 (met3)
                    and 0.902 (met4)
-ECO                extraction of the detailed routes, drivers sized up   10% slew
-                   only
+ECO                extraction of the detailed routes, drivers sized up,  10% slew
+                   then repeaters behind drivers of the largest size
 =================  ====================================================  ========================
 
 The global-route estimate joins every pin to its gcell by a stub and counts
@@ -122,6 +122,13 @@ repair keeps 30% of the slew limit, as before the fit. In the ECO the driver
 of each pin over the limits is sized up within its cell family, because
 ``repair_design`` places its buffers by its own Steiner estimate and, on a
 net that detours round an SRAM, made the extracted slew worse.
+
+A pin that is still over the limit behind a driver of the largest size has a
+long straight wire, such as the met1 runs of about 1,000 um along a bank's
+keep-out to u_bank3's east face in release-1.2. The ECO finds the longest
+straight piece of that net's routed wire, places a buf_16 at its middle (moved
+out of any macro keep-out) and moves the loads nearer the far end to the new
+buffer's output. Both nets are then routed again with the other changes.
 
 Power grid
 ----------

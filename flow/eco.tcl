@@ -57,6 +57,70 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# slew and load violators with the drivers of their nets
+proc find_iterm {block pin} {
+    foreach name [list $pin [string map {\\ {}} $pin] [string map {[ \\[ ] \\]} $pin]] {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    error "slew report names $pin, which is not in the database"
+}
+
+proc slew_violators {block file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set pins [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+\S+ \(VIOLATED\))} [read $channel]]
+    close $channel
+    set violators {}
+    foreach pin $pins {
+        foreach iterm [[[find_iterm $block $pin] getNet] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { dict set violators $pin [$iterm getInst] }
+        }
+    }
+    return $violators
+}
+
+# two steps up within the cell's family, or empty at its largest size
+proc larger_size {master_name} {
+    global dont_use
+    if {![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $master_name -> family size]} { return "" }
+    set larger {}
+    foreach cell [get_lib_cells ${family}_*] {
+        set cell_name [get_name $cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $cell_name -> cell_size] || $cell_size <= $size} continue
+        if {[lsearch -glob $dont_use $cell_name] >= 0} continue
+        lappend larger [list $cell_size $cell_name]
+    }
+    if {![llength $larger]} { return "" }
+    set larger [lsort -integer -index 0 $larger]
+    return [lindex $larger [expr {min(1, [llength $larger] - 1)}] 1]
+}
+
+# longest straight piece of a net's routed wire, as length and end points in database units
+proc longest_segment {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set best {0 0 0 0 0}
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set previous {}
+            if {$op != $odb::dbWireDecoder_PATH} { set previous [lrange [$decoder getPoint] 0 1] }
+            continue
+        }
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[llength $previous]} {
+            lassign $previous x0 y0
+            lassign $point x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$length > [lindex $best 0]} { set best [list $length $x0 $y0 $x1 $y1] }
+        }
+        set previous $point
+    }
+    return $best
+}
+
 set before {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -82,41 +146,18 @@ if {$mode eq "func"} {
     set_max_transition [expr {0.9 * $slew_limit}] [current_design]
     set sized 0
     for {set pass 1} {$pass <= 4} {incr pass} {
-        report_check_types -max_slew -max_capacitance -violators > $out/${output}_slew.rpt
-        set channel [open $out/${output}_slew.rpt]
-        set violators [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+\S+ \(VIOLATED\))} [read $channel]]
-        close $channel
-        set drivers {}
-        foreach pin $violators {
-            set pin_iterm [$block findITerm $pin]
-            if {$pin_iterm eq "NULL"} { set pin_iterm [$block findITerm [string map {\\ {}} $pin]] }
-            if {$pin_iterm eq "NULL"} { set pin_iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]] }
-            if {$pin_iterm eq "NULL"} { error "slew report names $pin, which is not in the database" }
-            foreach iterm [[$pin_iterm getNet] getITerms] {
-                if {[$iterm getIoType] eq "OUTPUT"} { dict set drivers [[$iterm getInst] getName] $pin }
-            }
-        }
         set changed 0
-        dict for {name pin} $drivers {
-            set driver [$block findInst $name]
+        set seen {}
+        dict for {pin driver} [slew_violators $block $out/${output}_slew.rpt] {
+            set name [$driver getName]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
             set master_name [[$driver getMaster] getName]
-            if {![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $master_name -> family size]} {
-                puts "pass $pass, $pin: driver $name ($master_name) is not sized"
-                continue
-            }
-            set larger {}
-            foreach cell [get_lib_cells ${family}_*] {
-                set cell_name [get_name $cell]
-                if {![regexp "^${family}_(\[0-9\]+)\$" $cell_name -> cell_size] || $cell_size <= $size} continue
-                if {[lsearch -glob $dont_use $cell_name] >= 0} continue
-                lappend larger [list $cell_size $cell_name]
-            }
-            set larger [lsort -integer -index 0 $larger]
-            if {![llength $larger]} {
+            set choice [larger_size $master_name]
+            if {$choice eq ""} {
                 puts "pass $pass, $pin: driver $name ($master_name) has no larger size"
                 continue
             }
-            set choice [lindex $larger [expr {min(1, [llength $larger] - 1)}] 1]
             replace_cell $name $choice
             puts "pass $pass, $pin: driver $name $master_name to $choice"
             incr changed
@@ -124,8 +165,75 @@ if {$mode eq "func"} {
         incr sized $changed
         if {$changed == 0} break
     }
-    set_max_transition $slew_limit [current_design]
     puts "drivers sized up for slew and load: $sized"
+
+    # repeaters
+    # A pin still over the limit behind a driver of the largest size sits at the end of a long
+    # straight wire, such as the met1 runs along a bank's keep-out to its east face. A buf_16 at
+    # the middle of that wire, moved out of any macro keep-out, takes over the loads beyond it.
+    set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+    set keep_outs {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set margin [expr {round(($macro_halo + 1.0) * 1000)}]
+        lappend keep_outs [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set repeaters 0
+    set seen {}
+    dict for {pin driver} [slew_violators $block $out/${output}_slew.rpt] {
+        if {[dict exists $seen [$driver getName]]} continue
+        dict set seen [$driver getName] 1
+        if {[larger_size [[$driver getMaster] getName]] ne ""} continue
+        set pin_iterm [find_iterm $block $pin]
+        set net [$pin_iterm getNet]
+        if {[$net getWire] eq "NULL"} {
+            puts "repeater: $pin has no routed wire"
+            continue
+        }
+        lassign [longest_segment $net] length x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        foreach box $keep_outs {
+            lassign $box left bottom right top
+            if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+
+        # loads nearer the wire's far end from the driver move to the repeater
+        set box [$pin_iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin_nearer_x0 [expr {abs($pin_x - $x0) + abs($pin_y - $y0) < abs($pin_x - $x1) + abs($pin_y - $y1)}]
+        if {$pin_nearer_x0 != ([$pin_iterm getIoType] eq "OUTPUT")} {
+            lassign [list $x1 $y1 $x0 $y0] x0 y0 x1 y1
+        }
+        set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$repeaters]
+        set far_net [odb::dbNet_create $block eco_repeater_net_$repeaters]
+        set moved 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} continue
+            set box [$iterm getBBox]
+            set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$iterm ne $pin_iterm && abs($load_x - $x0) + abs($load_y - $y0) >= abs($load_x - $x1) + abs($load_y - $y1)} continue
+            $iterm disconnect
+            $iterm connect $far_net
+            incr moved
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $far_net
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        puts [format "repeater %s on %s at (%.1f %.1f), wire %.1f um, %d loads moved" [$repeater getName] \
+            [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$length / 1000.0}] $moved]
+        incr repeaters
+    }
+    puts "repeaters inserted: $repeaters"
+    set_max_transition $slew_limit [current_design]
     set hold_margin 0.05
     repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization -allow_setup_violations
