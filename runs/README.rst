@@ -27,6 +27,7 @@ calibration         routing     2      +0.023     0.000       0.383     0       
 power-recovery      routing     2      +0.276     0.000       0.364     0         0      ECO func of release-1.1, not kept
 route-antennas      routing     2      -          -           -         0         0      stopped at the fill check
 release-1.2         sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, electrical fails
+slew-repeaters      routing     2      +0.324     0.000       0.381     0         0      ECO of release-1.2, 4 buffers
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -68,3 +69,7 @@ breaks the ratio; it stopped at the fill check, and the change was not kept.
 process. Its slack and hold are the ECO stage's extraction in ``func`` at ss.
 Its sign-off failed ``electrical`` on two SRAM address pins, and its record
 also holds the trial of the whole flow that preceded it.
+
+``slew-repeaters`` ran the ECO stage again on a copy of release-1.2's build,
+with repeaters for pins over the slew limit behind drivers of the largest
+size. Its slack and hold are the ECO stage's extraction in ``func`` at ss.
