@@ -140,13 +140,13 @@ against the other clk_core sinks, and the trunk in shift.
    * - T3
      - minor
      - Routed ACC skew is 0.303 ns against the 0.3 ns share inside a region, which the clock report does not check
-     - The clock report gives each region against its share. In run release-1.0 TX was over its share at 0.329 ns. In run release-1.1 every region is within it (worst SOL 0.261 ns), the region means spread over 0.226 ns against their 0.20 ns share, and all sinks over 0.420 ns. The shares are a budget, not a limit
-     - runs route-t2c, release-1.0 and release-1.1, clock report
+     - The clock report gives each region against its share. In run release-1.0 TX was over its share at 0.329 ns. In run release-1.1 every region is within it (worst SOL 0.261 ns), the region means spread over 0.226 ns against their 0.20 ns share, and all sinks over 0.420 ns. In run release-1.2b, with one balance target for every leaf, the worst region is ACC at 0.276 ns and the means lie within 0.066 ns. The shares are a budget, not a limit
+     - runs route-t2c, release-1.0, release-1.1 and release-1.2b, clock report
    * - T4
      - minor
      - Shift hold misses at ff and tt (bridge_write_data[8] to align[8], -0.060 ns at ff), since the ECO repaired shift hold at ss only. The D pins involved are not selected in shift
      - Shift hold is repaired with ss and ff loaded together, after the tree and in the ECO
-     - sign-off ``slack``, shift mode, passed at every corner in runs release-1.0 and release-1.1
+     - sign-off ``slack``, shift mode, passed at every corner in runs release-1.0, release-1.1 and release-1.2b
 
 Review of the AHB reset window and the FIFO fill
 ------------------------------------------------

@@ -11,9 +11,9 @@ registers are specified in the interface manual (Godavari-HMC interface), and
 the floorplan behind this manual in the physical plan (Godavari-HMC physical
 plan).
 
-Figures measured on a layout are from run release-1.1 unless another run is
-named, and are collected under Measured figures. That run signed the block
-off.
+Figures measured on a layout are from run release-1.2b, the sign-off of
+release 1.2, unless another run is named, and are collected under Measured
+figures.
 
 
 Outline
@@ -166,7 +166,7 @@ end raises it.
 Sign-off computes the static IR drop with ideal supplies at the west and east
 ends of the straps, from the activity of sustained transmit and 6 mW for each SRAM. It is
 given under Measured figures against the block's limit of 3% per rail, and
-the VPWR drop of run release-1.1 is 7% of that limit. It adds to the chip's own drop up to the
+the VPWR drop of run release-1.2b is 7% of that limit. It adds to the chip's own drop up to the
 west and east edges, so a chip that holds 3% from its supply to every cell
 keeps 2.79% for its own grid.
 
@@ -294,7 +294,7 @@ region by region, each region in 50 um strips from south to north. No chain
 ends on the first stage of a synchronizer.
 
 =====  ===========  ===========  ================  =======================
-Chain  Input        Output       Functional clock  Flops (run release-1.1)
+Chain  Input        Output       Functional clock  Flops (run release-1.2b)
 =====  ===========  ===========  ================  =======================
 0      scan_in[0]   scan_out[0]  clk_core          664
 1      scan_in[1]   scan_out[1]  clk_core          664
@@ -306,7 +306,7 @@ Chain  Input        Output       Functional clock  Flops (run release-1.1)
 7      scan_in[7]   scan_out[7]  hclk              94
 =====  ===========  ===========  ================  =======================
 
-The 4,491 flops of run release-1.1 are in the eight chains of the final
+The 4,491 flops of run release-1.2b are in the eight chains of the final
 netlist. The chain lengths depend on the netlist, and the scan step writes
 every chain's flops in order to ``scan_chains.txt`` in the back-end folder.
 
@@ -349,43 +349,43 @@ checks that they agree on every pin before the checksums are written.
 Measured figures
 ----------------
 
-All figures are from run release-1.1, on the routed and extracted database.
+All figures are from run release-1.2b, on the routed and extracted database.
 The pin positions under Pins are from run route-t2c, whose outline and pin
 placement the floorplan script gives again, and the chain lengths under Test
-are from run release-1.1.
+are from run release-1.2b.
 
 =============================================  =======  ==================  =====================
 Figure                                         Limit    Measured            Source
 =============================================  =======  ==================  =====================
-clk_core insertion delay, latest sink, ss,     3.5 ns   3.221 ns            clock report
+clk_core insertion delay, latest sink, ss,     3.5 ns   3.225 ns            clock report
 5% late derate
-clk_core skew, all sinks, same conditions      0.6 ns   0.420 ns            clock report
-clk_core earliest sink, same conditions        -        2.800 ns            clock report
-clk_core insertion and skew, tt                -        1.740, 0.202 ns     clock report
-clk_core insertion and skew, ff                -        1.143, 0.128 ns     clock report
-Mean clock arrival at ss, clk_core             -        2.840 ns            sign-off ``slack``
-Mean clock arrival at ss, clk_obs              -        2.884 ns            sign-off ``slack``
-Mean clock arrival at ss, hclk                 -        1.458 ns            sign-off ``slack``
-Static IR drop, VPWR                           3%       0.20% (3.6 mV)      sign-off ``ir``
-Power, sustained transmit                      -        72.04 mW, 42.09 mW  sign-off ``power``
+clk_core skew, all sinks, same conditions      0.6 ns   0.334 ns            clock report
+clk_core earliest sink, same conditions        -        2.892 ns            clock report
+clk_core insertion and skew, tt                -        1.778, 0.192 ns     clock report
+clk_core insertion and skew, ff                -        1.166, 0.121 ns     clock report
+Mean clock arrival at ss, clk_core             -        2.878 ns            sign-off ``slack``
+Mean clock arrival at ss, clk_obs              -        2.813 ns            sign-off ``slack``
+Mean clock arrival at ss, hclk                 -        1.530 ns            sign-off ``slack``
+Static IR drop, VPWR                           3%       0.20% (3.5 mV)      sign-off ``ir``
+Power, sustained transmit                      -        71.08 mW, 42.09 mW  sign-off ``power``
                                                         of it the SRAMs
-Setup slack, both modes, all corners           0        +0.743 ns           sign-off ``slack``
-Hold slack, both modes, all corners            0        +0.053 ns           sign-off ``slack``
-Utilization, routed                            -        49.47%              ``make utilization``
+Setup slack, both modes, all corners           0        +0.324 ns           sign-off ``slack``
+Hold slack, both modes, all corners            0        +0.100 ns           sign-off ``slack``
+Utilization, routed                            -        49.10%              ``make utilization``
 =============================================  =======  ==================  =====================
 
 clk_core per region, ss, 5% late derate, from the clock report of run
-release-1.1 (``make clock-report-routed``), in ns:
+release-1.2b (``make clock-report-routed``), in ns:
 
 =======  =====  =====  =====  =====  =====  =====
 Region   Sinks  SRAMs  Min    Mean   Max    Skew
 =======  =====  =====  =====  =====  =====  =====
-root     2      0      3.048  3.048  3.048  0.000
-TX       1196   0      2.928  3.014  3.126  0.198
-CAP      90     3      2.866  2.961  3.041  0.175
-ACC      751    8      2.812  2.959  3.062  0.250
-SOL      1494   0      2.800  2.921  3.061  0.261
-free     460    0      3.084  3.148  3.221  0.137
+root     2      0      3.055  3.055  3.055  0.000
+TX       1196   0      2.892  2.991  3.105  0.213
+CAP      90     3      2.895  3.015  3.117  0.223
+ACC      751    8      2.949  3.055  3.225  0.276
+SOL      1494   0      2.928  3.045  3.155  0.227
+free     460    0      2.930  2.990  3.058  0.129
 =======  =====  =====  =====  =====  =====  =====
 
 The 3,993 sinks of the regions make up the overall figures above. The root
@@ -420,7 +420,7 @@ and input setup smaller.
 Sign-off's DRC does not check density, and DRC and LVS take the SRAMs as the
 kit's cells without looking inside.
 
-The sign-off of run release-1.1 passed every check (SIGNOFF PASS, 28 checks)
+The sign-off of run release-1.2b passed every check (SIGNOFF PASS, 29 checks)
 with the registers clocked apart listed, with their reasons, in the sign-off
 configuration: the chain-6 reset synchronizer in ``func`` and the FIFO's write
 side in ``shift``.

@@ -28,6 +28,7 @@ power-recovery      routing     2      +0.276     0.000       0.364     0       
 route-antennas      routing     2      -          -           -         0         0      stopped at the fill check
 release-1.2         sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, electrical fails
 slew-repeaters      routing     2      +0.324     0.000       0.381     0         0      ECO of release-1.2, 4 buffers
+release-1.2b        sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, SIGNOFF PASS
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -73,3 +74,7 @@ also holds the trial of the whole flow that preceded it.
 ``slew-repeaters`` ran the ECO stage again on a copy of release-1.2's build,
 with repeaters for pins over the slew limit behind drivers of the largest
 size. Its slack and hold are the ECO stage's extraction in ``func`` at ss.
+
+``release-1.2b`` is the second release run of release 1.2, from a clean
+checkout in one process with the ECO's repeaters. Its slack and hold are the
+ECO stage's extraction in ``func`` at ss, and it gave SIGNOFF PASS.

@@ -352,3 +352,6 @@ failure, so release 1.1 stays the signed-off release. The antenna rounds are
 those of release-1.1, and the route stage still needs a detailed route for
 each round. The repeater pairs that placement puts across the bank row were
 not moved. The fitted factors were not checked at the fast corner.
+
+The ECO was then given the repeater (record slew-repeaters), and the next
+release run, release-1.2b, signed release 1.2 off.

@@ -7,17 +7,17 @@ hmc_top,bench_latency_min_cycles,8
 hmc_top,bench_tx_cycles_per_sample,1
 hmc_top,bench_workload_end_ns,118591
 hmc_top,bench_workload_start_ns,38453.6
-hmc_top,cell_area_um2,466345
+hmc_top,cell_area_um2,466455
 hmc_top,core_area_um2,4.24183e+06
 hmc_top,die_area_um2,4.28586e+06
 hmc_top,excepted_endpoints,610
 hmc_top,exceptions,14
-hmc_top,hold_slack_ns,0.100065
+hmc_top,hold_slack_ns,0.100057
 hmc_top,latency_spread_cycles,0
 hmc_top,max_delays_ns,16
 hmc_top,period_ns,13.333
-hmc_top,power_mw,71.0815
+hmc_top,power_mw,71.0807
 hmc_top,setup_slack_ns,0.323924
 hmc_top,synth_cells,40252
 hmc_top,timed_endpoints,21874
-hmc_top,wire_length_um,2.31981e+06
+hmc_top,wire_length_um,2.32194e+06

@@ -16,49 +16,46 @@ at commit 2035590: 40,252 cells (37,679 without buffers and ties) and
 331,598 um^2 of standard cells, 45.93% of the core of 2,377.28 x 1,784.32 um
 that was fixed at the first freeze (specification, RTL freeze).
 
-Release 1.1 is the signed-off release. Its figures come from run
-release-1.1, one `make signoff` from a clean checkout of 4d2bad9 that failed
-two sign-off checks and was resumed from the ECO stage at the fixing commits
-(record runs/release-1.1.rst), which gave **SIGNOFF PASS** (28 checks). A clean
-checkout of 4d355b5 and `make signoff` there rebuild release 1.1 with the same
-tools.
+Release 1.2 is the signed-off release. It recovers area and part of the power
+that release 1.1 spent on its own estimates. Its figures come from run
+release-1.2b, one `make signoff` from a clean checkout of 8799915 beside the
+specification's locked limits, in one process on 12 threads, which gave
+**SIGNOFF PASS** (29 checks, and 30 with `--release`) and passed every project
+check (record runs/release-1.2b.rst). Its power cut is 3.9% where 10% was
+sought, and stands in `signoff/pending`.
 
-Release 1.2 recovers area and part of the power that release 1.1 spent on its
-own estimates, and is **not signed off**. Its run release-1.2, one `make
-signoff` from a clean checkout of 23df8e7 beside the specification's locked
-limits, in one process on 12 threads, passed every check but `electrical`
-(SIGNOFF FAIL, 28 passed): two address pins of u_bank3 reach 0.852 and
-0.758 ns against 0.75 ns. Its power cut is 3.9% where 10% was sought. Both
-stand in `signoff/pending` (record runs/release-1.2.rst).
+Release 1.1 was signed off before it (run release-1.1, record
+runs/release-1.1.rst). A clean checkout of 4d355b5 and `make signoff` there
+rebuild release 1.1 with the same tools.
 
-![routed layout](runs/release-1.2/layout.png)
+![routed layout](runs/release-1.2b/layout.png)
 
-*Run release-1.2, routed: logic blue, buffers yellow, registers red, SRAMs
+*Run release-1.2b, routed: logic blue, buffers yellow, registers red, SRAMs
 outlined, and in green the clk_core trunk, the region gates, roots and branches
 with a line from each to its loads.*
 
 ## Targets and measured results
 
-Figures from runs release-1.2 and release-1.1 (12 threads, sign-off with
-`-j 12`). Release 1.1's are the signed-off ones.
+Figures from runs release-1.2b and release-1.1 (12 threads, sign-off with
+`-j 12`). Both were signed off.
 
-| Target | Limit | release-1.2 | release-1.1 | Check |
+| Target | Limit | release-1.2b | release-1.1 | Check |
 |---|---|---|---|---|
 | Transmit throughput | 1 cycle per sample | 1.000 | 1.000 | bench `workload` |
 | Port-to-port latency, RTL and final netlist, every sample | at most 8 cycles, no spread | 8 to 8, RTL and netlist | 8 to 8 | bench `workload`, `make latency` |
 | Accumulation | at most 27 cycles per sample | 26.02 | 26.02 | bench `estimate` |
 | Cells (synthesis, buffers and ties left out) | about 38,000 | 37,679 | 37,679 | sign-off `size` |
 | Starting utilization | 46% | 45.93% (49.10% routed) | 45.93% (49.47% routed) | `make utilization` |
-| Setup, routed, 5% OCV | met | +0.324 ns at ss, +3.439 tt, +4.307 ff; shift +15.077 | +0.743, +3.467, +4.333; shift +15.076 | sign-off `slack` |
+| Setup, routed, 5% OCV | met | +0.324 ns at ss, +3.436 tt, +4.305 ff; shift +15.070 | +0.743, +3.467, +4.333; shift +15.076 | sign-off `slack` |
 | Hold, routed, 5% OCV | met | +0.102 ns worst in func (ff); shift +0.100 (ff) | +0.108; shift +0.053 | sign-off `slack` |
 | clk_core insertion delay, all sinks, ss, late derate, routed | 3.5 ns at most | 3.225 ns | 3.221 ns | `make clock-report-routed` |
 | clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.334 ns (worst region ACC 0.276, means within 0.066) | 0.420 ns (means within 0.226) | `make clock-report-routed` |
 | clk_core insertion delay and skew, tt and ff | reported | tt 1.778 and 0.192 ns, ff 1.166 and 0.121 | tt 1.740 and 0.202, ff 1.143 and 0.128 | `make clock-report-corners` |
 | Idle over sustained-transmit standard-cell power | 15% at most | 11.71% (2.580 of 22.034 mW) | 11.47% (2.629 of 22.926 mW) | `make power-ratio` |
 | Sustained-transmit standard-cell power | 10% below 22.926 mW | 22.034 mW, 3.9% below, **missed** | 22.926 mW | `make power-ratio` |
-| Routed standard-cell area, taps and fill left out | below 481,871 um^2 | 466,345 um^2 | 481,871 um^2 | `make utilization` |
+| Routed standard-cell area, taps and fill left out | below 481,871 um^2 | 466,455 um^2 | 481,871 um^2 | `make utilization` |
 | Static IR drop per rail | 3% at most | 0.20% (3.5 mV) | 0.20% (3.6 mV) | sign-off `ir` |
-| Slew, capacitance and fanout | Liberty and 0.75 ns | **2 pins over** (0.852, 0.758 ns), 17 of 19 items | met, 19 of 19 | sign-off `electrical` |
+| Slew, capacitance and fanout | Liberty and 0.75 ns | met, 19 of 19 items | met, 19 of 19 | sign-off `electrical` |
 | Clock-pin slew at tt | 150 ps | met, 13 of 13 items | met | sign-off `clocks` |
 | DRC and LVS | clean | clean, clean | clean, clean | sign-off `drc`, `lvs` |
 | Final netlist against the RTL | equivalent | equivalent | equivalent | sign-off `rtl`, `equiv` |
@@ -92,38 +89,35 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make proofs` | the formal proofs that mutants 5, 2 and 91 change no output, the proofs of the properties that the second and third assume (of hmc_ctrl, and of the SOL region with its gate closed), and the tasks that must fail or cover |
 
 `make ci` took 18 minutes (1,070 s) from a clean clone at 892f3ab on 8
-threads. In run release-1.2, on 12 threads, synthesis to the tree took 15
-minutes, routing 41 minutes (two antenna rounds), the ECO 10 minutes (none),
-and the sign-off about 35 minutes at `-j 12` (DRC the longest). `make proofs`
-runs the mutation proofs (718 s in one run, outside CI). build/ holds every
-result and is not committed.
+threads. In run release-1.2b, on 12 threads, synthesis to the tree took 14
+minutes, routing 40 minutes (two antenna rounds), the ECO 9 minutes (none),
+and the sign-off about 30 minutes at `-j 12` (DRC the longest), 7,057 s in
+all. `make proofs` runs the mutation proofs (718 s in one run, outside CI).
+build/ holds every result and is not committed.
 
 ## Status
 
-Release 1.1 is signed off (run release-1.1, SIGNOFF PASS with 28 checks, and
-`--release` with 29). Release 1.2 is not. Run release-1.2 passed every
-sign-off check but `electrical` and every project check, and `signoff run
---release` on its database failed on the same two pins (29 passed).
+Release 1.2 is signed off (run release-1.2b, SIGNOFF PASS with 29 checks, and
+`--release` with 30). Its first run, release-1.2, failed `electrical` on two
+u_bank3 address pins behind buf_16 drivers on about 1,000 um of met1, and the
+ECO now places a repeater on such nets (record slew-repeaters).
 
 Release 1.2 changed the flow at the causes that release 1.1 left:
 
 - The global-route estimate is fitted per layer to the extraction (`make
-  wire-calibration`, record calibration), so its repair resized 1,213 cells and
-  added 109 buffers where release 1.1 resized 3,833 and added 278 on slew that
-  extraction did not show. The route stage took 2,474 s, against 5,491 s.
+  wire-calibration`, record calibration), so its repair resized 1,218 cells and
+  added 113 buffers where release 1.1 resized 3,963 and added 302 on slew that
+  extraction did not show. The route stage took 2,407 s, against 5,491 s.
 - The tree stage estimates the clock wire from the extraction of routed clock
   nets and balances every leaf to one target, so the routed region means lie
   within 0.066 ns (0.226 ns in release 1.1, record trunk-calibration).
 - The ECO sizes up the drivers of pins over the slew limit on the extracted
-  routes and no longer places buffers by a Steiner estimate, and a clkbuf_16
-  drives the clk_obs wire from its mux.
+  routes and no longer places buffers by a Steiner estimate. Where the driver
+  has no larger size, it places a buf_16 at the middle of the net's longest
+  routed wire. A clkbuf_16 drives the clk_obs wire from its mux.
 
 Open, and listed in `signoff/pending` or in the design review:
 
-- Two SRAM address pins (u_bank3 addr1[3] and addr1[1]) are over the slew
-  limit behind buf_16 drivers on about 1,000 um of met1. A repeater at the
-  middle of the longest wire brought them to 0.29 ns on a copy of the
-  database, and the ECO does not place it yet. A release run must follow it.
 - The sustained-transmit power is 3.9% below release 1.1, not 10%, after three
   attempts (record release-1.2): the fitted estimate, smaller clock leaves
   (over sign-off's 150 ps clock-pin slew at tt) and sizing down cells with
