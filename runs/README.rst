@@ -78,3 +78,7 @@ size. Its slack and hold are the ECO stage's extraction in ``func`` at ss.
 ``release-1.2b`` is the second release run of release 1.2, from a clean
 checkout in one process with the ECO's repeaters. Its slack and hold are the
 ECO stage's extraction in ``func`` at ss, and it gave SIGNOFF PASS.
+
+``power-buffers`` has no row, since it ran no stage of the flow. It split the
+repair buffers' power on release-1.2b's final database by buffer and by the
+net each serves.

@@ -22,7 +22,8 @@ release-1.2b, one `make signoff` from a clean checkout of 8799915 beside the
 specification's locked limits, in one process on 12 threads, which gave
 **SIGNOFF PASS** (29 checks, and 30 with `--release`) and passed every project
 check (record runs/release-1.2b.rst). Its power cut is 3.9% where 10% was
-sought, and stands in `signoff/pending`.
+sought, and stands in `signoff/pending`. Commits after 8799915 change records
+and documents only.
 
 Release 1.1 was signed off before it (run release-1.1, record
 runs/release-1.1.rst). A clean checkout of 4d355b5 and `make signoff` there
@@ -122,6 +123,10 @@ Open, and listed in `signoff/pending` or in the design review:
   attempts (record release-1.2): the fitted estimate, smaller clock leaves
   (over sign-off's 150 ps clock-pin slew at tt) and sizing down cells with
   slack (0.9%, record power-recovery). The TX region holds 19.1 of the 22.0 mW.
+  Repair buffers take 3.8 mW, and 0.59 mW of it drives the observation inputs
+  to a FIFO that placement puts about 900 um from its pins (record
+  power-buffers). Holding the FIFO beside its pins, as the plan places it, was
+  not tried.
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
