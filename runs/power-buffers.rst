@@ -74,7 +74,7 @@ on the 25 read-data nets, which switch only during a capture, and would
 shorten the clk_obs tree. The saving is at most the 0.588 mW of the
 observation trees and a part of clk_obs's 0.127 mW of clock power, about
 3% of the workload figure. Together with release 1.2's 3.9% that still falls
-short of the 10% sought. OpenROAD's issue tracker reports global placement
-stopping with GPL-0316 when timing-driven repair meets placement regions, so
-the change needs a trial through the route stage before a release run. It was
-not tried.
+short of the 10% sought. OpenROAD's global placement has been reported to
+stop with GPL-0316 when timing-driven repair meets placement regions, so the
+change needs a trial through the route stage before a release run. It was not
+tried.
