@@ -74,7 +74,24 @@ on the 25 read-data nets, which switch only during a capture, and would
 shorten the clk_obs tree. The saving is at most the 0.588 mW of the
 observation trees and a part of clk_obs's 0.127 mW of clock power, about
 3% of the workload figure. Together with release 1.2's 3.9% that still falls
-short of the 10% sought. OpenROAD's global placement has been reported to
-stop with GPL-0316 when timing-driven repair meets placement regions, so the
-change needs a trial through the route stage before a release run. It was not
-tried.
+short of the 10% sought.
+
+One try of that change stopped at once. A placement region over the centre
+gap (from the core's bottom edge to the top of u_bank2's keep-out, between the two inner
+banks' keep-outs) with a group of the 456 ``u_obs_fifo`` cells was added to
+``flow/global_place.tcl`` on a copy of release-1.2b's placement inputs. The
+installed OpenROAD's global placement then found no free area in the region,
+as an inclusive and as an exclusive region alike:
+
+.. code-block:: text
+
+   [INFO GPL-0033] ---- Initialize Nesterov Region: obs_fifo
+   [WARNING GPL-0302] Target density 0.5000 is too low for the available free area.
+   Automatically adjusting to uniform density -0.0000.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The gap holds rows and taps, and the floorplan puts no blockage in it, so the
+fault appears to lie in the placer's region handling. Placing the FIFO cells
+into the gap before global placement, or between two global placements, is
+the next way to try it. The change was not kept, and no stage after global
+placement ran.
