@@ -29,6 +29,7 @@ route-antennas      routing     2      -          -           -         0       
 release-1.2         sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, electrical fails
 slew-repeaters      routing     2      +0.324     0.000       0.381     0         0      ECO of release-1.2, 4 buffers
 release-1.2b        sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, SIGNOFF PASS
+fifo-placement      routing     2      +0.084     0.000       0.349     0         0      not kept, 21.860 mW
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -82,3 +83,8 @@ ECO stage's extraction in ``func`` at ss, and it gave SIGNOFF PASS.
 ``power-buffers`` has no row, since it ran no stage of the flow. It split the
 repair buffers' power on release-1.2b's final database by buffer and by the
 net each serves.
+
+``fifo-placement`` held the observation FIFO's flops beside their pins during
+global placement and went through the ECO and the power ratio. Its slack and
+hold are the ECO stage's extraction in ``func`` at ss, and the change was not
+kept.

@@ -94,4 +94,5 @@ The gap holds rows and taps, and the floorplan puts no blockage in it, so the
 fault appears to lie in the placer's region handling. Placing the FIFO cells
 into the gap before global placement, or between two global placements, is
 the next way to try it. The change was not kept, and no stage after global
-placement ran.
+placement ran. Run fifo-placement then placed the FIFO's flops in the gap
+before global placement.

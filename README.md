@@ -125,8 +125,9 @@ Open, and listed in `signoff/pending` or in the design review:
   slack (0.9%, record power-recovery). The TX region holds 19.1 of the 22.0 mW.
   Repair buffers take 3.8 mW, and 0.59 mW of it drives the observation inputs
   to a FIFO that placement puts about 900 um from its pins (record
-  power-buffers). Holding the FIFO beside its pins, as the plan places it, is
-  the next step. A placement region for it stopped global placement.
+  power-buffers). Holding the FIFO's flops beside their pins saved 0.17 mW in
+  a trial, and cost 0.24 ns of setup on its read side, so it was not kept
+  (record fifo-placement).
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
