@@ -150,6 +150,8 @@ Address  Name         Access  Reset
 0x0020   IRQ_ENABLE   RW      0
 0x0024   IRQ_STATUS   RO      0
 0x0028   MISSED       RO/W    0
+0x0040   OBS_FIR[k]   RW      0 except OBS_FIR[3] = 0x400, k = 0 .. 7 at
+                              0x40 + 4k (release 1.3)
 0x0100   TAP[t]       RO      0, t = 0 .. 12 TAPS - 1, at 0x100 + 4t
 0x0200   TAP_ACC[t]   RW      0, t = 0 .. 12 TAPS - 1, at 0x200 + 4t
 0x4000   CAP_I        RO      512 words
@@ -213,6 +215,9 @@ DIAG_LOAD      31:0     unsigned load added to each Gram diagonal
 OBS_GAIN       15:0     gI, Q2.13
 OBS_GAIN       31:16    gQ, Q2.13
 PIVOT_MIN      15:0     smallest pivot over its diagonal, units 2^-16
+OBS_FIR[k]     11:0     observation interpolator tap k, Q1.10, on observation
+                        word n + k - 3. Sign-extended on read, bits 31:12 of a
+                        write are ignored
 IRQ_ENABLE     6:1      enables for STATUS bits 6:1
 IRQ_STATUS     6:1      STATUS bits 6:1 AND IRQ_ENABLE; ahb_irq is their OR
 MISSED         15:0     count of missed triggers, saturating. A write clears it
@@ -232,7 +237,7 @@ Requests that meet
 Case                                          Outcome
 ============================================  ===============================================
 Write of ALIGN, STEP, DIAG_LOAD, OBS_GAIN,    ERROR, register unchanged. A run uses the
-PIVOT_MIN, TAP_ACC, or of CTRL with           values of its start
+OBS_FIR, PIVOT_MIN, TAP_ACC, or of CTRL with  values of its start
 TAP_CLEAR or TAP_LOAD set, while BUSY
 Write of CTRL.ARM, TX_OPEN, ACC_ONLY while    takes effect. A running run is not stopped
 BUSY

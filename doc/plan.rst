@@ -103,6 +103,7 @@ Product sum       26      Q5.20    sum of 6 TAPS products and the main path
 Output            12      Q0.11    sat12(round(main - estimate, 9))
 Observation       12      Q0.11    port format
 OBS_GAIN          16      Q2.13    gI and gQ each
+OBS_FIR           12      Q1.10    interpolator taps, release 1.3
 Error e           12      Q0.11    saturated
 Gram, cross       32      integer  raw products of the integer regressors
 L, quotients      32      Q11.20   overflow aborts the solve
@@ -301,7 +302,8 @@ is::
    eI = sat12(round(gI oI - gQ oQ, 13) - x_I(n))
    eQ = sat12(round(gI oQ + gQ oI, 13) - x_Q(n))
 
-with o the observation word n and (gI, gQ) = OBS_GAIN.
+with o the observation word n and (gI, gQ) = OBS_GAIN. From release 1.3, o is
+the interpolated word v(n) of the observation interpolator below.
 
 The N (N + 1) / 2 + 2 N entries (102 at TAPS = 2) are numbered from m = 0. Gram entries come first, in the order
 (i, j) = (0,0), (0,1) .. (0,N-1), (1,1), (1,2) .. (N-1,N-1), each
@@ -322,6 +324,68 @@ than the three-cycle read-modify-write, so no bypass is needed. A lane's
 read-modify-write reads on port 1 at edge k, registers the read data at edge
 k + 1 with no logic before the register (the macro's data arrives after the
 falling edge), and writes the saturated sum on port 0 at edge k + 2.
+
+Observation interpolator
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds an interpolator on the observation words of the replay, ahead
+of OBS_GAIN. It is applied to release 1.2 as an ECO (see RTL freeze). clk_obs is
+asynchronous to clk_core, so the observation word that the FIFO pairs with
+transmit slot n is in general a fraction of a slot away from it. ALIGN moves the
+observation in whole slots, and the interpolator moves it by the rest. Before
+release 1.3 the update discarded the linear error that a fraction leaves, but
+the part of it that correlates with the cubic regressors held the counter-IM3
+far above the aligned figure (Godavari-HMC reference model, Observation delay).
+
+The interpolator is a real 8-tap FIR, the same on I and Q, with taps OBS_FIR[k]
+(k = 0 .. 7) in Q1.10 on the observation words n - 3 .. n + 4::
+
+   vI(n) = sat12(round(sum over k of OBS_FIR[k] oI(n + k - 3), 10))
+   vQ(n) = sat12(round(sum over k of OBS_FIR[k] oQ(n + k - 3), 10))
+
+where o(m) is observation word m of the capture for 0 <= m <= 511 and zero
+outside it. v takes the place of o in the error of the replay. The reset values
+(OBS_FIR[3] = 1024 and the others zero) give v = o exactly, so a block whose
+firmware never writes OBS_FIR behaves as release 1.2 word for word. The sum
+needs 26 bits (8 x 2048 x 2048), and the saturation to 12 bits is reached only
+by an observation near full scale with taps that overshoot.
+
+At the ends of the replay the words outside the capture are zero: at n = 0
+words -3 to -1, at n = 510 words 512 to 514. This changes the error of at most
+6 of the 511 samples, by taps that are at most a quarter of the middle ones,
+and the closed-loop figures below include it.
+
+Sizing. The capture signal occupies bins 1 to 150 of 512 on either side, a
+band of 0.29 of the sample rate. The taps that minimize the error between the
+interpolated and the true observation over this band leave a linear error of
+-31.7 dB with 4 taps, -45.4 dB with 6 and -58.7 dB with 8, at the worst
+fraction (half a slot). Rounding the taps to Q1.10 adds an error of about -62
+dB. The model's closed loop (TAPS = 2, 30 rounds, half a slot) gives a
+counter-IM3 of -55.4 dBc with 4 taps and -62.6 dBc with 6 against -64.3 dBc
+aligned, so the loop tolerates a linear error of about -50 dB, and 8 taps are
+built. The figures come from ``python3 model/closed_loop.py`` (interpolator
+study).
+
+Schedule. The error path already runs one 16 x 12 multiplier, as two
+registered halves, for four products per sample, and a sample takes 26 cycles
+at TAPS = 2. The interpolator reuses that multiplier. In the pass of sample n it
+reads the eight observation words of n + 1 from ``u_cap_obs`` (8 reads, no
+window registers) and issues 16 products (I and Q of each word) into two
+accumulators, so v(n + 1) is ready before the pass of n + 1 begins. The four
+gain products of sample n keep their cycles at the start of its pass. The
+first sample's v is formed before the first pass, which lengthens the prologue
+by about 20 cycles, and acc_cycles_per_sample stays at 26 (the limit is 27).
+The plan's estimate of the patch is about 600 cells: 96 register flops and
+their read and write decode (200 cells), the tap select and operand muxes (100),
+two 26-bit accumulators with their adders, rounding and saturation (250), and
+the read sequence (50).
+
+Firmware sets OBS_FIR with ALIGN and OBS_GAIN from a capture, as given in the
+integration notes (Godavari-HMC integration, Observation alignment). A write of
+OBS_FIR while BUSY gets ERROR and leaves it unchanged, as for OBS_GAIN, so a
+run uses the taps of its start. A reset of clk_core sets them to their reset
+values with every other register. rst_obs_n and rst_ahb_n leave them alone,
+and neither stops a replay.
 
 Solve
 ~~~~~

@@ -3,6 +3,7 @@ import sys
 import numpy as np
 
 import hmc_model as hm
+import obs_delay
 import signals
 import transmitter as tr
 
@@ -10,24 +11,23 @@ TRIGGER = 300
 DIAG_LOAD = 1024
 
 
-def reference(taps=3, step=1, half_sample=False, image=tr.IMAGE, cim3=tr.CIM3):
-    tx_model = tr.Transmitter(image, cim3, tr.PATH_GAIN, tr.LOOP_DELAY, half_sample)
+FRACTION_ROUNDS = 30
+FRACTION_SEED = 4
+
+
+def reference(taps=3, step=1, fraction=0.0, image=tr.IMAGE, cim3=tr.CIM3):
+    tx_model = tr.Transmitter(image, cim3, tr.PATH_GAIN, tr.LOOP_DELAY, fraction)
     gain = hm.obs_gain_word(*tr.inverse_gain(tr.PATH_GAIN))
     params = hm.Params(taps, gain, step, DIAG_LOAD, 16)
     return tx_model, params
 
 
-def obs_start(tx_model, trigger):
-    # the interpolator adds 3.5 slots and the capture takes up 3 of them
-    return trigger + tx_model.delay + (3 if tx_model.half_sample else 0)
-
-
-def one_round(x, acc, tx_model, params, trigger=TRIGGER, acc_only=False, project=True):
+def one_round(x, acc, tx_model, params, trigger=TRIGGER, acc_only=False, project=True, align_shift=0):
     """Transmit one period with the taps of acc, observe it and run the engine."""
     y = hm.transmit(x, acc, params.taps, periodic=True)
     obs = tr.observation(tx_model, y)
     cap_i, cap_q = hm.capture(x, trigger, periodic=True)
-    cap_obs = hm.capture_obs(obs, obs_start(tx_model, trigger), periodic=True)
+    cap_obs = hm.capture_obs(obs, trigger + tx_model.delay + align_shift, periodic=True)
     run = hm.run_engine(cap_i, cap_q, cap_obs, acc, params, acc_only, project)
     run.cap_i, run.cap_q, run.cap_obs = cap_i, cap_q, cap_obs
     run.obs = obs
@@ -74,6 +74,48 @@ def converge(x, tx_model, params, rounds, project=True, measure=True):
         acc = run.acc
         history.append((list(acc), levels(x, acc, tx_model, params.taps) if measure else None))
     return history
+
+
+def converge_tracked(x, tx_model, params, rounds):
+    """Rounds with the observation procedure: a calibration capture (ACC_ONLY) sets ALIGN,
+    OBS_GAIN and OBS_FIR, and every round's capture sets them again for the next round."""
+    acc = [0] * hm.tap_count(params.taps)
+    run = one_round(x, acc, tx_model, params, acc_only=True)
+    align_shift = 0
+    history = []
+    for _ in range(rounds):
+        found = obs_delay.settings(run.cap_i, run.cap_q, run.cap_obs)
+        align_shift += found.align_shift
+        params.gain_word = found.gain_word
+        params.obs_fir = found.obs_fir
+        run = one_round(x, acc, tx_model, params, align_shift=align_shift)
+        if run.solve_fail:
+            raise RuntimeError(f"solve failed: {run.abort}")
+        acc = run.acc
+        history.append(levels(x, acc, tx_model, params.taps))
+    return history, found
+
+
+def fraction_table(rounds=FRACTION_ROUNDS, taps=2):
+    drawn = 2 * float(np.random.default_rng(FRACTION_SEED).random())
+    x = signals.multitone()
+    print(f"observation delay, TAPS {taps}, STEP 1, {rounds} rounds: image / counter-IM3 in dBc"
+          f" at the last round and as the mean of the last 10")
+    print("delay (slots)  setting      last round      mean, last 10   found delay  OBS_FIR")
+    for fraction in (0.0, 0.25, 0.5, 0.75, drawn):
+        for procedure in (False, True):
+            tx_model, params = reference(taps, 1, fraction)
+            if procedure:
+                history, found = converge_tracked(x, tx_model, params, rounds)
+                detail = f"{found.delay:11.4f}  {found.obs_fir}"
+            else:
+                history = [levels for _, levels in converge(x, tx_model, params, rounds)[1:]]
+                detail = ""
+            last = history[-1]
+            mean = np.mean(np.array(history[-10:]), 0)
+            name = "procedure" if procedure else "reset values"
+            print(f"{fraction:13.4f}  {name:12s} {last[0]:6.1f} / {last[1]:5.1f}  {mean[0]:6.1f} / {mean[1]:5.1f}  {detail}")
+    print()
 
 
 def tap_error(acc, ideal, first=0, last=None):
@@ -128,13 +170,10 @@ def main():
             history = converge(x, tx_model, params, rounds)
             print_rounds(f"TAPS {taps}, STEP {step}", history, ideal_taps(taps))
 
-    tx_model, params = reference(3, 1, half_sample=True)
-    ideal = ideal_taps(3)
-    print_rounds("half-sample observation delay, STEP 1", converge(x, tx_model, params, 30), ideal)
+    fraction_table()
+    tx_model, params = reference(2, 1, 0.5)
     history = converge(x, tx_model, params, 6, project=False)
-    print_rounds("half-sample observation delay, no projection", history, ideal)
-    print("taps without projection after 6 rounds:", hm.tap_values(history[-1][0])[:12])
-    print()
+    print_rounds("half-slot observation delay, reset values, no projection", history, ideal_taps(2))
 
     tx_model, params = reference(3, 1)
     for diag_load in (0, DIAG_LOAD):

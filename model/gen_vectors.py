@@ -5,6 +5,7 @@ import numpy as np
 
 import closed_loop
 import hmc_model as hm
+import obs_delay
 import signals
 import transmitter as tr
 
@@ -159,6 +160,44 @@ def estimation_vectors(folder, taps):
     print(f"est_ce: pivot abort at column {run.abort.column}")
 
 
+# observation half a slot late, interpolator taps from the procedure
+
+FRACTION = 0.5
+# largest taps of alternating sign, which saturate the interpolated word
+EXTREME_FIR = [2047, -2048, 2047, 2047, 2047, 2047, -2048, 2047]
+
+
+def fraction_vectors(folder, taps):
+    x = signals.multitone()
+    tx_model, params = closed_loop.reference(taps, 1, FRACTION)
+    start = [0] * hm.tap_count(taps)
+    trigger = closed_loop.TRIGGER
+
+    calibration = closed_loop.one_round(x, start, tx_model, params, trigger, acc_only=True)
+    found = obs_delay.settings(calibration.cap_i, calibration.cap_q, calibration.cap_obs)
+    params.gain_word = found.gain_word
+    params.obs_fir = found.obs_fir
+    run = closed_loop.one_round(x, start, tx_model, params, trigger, align_shift=found.align_shift)
+    assert found.align_shift == 0 and not run.sat and not run.solve_fail
+    write(folder, "est_fd_params.hex", params_lines(params, trigger, tx_model.delay))
+    write(folder, "est_fd_fir.hex", hex_words(params.obs_fir, 3))
+    write(folder, "est_fd_obs.hex", slot_lines(run.obs))
+    write(folder, "est_fd_gram.hex", bank_lines(run.entries))
+    write(folder, "est_fd_solved.hex", bank_lines(run.solved))
+    write(folder, "est_fd_acc.hex", hex_words(run.acc, 4))
+    write(folder, "est_fd_taps.hex", hex_words(hm.tap_values(run.acc), 2))
+
+    entries, sat_flag = hm.accumulate(run.cap_i, run.cap_q, run.cap_obs, params.gain_word, taps, EXTREME_FIR)
+    saturated = sum(1 for n in range(hm.CAPTURE_WORDS)
+                    if 2047 in map(abs, hm.interpolate_obs(run.cap_obs, n, EXTREME_FIR))
+                    or -2048 in hm.interpolate_obs(run.cap_obs, n, EXTREME_FIR))
+    assert not sat_flag and saturated
+    write(folder, "est_fd_sat_fir.hex", hex_words(EXTREME_FIR, 3))
+    write(folder, "est_fd_sat_gram.hex", bank_lines(entries))
+    print(f"est_fd: delay {found.delay:.4f}, OBS_FIR {found.obs_fir}, OBS_GAIN {params.gain_word:08x},"
+          f" taps {hm.tap_values(run.acc)}; extreme taps saturate {saturated} of 512 words")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--taps", type=int, default=2, choices=(2, 3, 4))
@@ -167,6 +206,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     transmit_vectors(args.out, args.taps)
     estimation_vectors(args.out, args.taps)
+    fraction_vectors(args.out, args.taps)
 
 
 if __name__ == "__main__":

@@ -5,6 +5,12 @@ BANKS = 4
 BANK_WORDS = 256
 BASES = 3
 
+# observation interpolator: 8 taps on words n - 3 .. n + 4, Q1.10
+OBS_FIR_TAPS = 8
+OBS_FIR_CENTRE = 3
+OBS_FIR_BITS = 10
+OBS_FIR_RESET = [0, 0, 0, 1 << OBS_FIR_BITS, 0, 0, 0, 0]
+
 
 def tap_offsets(taps):
     # delay d multiplies the basis of sample n + 1 - d, used by the FIR and the replay alike
@@ -203,10 +209,23 @@ def regressors(cap_i, cap_q, n, taps):
     return r
 
 
-def error(cap_i, cap_q, cap_obs, n, gain_word):
+def interpolate_obs(cap_obs, n, obs_fir):
+    """Observation word n through the interpolator. Words outside the capture read zero."""
+    sum_i = 0
+    sum_q = 0
+    for k, coefficient in enumerate(obs_fir):
+        m = n + k - OBS_FIR_CENTRE
+        if 0 <= m < CAPTURE_WORDS:
+            word_i, word_q = unpack_obs(cap_obs[m])
+            sum_i += coefficient * word_i
+            sum_q += coefficient * word_q
+    return sat(rnd(sum_i, OBS_FIR_BITS), 12), sat(rnd(sum_q, OBS_FIR_BITS), 12)
+
+
+def error(cap_i, cap_q, cap_obs, n, gain_word, obs_fir=OBS_FIR_RESET):
     gain_i = to_signed(gain_word, 16)
     gain_q = to_signed(gain_word >> 16, 16)
-    obs_i, obs_q = unpack_obs(cap_obs[n])
+    obs_i, obs_q = interpolate_obs(cap_obs, n, obs_fir)
     x_i = unpack_capture(cap_i[n])[0]
     x_q = unpack_capture(cap_q[n])[0]
     e_i = sat(rnd(gain_i * obs_i - gain_q * obs_q, 13) - x_i, 12)
@@ -229,11 +248,11 @@ def saturating_sum(products):
     return total, hit
 
 
-def accumulate(cap_i, cap_q, cap_obs, gain_word, taps):
+def accumulate(cap_i, cap_q, cap_obs, gain_word, taps, obs_fir=OBS_FIR_RESET):
     """Gram and cross-correlation entries in order m, and the SAT flag."""
     samples = replay_samples(taps)
     r = np.array([regressors(cap_i, cap_q, n, taps) for n in samples], dtype=np.int64)
-    e = np.array([error(cap_i, cap_q, cap_obs, n, gain_word) for n in samples], dtype=np.int64)
+    e = np.array([error(cap_i, cap_q, cap_obs, n, gain_word, obs_fir) for n in samples], dtype=np.int64)
     n_reg = regressor_count(taps)
 
     columns = []
@@ -373,9 +392,10 @@ def update(acc, delta, step, taps, project=True):
 # one run of the engine
 
 class Params:
-    def __init__(self, taps=3, gain_word=0x2000, step=1, diag_load=0, pivot_min=16):
+    def __init__(self, taps=3, gain_word=0x2000, step=1, diag_load=0, pivot_min=16, obs_fir=None):
         self.taps = taps
         self.gain_word = gain_word
+        self.obs_fir = list(OBS_FIR_RESET if obs_fir is None else obs_fir)
         self.step = step
         self.diag_load = diag_load
         self.pivot_min = pivot_min
@@ -387,7 +407,7 @@ class Run:
 
 def run_engine(cap_i, cap_q, cap_obs, acc, params, acc_only=False, project=True):
     run = Run()
-    run.entries, run.sat = accumulate(cap_i, cap_q, cap_obs, params.gain_word, params.taps)
+    run.entries, run.sat = accumulate(cap_i, cap_q, cap_obs, params.gain_word, params.taps, params.obs_fir)
     run.solve_fail = False
     run.abort = None
     run.solved = None

@@ -125,6 +125,26 @@ def test_update():
     check("accumulator saturation", hm.update([32000] * hm.tap_count(TAPS), delta, 0, TAPS)[20], 32767)
 
 
+def test_interpolator():
+    words = [hm.pack_obs((37 * m) % 4096 - 2048, 2047 - (53 * m) % 4096) for m in range(hm.CAPTURE_WORDS)]
+    check("reset taps pass the word", [hm.interpolate_obs(words, n, hm.OBS_FIR_RESET) for n in range(512)],
+          [hm.unpack_obs(w) for w in words])
+
+    # word n + 1 alone, and one tap on a word outside the capture
+    advance = [0, 0, 0, 0, 1024, 0, 0, 0]
+    check("advance by one", hm.interpolate_obs(words, 7, advance), hm.unpack_obs(words[8]))
+    check("word 512 reads zero", hm.interpolate_obs(words, 511, advance), (0, 0))
+    first = [1024, 0, 0, 0, 0, 0, 0, 0]
+    check("word -1 reads zero", hm.interpolate_obs(words, 2, first), (0, 0))
+    check("word 0 from n = 3", hm.interpolate_obs(words, 3, first), hm.unpack_obs(words[0]))
+
+    # half up, and saturation of the interpolated word
+    half = [0, 0, 0, 512, 0, 0, 0, 0]
+    check("half of -3 rounds up", hm.interpolate_obs([hm.pack_obs(-3, 3)] * 512, 100, half), (-1, 2))
+    full = [hm.pack_obs(2047, -2048)] * 512
+    check("saturation", hm.interpolate_obs(full, 100, [2047] * 8), (2047, -2048))
+
+
 def test_vectors():
     here = os.path.dirname(os.path.abspath(__file__))
     cases = os.path.join(here, "..", "tests", "cases")
@@ -140,7 +160,7 @@ def test_vectors():
 
 def main():
     for test in (test_sizes, test_rounding, test_basis, test_transmit, test_solve, test_update,
-                 test_vectors):
+                 test_interpolator, test_vectors):
         test()
     print(f"{len(failures)} failed" if failures else "all passed")
     sys.exit(1 if failures else 0)

@@ -1,3 +1,5 @@
+import numpy as np
+
 from hmc_model import rnd, sat
 
 # coefficients are complex pairs in units of 2^-15, index d acts on y(n + 1 - d)
@@ -11,16 +13,12 @@ LOOP_DELAY = 48
 
 
 class Transmitter:
-    def __init__(self, image, cim3, gain, delay, half_sample=False):
+    def __init__(self, image, cim3, gain, delay, fraction=0.0):
         self.image = image
         self.cim3 = cim3
         self.gain = gain
         self.delay = delay
-        self.half_sample = half_sample
-
-
-# 8-tap half-sample interpolator, sum 256, centred between taps 3 and 4
-HALF_SAMPLE = [-4, 15, -42, 159, 159, -42, 15, -4]
+        self.fraction = fraction
 
 
 def distort(y, image, cim3):
@@ -46,17 +44,13 @@ def distort(y, image, cim3):
     return tx
 
 
-def interpolate(tx):
-    length = len(tx)
-    out = []
-    for n in range(length):
-        acc_i = 0
-        acc_q = 0
-        for k, h in enumerate(HALF_SAMPLE):
-            acc_i += h * tx[(n - k) % length][0]
-            acc_q += h * tx[(n - k) % length][1]
-        out.append((rnd(acc_i, 8), rnd(acc_q, 8)))
-    return out
+def delay_fraction(tx, fraction):
+    """Band-limited delay of one period of tx by a fraction of a slot, rounded to integers.
+    It stands for the analog path, which the slot grid of the observation ADC does not see."""
+    signal = np.array([i + 1j * q for i, q in tx])
+    frequency = np.fft.fftfreq(len(signal))
+    delayed = np.fft.ifft(np.fft.fft(signal) * np.exp(-2j * np.pi * frequency * fraction))
+    return [(int(np.floor(v.real + 0.5)), int(np.floor(v.imag + 0.5))) for v in delayed]
 
 
 def observe(tx, gain, delay):
@@ -83,6 +77,6 @@ def inverse_gain(gain):
 
 def observation(tx_model, y):
     tx = distort(y, tx_model.image, tx_model.cim3)
-    if tx_model.half_sample:
-        tx = interpolate(tx)
+    if tx_model.fraction:
+        tx = delay_fraction(tx, tx_model.fraction)
     return observe(tx, tx_model.gain, tx_model.delay)
