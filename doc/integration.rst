@@ -283,6 +283,42 @@ on every clock. Cell and wire delays are derated by 5% early and late, and the
 SRAM cells by 10%.
 
 
+Observation alignment
+---------------------
+
+The observation receiver's delay is set in three registers. ALIGN moves the
+observation capture in whole slots, OBS_GAIN undoes the path's complex gain,
+and OBS_FIR (release 1.3) moves the observation by the remaining fraction of a
+slot. clk_obs is asynchronous to clk_core, so the fraction is in general not
+zero. The registers are set from a capture, before the first run that updates
+the taps and again after every run, in the following steps.
+
+1. Arm the engine with CTRL.ACC_ONLY set and trigger while the modem sends a
+   wideband signal (the estimation multitone or traffic of the same band).
+2. After DONE, read the x part of CAP_I and CAP_Q (bits 11:0) and CAP_OBS
+   (bits 11:0 and 27:16), 512 words each.
+3. Fit the observation o(j) to x(j - l) for l = -4 .. 4 by complex least
+   squares over j = 4 .. 507. The fitted response B(w) over the band
+   (|w| up to 0.29 of the sample rate) gives the delay d as minus the slope of
+   its phase, and the gain H as its mean magnitude with the phase at w = 0.
+4. Add floor(d) to ALIGN. With f = d - floor(d), write OBS_FIR[k] as the taps
+   c(k - 3), k = 0 .. 7, that minimize the squared difference between
+   the sum of c(m) exp(jwm) and exp(jwf) over the band, rounded to Q1.10.
+   Write OBS_GAIN as 1 / H rounded to Q2.13.
+5. Clear ACC_ONLY and run the rounds. After each run, steps 2 to 4 on its
+   capture set the registers for the next one.
+
+The writes are refused while BUSY, so each run uses the registers of its
+start. At a fixed delay the steps find the same values every round. When
+clk_obs drifts against clk_core the fraction moves by the drift times the time
+between runs, which the next run's steps follow. The procedure is
+``model/obs_delay.py``, and ``python3 model/closed_loop.py`` runs it in the
+closed loop. Its results are in the reference model's manual (Godavari-HMC
+reference model, Observation delay). With the observation a quarter, a half or
+three quarters of a slot late, or 1.89 slots late, the image and the
+counter-IM3 after 30 rounds are within 1 dB of the aligned figures or better,
+where the reset values of OBS_FIR leave the counter-IM3 at -34 to -14 dBc.
+
 Test
 ----
 
@@ -401,13 +437,10 @@ it with a 10% derate, so the figures of paths through the macros are
 estimates. Their power is taken as 6 mW each, so the power and the IR drop are
 estimates as well.
 
-The observation path is aligned in whole clk_core cycles by ALIGN. A
-fractional delay between the DAC and the observation ADC is only partly
-absorbed, and no fractional-delay interpolator is built ahead of OBS_GAIN.
-With the observation half a slot off, the counter-IM3 stalls at -41.6 dBc in
-the reference model (Godavari-HMC reference model, Half-sample observation
-delay). The chip must therefore keep the observation aligned to well within
-half a slot.
+Release 1.2 aligns the observation in whole clk_core cycles only, by ALIGN.
+With the observation half a slot off, its counter-IM3 stalls near -27 dBc in the
+reference model (Godavari-HMC reference model, Observation delay). Release 1.3
+adds the interpolator and the procedure under Observation alignment.
 
 The timing models describe ``func`` only. ``shift`` is given by its SDC view,
 and no mode times a capture cycle (test_mode 1 with scan_en 0).
