@@ -122,10 +122,10 @@ ci-place: $(GLOBAL_DB)
 check-floorplan: $(GLOBAL_DB)
 	CHECK_DB=$(GLOBAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 	@grep -o '\["met5", [0-9.]*, [0-9.]*\]' $(BUILD)/floorplan/power_sources.toml | sort > $(BUILD)/floorplan/sources.floorplan
-	@grep -o '\["met5", [0-9.]*, [0-9.]*\]' $(SIGNOFF_CONFIG) | sort > $(BUILD)/floorplan/sources.signoff
+	@grep -o '\["met5", [0-9.]*, [0-9.]*\]' $(SIGNOFF_COMMON) | sort > $(BUILD)/floorplan/sources.signoff
 	@if ! cmp -s $(BUILD)/floorplan/sources.floorplan $(BUILD)/floorplan/sources.signoff || [ ! -s $(BUILD)/floorplan/sources.signoff ]; then \
-	    echo "FAIL the power sources in $(SIGNOFF_CONFIG) differ from the floorplan's $(BUILD)/floorplan/power_sources.toml" >&2; exit 1; fi
-	@echo "power sources in $(SIGNOFF_CONFIG) match the floorplan: $$(wc -l < $(BUILD)/floorplan/sources.signoff) points"
+	    echo "FAIL the power sources in $(SIGNOFF_COMMON) differ from the floorplan's $(BUILD)/floorplan/power_sources.toml" >&2; exit 1; fi
+	@echo "power sources in $(SIGNOFF_COMMON) match the floorplan: $$(wc -l < $(BUILD)/floorplan/sources.signoff) points"
 
 # mutation proofs
 # Each proof compares a unit with a copy that carries one mutation, written here by sed. The
@@ -172,3 +172,4 @@ clean:
 include flow/backend.mk
 include flow/ci.mk
 include flow/release.mk
+include eco/eco.mk

@@ -290,34 +290,46 @@ The observation receiver's delay is set in three registers. ALIGN moves the
 observation capture in whole slots, OBS_GAIN undoes the path's complex gain,
 and OBS_FIR (release 1.3) moves the observation by the remaining fraction of a
 slot. clk_obs is asynchronous to clk_core, so the fraction is in general not
-zero. The registers are set from a capture, before the first run that updates
-the taps and again after every run, in the following steps.
+zero, and it moves when the two clocks drift. The FIFO is primed again at every
+trigger, which can also move the observation by one whole word from one capture
+to the next. Firmware therefore measures the delay on every capture.
 
 1. Arm the engine with CTRL.ACC_ONLY set and trigger while the modem sends a
    wideband signal (the estimation multitone or traffic of the same band).
 2. After DONE, read the x part of CAP_I and CAP_Q (bits 11:0) and CAP_OBS
    (bits 11:0 and 27:16), 512 words each.
-3. Fit the observation o(j) to x(j - l) for l = -4 .. 4 by complex least
-   squares over j = 4 .. 507. The fitted response B(w) over the band
-   (|w| up to 0.29 of the sample rate) gives the delay d as minus the slope of
-   its phase, and the gain H as its mean magnitude with the phase at w = 0.
-4. Add floor(d) to ALIGN. With f = d - floor(d), write OBS_FIR[k] as the taps
-   c(k - 3), k = 0 .. 7, that minimize the squared difference between
-   the sum of c(m) exp(jwm) and exp(jwf) over the band, rounded to Q1.10.
-   Write OBS_GAIN as 1 / H rounded to Q2.13.
-5. Clear ACC_ONLY and run the rounds. After each run, steps 2 to 4 on its
-   capture set the registers for the next one.
+3. Find the whole-slot lag l0 of the largest cross-correlation of the
+   observation with x over lags -64 to 64. Fit the observation o(j) to
+   x(j - l) for l = l0 - 4 .. l0 + 4 by complex least squares. The fitted
+   response B(w) over the band (w up to 0.29 of the sample rate either side) gives the
+   delay d as minus the slope of its phase, and the gain H as its mean
+   magnitude with the phase at w = 0. The delay counts from the capture's
+   ALIGN.
+4. Predict the delay of the next capture as d plus the change of d since the
+   previous capture (zero for the first). Add the whole part of the prediction
+   to ALIGN. With f its fraction, write OBS_FIR[k] as the taps c(k - 3),
+   k = 0 .. 7, that minimize the squared difference between the sum of
+   c(m) exp(jwm) and exp(jwf) over the band, rounded to Q1.10. Write OBS_GAIN
+   as 1 / H rounded to Q2.13 and clipped to its range.
+5. Save the tap accumulators (TAP_ACC), clear ACC_ONLY and start the round.
+6. After DONE, apply step 3 to the round's capture. If its delay differs from
+   the prediction of step 4 by more than 1/8 slot, the FIFO moved or the
+   clocks drifted faster than predicted. The round is then discarded: the
+   saved accumulators are written back and loaded with CTRL.TAP_LOAD, and the
+   prediction starts again from this capture alone. Steps 4 to 6 repeat for
+   every round.
 
 The writes are refused while BUSY, so each run uses the registers of its
-start. At a fixed delay the steps find the same values every round. When
-clk_obs drifts against clk_core the fraction moves by the drift times the time
-between runs, which the next run's steps follow. The procedure is
-``model/obs_delay.py``, and ``python3 model/closed_loop.py`` runs it in the
-closed loop. Its results are in the reference model's manual (Godavari-HMC
-reference model, Observation delay). With the observation a quarter, a half or
-three quarters of a slot late, or 1.89 slots late, the image and the
-counter-IM3 after 30 rounds are within 1 dB of the aligned figures or better,
-where the reset values of OBS_FIR leave the counter-IM3 at -34 to -14 dBc.
+start. The procedure is ``model/obs_delay.py``, and ``python3
+model/closed_loop.py`` runs it in the closed loop (Godavari-HMC reference
+model, Observation delay). With the observation a quarter, a half or three
+quarters of a slot late, or 1.89 slots late, the image and the counter-IM3
+after 30 rounds are within 1 dB of the aligned figures or better, where the
+reset values of OBS_FIR leave the counter-IM3 at -34 to -14 dBc. A delay that
+moves by up to 0.1 slot from one round to the next (about 5 ppm between the
+clocks at 18,000 cycles a round) and a one-word jump of the FIFO are followed
+with the same result, the jump at the cost of one repeated round. Faster
+drift than the procedure was run at is not characterized.
 
 Test
 ----

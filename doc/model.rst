@@ -17,6 +17,8 @@ File                              Contents
 ``model/transmitter.py``          distortion and observation path
 ``model/signals.py``              test signals
 ``model/closed_loop.py``          closed-loop runs and the results below
+``model/obs_delay.py``            the firmware procedure that sets ALIGN,
+                                  OBS_GAIN and OBS_FIR from a capture
 ``model/gen_vectors.py``          writes ``tests/cases/*.hex``
 ``model/test_model.py``           self-test, also compares the committed vectors
                                   with a fresh run of the generator
@@ -105,10 +107,10 @@ on the x^3 basis at delay 1. In tap units these are (1, -3, -3, -1),
 (22, 18, 18, -22) and (-4, 2, 2, 4) for x at d = 0, 1, 2, and
 (-10, -17, -17, 10) for x^3 at d = 1. Every other tap is zero.
 
-For the half-sample case only, tx passes through an interpolator before the
-gain, ``round(sum over k of f_k tx(n - k), 8)`` with f = (-4, 15, -42, 159,
-159, -42, 15, -4), which delays it by 3.5 slots. The capture is aligned to
-D + 3, so the observation is half a slot late.
+For a fractional observation delay, tx is delayed by that fraction of a slot
+before the gain, as a band-limited delay of its period (a phase ramp on its
+discrete Fourier transform), and rounded to integers. It stands for the analog
+path between the DAC and the observation ADC.
 
 
 Test signals
@@ -144,70 +146,86 @@ value per line for ``$readmemh``. A slot word has valid in bit 24, I in bits
 ``xxxxxxxx`` and are not compared. In ``est_solved.hex`` this includes the
 solver's scratch space.
 
-==================  ==========  ======  ========================================
-File                Lines       Digits  Contents
-==================  ==========  ======  ========================================
-tx_taps.hex         12 TAPS     4       TAP_ACC[t] on line t
-tx_stimulus.hex     1938        7       input slots
-tx_expected.hex     1938        7       output of the input slot on the same
-                                        line
-est_params.hex      7           8       T_s, D, OBS_GAIN, STEP, DIAG_LOAD,
-                                        PIVOT_MIN, TAPS
-est_x.hex           512         7       transmit slots, one period
-est_obs.hex         512         7       observation, one period
-est_cap_i.hex       512         8       u_cap_i words
-est_cap_q.hex       512         8       u_cap_q words
-est_cap_obs.hex     512         8       u_cap_obs words
-est_gram.hex        1024        8       banks after a run with CTRL.ACC_ONLY
-est_solved.hex      1024        8       banks after a completed solve
-est_acc.hex         12 TAPS     4       tap accumulators after the update
-est_taps.hex        12 TAPS     2       TAP[t] after the update and load
-est_conv_acc.hex    48 TAPS     4       tap accumulators after rounds 1 .. 4
-est_ce_params.hex   7           8       as est_params.hex
-est_ce_x.hex        512         7       constant-envelope transmit slots
-est_ce_obs.hex      512         7       its observation
-est_ce_gram.hex     1024        8       banks after a run with CTRL.ACC_ONLY
-==================  ==========  ======  ========================================
+====================  ==========  ======  ========================================
+File                  Lines       Digits  Contents
+====================  ==========  ======  ========================================
+tx_taps.hex           12 TAPS     4       TAP_ACC[t] on line t
+tx_stimulus.hex       1938        7       input slots
+tx_expected.hex       1938        7       output of the input slot on the same
+                                          line
+est_params.hex        7           8       T_s, D, OBS_GAIN, STEP, DIAG_LOAD,
+                                          PIVOT_MIN, TAPS
+est_x.hex             512         7       transmit slots, one period
+est_obs.hex           512         7       observation, one period
+est_cap_i.hex         512         8       u_cap_i words
+est_cap_q.hex         512         8       u_cap_q words
+est_cap_obs.hex       512         8       u_cap_obs words
+est_gram.hex          1024        8       banks after a run with CTRL.ACC_ONLY
+est_solved.hex        1024        8       banks after a completed solve
+est_acc.hex           12 TAPS     4       tap accumulators after the update
+est_taps.hex          12 TAPS     2       TAP[t] after the update and load
+est_conv_acc.hex      48 TAPS     4       tap accumulators after rounds 1 .. 4
+est_ce_params.hex     7           8       as est_params.hex
+est_ce_x.hex          512         7       constant-envelope transmit slots
+est_ce_obs.hex        512         7       its observation
+est_ce_gram.hex       1024        8       banks after a run with CTRL.ACC_ONLY
+est_fd_params.hex     7           8       as est_params.hex, with the OBS_GAIN
+                                          that the procedure finds
+est_fd_fir.hex        8           3       OBS_FIR[0 .. 7] from the procedure
+est_fd_obs.hex        512         7       observation half a slot late
+est_fd_gram.hex       1024        8       banks after a run with CTRL.ACC_ONLY
+est_fd_solved.hex     1024        8       banks after a completed solve
+est_fd_acc.hex        12 TAPS     4       tap accumulators after the update
+est_fd_taps.hex       12 TAPS     2       TAP[t] after the update and load
+est_fd_sat_fir.hex    8           3       taps of +2047 and -2048 that saturate
+                                          the interpolated word
+est_fd_sat_gram.hex   1024        8       banks after ACC_ONLY with those taps
+====================  ==========  ======  ========================================
 
 The parameters are T_s = 300, D = 48, OBS_GAIN = 0xE787_22F3, STEP = 1,
 PIVOT_MIN = 16 and TAPS = 2. DIAG_LOAD is 1024 in ``est_params.hex`` and 0
 in ``est_ce_params.hex``.
 
-Transmit vectors
-~~~~~~~~~~~~~~~~
+Transmit            
+~~~~~~~~~~~~~~~~    
 
-After reset the accumulators are written from ``tx_taps.hex`` and loaded with
-CTRL.TAP_LOAD. The stimulus is then driven one line per cycle with the TX gate
-open and tx_in_ready high, and the slots before the first line and after the
-last are empty. A line with valid low carries junk on the data bus, which the
-block must ignore. The output for a line is in the output register 8 cycles
-after the line is accepted. The taps include +127 from saturation (0x7FFF,
-0x7F80) and without it (0x7F7F), -128 (0x8000, 0x807F), -127 (0x8080) and the
-rounding cases 0x0080 (1), 0xFE80 (-1) and 0xFF7F (-1). Every tap is nonzero.
-The stimulus holds isolated impulses, full-scale corners, uniform noise, a
-gapped stretch, a multitone and small values. 291 of the 1827 valid outputs
-sit at full scale and 8 output components fall exactly on a rounding boundary.
+After               cumulators are written from ``tx_taps.hex`` and loaded with
+CTRL.TAP_LOAD.       stimulus is then driven one line per cycle with the TX gate
+open                dy high, and the slots before the first line and after the
+last                line with valid low carries junk on the data bus, which the
+block                The output for a line is in the output register 8 cycles
+after               accepted. The taps include +127 from saturation (0x7FFF,
+0x7F80)             t it (0x7F7F), -128 (0x8000, 0x807F), -127 (0x8080) and the
+rounding            080 (1), 0xFE80 (-1) and 0xFF7F (-1). Every tap is nonzero.
+The                  isolated impulses, full-scale corners, uniform noise, a
+gapped              multitone and small values. 291 of the 1827 valid outputs
+sit                 and 8 output components fall exactly on a rounding boundary.
 
-Estimation vectors
-~~~~~~~~~~~~~~~~~~
+Estimation          
+~~~~~~~~~~~~~~~~~~  
 
-The taps are zero. Slot k of the transmit stream carries line k mod 512 of
-``est_x.hex`` and every slot is valid. clk_obs runs at the clk_core rate, and
-observation element k, driven at clk_obs cycle k with the same start as slot 0,
-carries line k mod 512 of ``est_obs.hex``. Line k of ``est_obs.hex`` is the
-observation of transmit slot k - D in the steady state.
+The                  Slot k of the transmit stream carries line k mod 512 of
+``est_x.hex``       every slot is valid. clk_obs runs at the clk_core rate, and
+observation         t k, driven at clk_obs cycle k with the same start as slot 0,
+carries              512 of ``est_obs.hex``. Line k of ``est_obs.hex`` is the
+observation         nsmit slot k - D in the steady state.
 
-The expected results hold for a trigger at any slot T with T mod 512 = T_s,
-when observation capture word j is element T + j + D. ALIGN depends on the
-FIFO and is found from a calibration run at any trigger, by locating the words
-of CAP_OBS in ``est_obs.hex``. A run with CTRL.ACC_ONLY is then compared with
-``est_gram.hex`` and a full run with ``est_solved.hex``, ``est_acc.hex`` and
-``est_taps.hex``. STATUS.SAT and STATUS.SOLVE_FAIL stay clear.
+The                 ts hold for a trigger at any slot T with T mod 512 = T_s,
+when                apture word j is element T + j + D. ALIGN depends on the
+FIFO                from a calibration run at any trigger, by locating the words
+of                  t_obs.hex``. A run with CTRL.ACC_ONLY is then compared with
+``est_gram.hex``    nd a full run with ``est_solved.hex``, ``est_acc.hex`` and
+``est_taps.hex``.   STATUS.SAT and STATUS.SOLVE_FAIL stay clear.
 
-The constant-envelope files are used the same way. The full run ends with
-STATUS.SOLVE_FAIL and DONE set and SAT clear, and the accumulators and taps stay
-zero. The pivot test fails at column 8, the first abs(x)^2 x regressor
-(column 4 TAPS in general).
+The                 ope files are used the same way. The full run ends with
+STATUS.SOLVE_FAIL   and DONE set and SAT clear, and the accumulators and taps stay
+zero.               st fails at column 8, the first abs(x)^2 x regressor
+(column             general).
+
+The est_fd files are used as the estimation files, with est_x.hex as the
+transmit stream, est_fd_obs.hex as the observation and OBS_GAIN and OBS_FIR
+written from est_fd_params.hex and est_fd_fir.hex before the runs. The
+saturating taps give a saturated interpolated word on 366 of the 512 words.
 
 Convergence run
 ~~~~~~~~~~~~~~~
@@ -293,33 +311,70 @@ signal, because the delayed copies of x are themselves collinear. Note that a
 DIAG_LOAD above about PIVOT_MIN / 2^16 of the abs(x)^2 x diagonal lets a
 constant-envelope capture through the pivot test as a regularized solve.
 
-Half-sample observation delay
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Observation delay
+~~~~~~~~~~~~~~~~~
 
-With the observation half a slot off, the projection keeps the linear part of
-the x basis at zero, and the transmitted image still falls to the same floor.
-Without the projection the linear taps reach -128 and +127 within two rounds
-and the image stays near -31 dBc.
+The observation is delayed by a fraction of a slot, and the loop runs 30 rounds
+at TAPS = 2 and STEP = 1. With the reset values of OBS_FIR the update keeps the
+linear part of the x basis at zero, but the share of the linear error that
+correlates with the cubic regressors moves their taps, so the counter-IM3 stays
+high. With the procedure of ``model/obs_delay.py`` (Godavari-HMC integration,
+Observation alignment) a calibration capture sets ALIGN, OBS_GAIN and OBS_FIR,
+and each round's capture sets them again. Levels are image / counter-IM3 in
+dBc, at round 30 and as the mean of rounds 21 to 30, since the counter-IM3
+moves by a few dB from round to round near the 8-bit tap limit.
 
-=====  =======  =========  ========  ===========  ===========
-Round  Image    Counter-   Residual  Tap error,   Tap error,
-                IM3                  x basis      all taps
-=====  =======  =========  ========  ===========  ===========
-4      -40.2    -39.5      -34.8     8            26
-8      -51.5    -39.8      -35.5     7            33
-30     -52.7    -41.6      -36.5     8            29
-=====  =======  =========  ========  ===========  ===========
+=============  ============  ===============  ===============
+Delay (slots)  OBS_FIR       Round 30         Mean, 21 to 30
+=============  ============  ===============  ===============
+0              reset values  -44.2 / -65.2    -44.1 / -64.3
+0              procedure     -44.3 / -70.0    -44.1 / -66.6
+0.25           reset values  -48.4 / -34.3    -47.9 / -34.3
+0.25           procedure     -44.0 / -68.7    -44.1 / -66.9
+0.5            reset values  -51.4 / -26.7    -50.9 / -26.8
+0.5            procedure     -44.1 / -69.4    -44.1 / -67.5
+0.75           reset values  -24.8 / -18.5    -25.0 / -18.6
+0.75           procedure     -44.0 / -66.0    -44.0 / -67.4
+1.8861         reset values  -10.8 / -13.8    -11.5 / -13.9
+1.8861         procedure     -44.5 / -64.9    -44.1 / -66.2
+=============  ============  ===============  ===============
 
-The image taps settle up to 8 steps from the cancelling values while the
-transmitted image stays low, so part of the image correction moves to the
-cubic bases, whose taps drift by up to 33 steps. The counter-IM3 improves by
-only 6 dB. A half-slot delay leaves a linear error of
--23.7 dB after the best 3-tap fit, the update discards the linear part, and
-the same error returns every round. Its share that correlates with the cubic
-regressors is added to their taps each round until their own distortion
-balances it. With a transmitter free of distortion the loop settles at a
-residual of -36 dBc. The observation must therefore be aligned to well within
-half a slot for the counter-IM3 figure above.
+The first row is the aligned case of release 1.2. The delay of the last pair is
+drawn at random (``default_rng`` seed 4, uniform over 0 to 2 slots). With the
+procedure every case is within 1 dB of the aligned figures or better. At 0.5
+slot the procedure finds 0.4996 and the taps (-10, 49, -156, 629, 628, -155,
+48, -10). Without the projection of the update the linear taps run to the tap
+limit within two rounds at half a slot and the counter-IM3 stays near -29 dBc.
+
+Sizing of the interpolator, at half a slot with taps from the known delay
+(worst linear error over 17 fractions from 0 to 1, and the mean of rounds 21
+to 30):
+
+=========  ===================  =================  ===============
+Taps       Linear error (dB)    In Q1.10 (dB)      Loop
+=========  ===================  =================  ===============
+4          -31.7                -31.7              -44.1 / -54.9
+6          -45.3                -45.3              -44.1 / -62.4
+8          -58.6                -56.8              -44.0 / -66.8
+aligned                                            -44.1 / -64.3
+=========  ===================  =================  ===============
+
+The delay also moves between rounds. The procedure predicts the next delay from
+the last two captures and repeats a round whose capture is more than 1/8 slot
+off the prediction. The runs start at 0.3 slot:
+
+========================  ==================  ===============  ===============  ========
+Drift (slots per round)   FIFO jump           Round 30         Mean, 21 to 30   Repeated
+========================  ==================  ===============  ===============  ========
+0                         none                -43.8 / -67.3    -44.0 / -65.8    0
+0.01                      none                -44.2 / -66.1    -44.1 / -67.3    0
+0.03                      none                -44.0 / -68.2    -44.1 / -66.6    0
+0.1                       none                -44.3 / -67.9    -44.1 / -67.3    0
+0                         one word, round 10  -43.7 / -63.9    -44.1 / -65.3    1
+0.03                      one word, round 10  -44.0 / -64.9    -44.0 / -65.5    1
+========================  ==================  ===============  ===============  ========
+
+All tables come from ``python3 model/closed_loop.py``.
 
 Accumulation bound
 ~~~~~~~~~~~~~~~~~~

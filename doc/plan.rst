@@ -347,8 +347,9 @@ where o(m) is observation word m of the capture for 0 <= m <= 511 and zero
 outside it. v takes the place of o in the error of the replay. The reset values
 (OBS_FIR[3] = 1024 and the others zero) give v = o exactly, so a block whose
 firmware never writes OBS_FIR behaves as release 1.2 word for word. The sum
-needs 26 bits (8 x 2048 x 2048), and the saturation to 12 bits is reached only
-by an observation near full scale with taps that overshoot.
+needs 27 bits, since eight taps of -2048 on words of -2048 give +2^25, and the
+saturation to 12 bits is reached only by an observation near full scale with
+taps that overshoot.
 
 At the ends of the replay the words outside the capture are zero: at n = 0
 words -3 to -1, at n = 510 words 512 to 514. This changes the error of at most
@@ -358,34 +359,47 @@ and the closed-loop figures below include it.
 Sizing. The capture signal occupies bins 1 to 150 of 512 on either side, a
 band of 0.29 of the sample rate. The taps that minimize the error between the
 interpolated and the true observation over this band leave a linear error of
--31.7 dB with 4 taps, -45.4 dB with 6 and -58.7 dB with 8, at the worst
-fraction (half a slot). Rounding the taps to Q1.10 adds an error of about -62
-dB. The model's closed loop (TAPS = 2, 30 rounds, half a slot) gives a
-counter-IM3 of -55.4 dBc with 4 taps and -62.6 dBc with 6 against -64.3 dBc
-aligned, so the loop tolerates a linear error of about -50 dB, and 8 taps are
-built. The figures come from ``python3 model/closed_loop.py`` (interpolator
-study).
+-31.7 dB with 4 taps, -45.3 dB with 6 and -58.6 dB with 8 (-56.8 dB with the
+taps rounded to Q1.10), at the worst fraction. In the closed loop (TAPS = 2, 30
+rounds, half a slot, mean of the last 10 rounds) the counter-IM3 reaches -54.9
+dBc with 4 taps, -62.4 dBc with 6 and -66.8 dBc with 8, against -64.3 dBc
+aligned. The loop therefore tolerates a linear error of about -50 dB, and 8
+taps are built. The figures come from ``python3 model/closed_loop.py``
+(Godavari-HMC reference model, Observation delay).
 
 Schedule. The error path already runs one 16 x 12 multiplier, as two
 registered halves, for four products per sample, and a sample takes 26 cycles
 at TAPS = 2. The interpolator reuses that multiplier. In the pass of sample n it
-reads the eight observation words of n + 1 from ``u_cap_obs`` (8 reads, no
-window registers) and issues 16 products (I and Q of each word) into two
-accumulators, so v(n + 1) is ready before the pass of n + 1 begins. The four
-gain products of sample n keep their cycles at the start of its pass. The
-first sample's v is formed before the first pass, which lengthens the prologue
-by about 20 cycles, and acc_cycles_per_sample stays at 26 (the limit is 27).
-The plan's estimate of the patch is about 600 cells: 96 register flops and
-their read and write decode (200 cells), the tap select and operand muxes (100),
-two 26-bit accumulators with their adders, rounding and saturation (250), and
-the read sequence (50).
+reads the eight observation words of n + 1 from ``u_cap_obs`` in slots 2, 4 ..
+16 (no window registers), issues the I and Q product of each word in slots 5
+to 20 and adds them into two 27-bit sums, which hold v(n + 1) from slot 22. The
+sums are saturated into the observation register at the start of the pass of
+n + 1, and the four gain products of sample n keep their cycles at the start
+of its pass. At TAPS = 3 the same slots leave 30 of 52 free. The first
+sample's v is formed in the prologue, which adds 18 cycles to the replay, so
+acc_cycles_per_sample goes from 26.02 to 26.04 (the limit is 27).
 
-Firmware sets OBS_FIR with ALIGN and OBS_GAIN from a capture, as given in the
-integration notes (Godavari-HMC integration, Observation alignment). A write of
-OBS_FIR while BUSY gets ERROR and leaves it unchanged, as for OBS_GAIN, so a
-run uses the taps of its start. A reset of clk_core sets them to their reset
-values with every other register. rst_obs_n and rst_ahb_n leave them alone,
-and neither stops a replay.
+Size. Before the RTL the patch was estimated at about 600 cells: 96 register
+flops and their read and write decode (200 cells), the tap select and operand
+muxes (100), two accumulators with their adders, rounding and saturation (250),
+and the read sequence (50). Synthesis of the patched RTL gives 856 cells more
+than release 1.2 (736 without buffers and ties, 151 flops), because the sums
+need a three-operand 27-bit adder (about 220 cells) and the register read-back
+mux grows by eight words. The ECO copies more than that, since it takes the
+whole fan-in cone of every register whose logic changed (Godavari-HMC physical
+plan, Release 1.3 ECO).
+
+The eight OBS_FIR registers are in the register file of the control unit, on
+the free clock branch as OBS_GAIN is, because firmware writes them while the
+engine is idle and the ACC gate is closed. The interpolator's sums and its
+read sequence are in the replay front end, on the ACC gate.
+
+Firmware sets OBS_FIR with ALIGN and OBS_GAIN from each capture, as given in
+the integration notes (Godavari-HMC integration, Observation alignment). A
+write of OBS_FIR while BUSY gets ERROR and leaves it unchanged, as for
+OBS_GAIN, so a run uses the taps of its start. A reset of clk_core sets them to
+their reset values with every other register. rst_obs_n and rst_ahb_n leave
+them alone, and neither stops a replay.
 
 Solve
 ~~~~~

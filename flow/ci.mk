@@ -1,5 +1,6 @@
 # landing checks, the reference model and the placement picture
 SIGNOFF_CONFIG := signoff/hmc_top.toml
+SIGNOFF_COMMON := signoff/hmc_top.common.toml
 MODEL_OUT := build/model/vectors
 
 .PHONY: ci function early model

@@ -76,24 +76,44 @@ def converge(x, tx_model, params, rounds, project=True, measure=True):
     return history
 
 
-def converge_tracked(x, tx_model, params, rounds):
-    """Rounds with the observation procedure: a calibration capture (ACC_ONLY) sets ALIGN,
-    OBS_GAIN and OBS_FIR, and every round's capture sets them again for the next round."""
+def converge_tracked(x, tx_model, params, rounds, drift=0.0, jump_round=None):
+    """Rounds with the observation procedure. A calibration capture (ACC_ONLY) sets ALIGN,
+    OBS_GAIN and OBS_FIR, and every round's capture sets them for the next round, extrapolated
+    from the last two captures. A run whose capture shows a delay more than MISMATCH from the
+    one its settings were made for is discarded: the accumulators are restored and the round
+    is repeated. The observation delay grows by drift slots every round, and from jump_round
+    on the FIFO's priming takes the observation one word later."""
+    start_fraction = tx_model.fraction
     acc = [0] * hm.tap_count(params.taps)
     run = one_round(x, acc, tx_model, params, acc_only=True)
     align_shift = 0
     history = []
-    for _ in range(rounds):
-        found = obs_delay.settings(run.cap_i, run.cap_q, run.cap_obs)
+    measured = []
+    discarded = 0
+    for number in range(rounds):
+        delay, _ = obs_delay.estimate(run.cap_i, run.cap_q, run.cap_obs)
+        measured.append(align_shift + delay)
+        step = measured[-1] - measured[-2] if len(measured) > 1 else 0.0
+        found = obs_delay.settings(run.cap_i, run.cap_q, run.cap_obs, step)
         align_shift += found.align_shift
+        expected = align_shift + found.delay - found.align_shift
         params.gain_word = found.gain_word
         params.obs_fir = found.obs_fir
-        run = one_round(x, acc, tx_model, params, align_shift=align_shift)
+
+        tx_model.fraction = start_fraction + drift * (number + 1)
+        priming = 1 if jump_round is not None and number >= jump_round else 0
+        run = one_round(x, acc, tx_model, params, align_shift=align_shift + priming)
         if run.solve_fail:
             raise RuntimeError(f"solve failed: {run.abort}")
-        acc = run.acc
+        delay, _ = obs_delay.estimate(run.cap_i, run.cap_q, run.cap_obs)
+        if abs(align_shift + delay - expected) > obs_delay.MISMATCH:
+            discarded += 1
+            measured = []
+        else:
+            acc = run.acc
         history.append(levels(x, acc, tx_model, params.taps))
-    return history, found
+    tx_model.fraction = start_fraction
+    return history, found, discarded
 
 
 def fraction_table(rounds=FRACTION_ROUNDS, taps=2):
@@ -106,7 +126,7 @@ def fraction_table(rounds=FRACTION_ROUNDS, taps=2):
         for procedure in (False, True):
             tx_model, params = reference(taps, 1, fraction)
             if procedure:
-                history, found = converge_tracked(x, tx_model, params, rounds)
+                history, found, _ = converge_tracked(x, tx_model, params, rounds)
                 detail = f"{found.delay:11.4f}  {found.obs_fir}"
             else:
                 history = [levels for _, levels in converge(x, tx_model, params, rounds)[1:]]
@@ -115,6 +135,43 @@ def fraction_table(rounds=FRACTION_ROUNDS, taps=2):
             mean = np.mean(np.array(history[-10:]), 0)
             name = "procedure" if procedure else "reset values"
             print(f"{fraction:13.4f}  {name:12s} {last[0]:6.1f} / {last[1]:5.1f}  {mean[0]:6.1f} / {mean[1]:5.1f}  {detail}")
+    print()
+
+
+def tracking_table(rounds=FRACTION_ROUNDS, taps=2):
+    x = signals.multitone()
+    print(f"observation delay moving between rounds, TAPS {taps}, STEP 1, {rounds} rounds, procedure")
+    print("drift (slots per round)  FIFO jump  last round      mean, last 10   runs repeated")
+    for drift, jump in ((0.0, None), (0.01, None), (0.03, None), (0.1, None), (0.0, 10), (0.03, 10)):
+        tx_model, params = reference(taps, 1, 0.3)
+        history, _, discarded = converge_tracked(x, tx_model, params, rounds, drift, jump)
+        last = history[-1]
+        mean = np.mean(np.array(history[-10:]), 0)
+        jump_text = "round 10" if jump is not None else "none"
+        print(f"{drift:23.2f}  {jump_text:9s} {last[0]:6.1f} / {last[1]:5.1f}  {mean[0]:6.1f} / {mean[1]:5.1f}  {discarded:5d}")
+    print()
+
+
+def interpolator_study(rounds=FRACTION_ROUNDS, taps=2):
+    """Linear error of least-squares interpolators of 4, 6 and 8 taps over the band, and the
+    closed loop with each at half a slot, taps set from the known delay."""
+    x = signals.multitone()
+    print("interpolator taps: worst linear error over fractions 0 .. 1 (dB), and the closed loop at"
+          f" half a slot, TAPS {taps}, {rounds} rounds, mean of the last 10 (image / counter-IM3 dBc)")
+    for count in (4, 6, 8):
+        worst_float = max(obs_delay.linear_error(obs_delay.design(f / 16, count, quantize=False), f / 16)
+                          for f in range(17))
+        worst = max(obs_delay.linear_error(obs_delay.design(f / 16, count), f / 16) for f in range(17))
+        tx_model, params = reference(taps, 1, 0.5)
+        params.obs_fir = obs_delay.design(0.5, count)
+        history = [levels for _, levels in converge(x, tx_model, params, rounds)[1:]]
+        mean = np.mean(np.array(history[-10:]), 0)
+        print(f"{count} taps: {worst_float:6.1f} dB, {worst:6.1f} dB in Q1.10,"
+              f" loop {mean[0]:6.1f} / {mean[1]:5.1f}")
+    tx_model, params = reference(taps, 1)
+    history = [levels for _, levels in converge(x, tx_model, params, rounds)[1:]]
+    mean = np.mean(np.array(history[-10:]), 0)
+    print(f"aligned, reset values: loop {mean[0]:6.1f} / {mean[1]:5.1f}")
     print()
 
 
@@ -170,7 +227,9 @@ def main():
             history = converge(x, tx_model, params, rounds)
             print_rounds(f"TAPS {taps}, STEP {step}", history, ideal_taps(taps))
 
+    interpolator_study()
     fraction_table()
+    tracking_table()
     tx_model, params = reference(2, 1, 0.5)
     history = converge(x, tx_model, params, 6, project=False)
     print_rounds("half-slot observation delay, reset values, no projection", history, ideal_taps(2))

@@ -1,0 +1,481 @@
+source flow/settings.tcl
+source flow/kit.tcl
+set start $::env(ECO_START_DIR)
+set out $::env(ECO_BACKEND_DIR)
+set cones_file $::env(ECO_CONES)
+file mkdir $out
+
+read_db $start/final.odb
+apply_kit_rules
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report [open $out/apply.rpt w]
+
+remove_fillers
+global_route -start_incremental
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getPlacementStatus]
+}
+
+# registers of the database by their RTL names
+set registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first {$_} $name] < 0} continue
+    dict set registers [lindex [split [string map {\\ {}} $name] $] 0] $inst
+}
+
+proc scan_master {master_name} {
+    set scan [string map {__df __sdf} $master_name]
+    set master [[ord::get_db] findMaster $scan]
+    if {$master eq "NULL"} { error "no scan flop $scan for $master_name" }
+    return $master
+}
+
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+set cone_lines {}
+set channel [open $cones_file]
+while {[gets $channel line] >= 0} {
+    if {[string trim $line] ne ""} { lappend cone_lines $line }
+}
+close $channel
+
+set touched {}
+proc touch {net} {
+    global touched
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+}
+
+# added registers, as scan flops under the names of the new netlist
+set added {}
+foreach line $cone_lines {
+    if {[lindex $line 0] ne "register" || [lindex $line 1] ne "added"} continue
+    lassign $line - - name instance master
+    if {[dict exists $registers $name]} { error "added register $name is already in the database" }
+    set inst [odb::dbInst_create $block [scan_master $master] [database_name $instance]]
+    dict set registers $name $inst
+    lappend added $inst
+}
+
+# nets of the new cones
+set new_nets {}
+set tie_count 0
+proc net_of {ref} {
+    global block new_nets registers tie_count db
+    lassign [split $ref :] kind a b
+    switch $kind {
+        new {
+            set ref_name [string range $ref 4 end]
+            if {![dict exists $new_nets $ref_name]} {
+                set net_name "eco_[regsub -all {[^A-Za-z0-9]+} $ref_name _]"
+                while {[$block findNet $net_name] ne "NULL"} { append net_name _x }
+                dict set new_nets $ref_name [odb::dbNet_create $block $net_name]
+            }
+            return [dict get $new_nets $ref_name]
+        }
+        flop {
+            set parts [split [string range $ref 5 end] :]
+            set pin [lindex $parts end]
+            set name [join [lrange $parts 0 end-1] :]
+            if {![dict exists $registers $name]} { error "register $name of the new cones is not in the database" }
+            set iterm [[dict get $registers $name] findITerm $pin]
+            if {[$iterm getNet] eq "NULL"} {
+                set net [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9]+} $name _]_$pin"]
+                $iterm connect $net
+            }
+            return [$iterm getNet]
+        }
+        net {
+            set name [string range $ref 4 end]
+            foreach candidate [list $name [database_name $name]] {
+                set net [$block findNet $candidate]
+                if {$net ne "NULL"} { return $net }
+            }
+            error "net $name of the start netlist is not in the database"
+        }
+        port {
+            set bterm [$block findBTerm [string range $ref 5 end]]
+            if {$bterm eq "NULL"} { error "port of $ref is not in the database" }
+            return [$bterm getNet]
+        }
+        inst {
+            set parts [split [string range $ref 5 end] :]
+            set inst [$block findInst [database_name [lindex $parts 0]]]
+            if {$inst eq "NULL"} { set inst [$block findInst [lindex $parts 0]] }
+            if {$inst eq "NULL"} { error "instance of $ref is not in the database" }
+            return [[$inst findITerm [lindex $parts 1]] getNet]
+        }
+        const {
+            set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] eco_tie_[incr tie_count]]
+            set net [odb::dbNet_create $block eco_tie_net_$tie_count]
+            [$tie findITerm [expr {$a ? "HI" : "LO"}]] connect $net
+            return $net
+        }
+    }
+    error "unknown reference $ref"
+}
+
+# cells of the new cones
+set new_cells {}
+foreach line $cone_lines {
+    if {[lindex $line 0] ne "cell"} continue
+    lassign $line - name master connections
+    set master_object [$db findMaster $master]
+    if {$master_object eq "NULL"} { error "master $master is not in the libraries" }
+    set inst [odb::dbInst_create $block $master_object "eco_[regsub -all {[^A-Za-z0-9]+} $name _]"]
+    lappend new_cells $inst
+    foreach {pin ref} $connections {
+        set net [net_of $ref]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+}
+
+# endpoints: register inputs and macro pins
+set old_nets {}
+set changed 0
+foreach line $cone_lines {
+    switch [lindex $line 0] {
+        register {
+            lassign $line - kind name instance master connections clock
+            set inst [dict get $registers $name]
+            # a kind of flop that the new netlist changed takes its scan cell, and a size that the
+            # timing repair chose stays
+            set current [[$inst getMaster] getName]
+            set family [regsub {_[0-9]+$} [[scan_master $master] getName] {}]
+            if {$kind eq "changed" && [regsub {_[0-9]+$} $current {}] ne $family} {
+                puts $report "master of $name: $current to [[scan_master $master] getName]"
+                $inst swapMaster [scan_master $master]
+            }
+            foreach {pin ref} $connections {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} { error "$name has no pin $pin" }
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend old_nets [$iterm getNet]
+                    touch [$iterm getNet]
+                    $iterm disconnect
+                }
+                set net [net_of $ref]
+                $iterm connect $net
+                touch $net
+            }
+            if {$kind eq "changed"} { incr changed }
+        }
+        pin {
+            lassign $line - instance pin ref
+            set inst [$block findInst [database_name $instance]]
+            if {$inst eq "NULL"} { set inst [$block findInst $instance] }
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                lappend old_nets [$iterm getNet]
+                touch [$iterm getNet]
+                $iterm disconnect
+            }
+            set net [net_of $ref]
+            $iterm connect $net
+            touch $net
+        }
+    }
+}
+puts $report "registers changed $changed, added [llength $added], cone cells [llength $new_cells], ties $tie_count"
+
+# sweep
+# A cell whose outputs reach no load is removed, and so are the antenna diodes on its nets.
+proc is_load {iterm} {
+    return [expr {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]}]
+}
+proc is_sweepable {inst} {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE"} { return 0 }
+    if {[regexp {__(s?df|dl|sdlclkp|tap|fill|decap|diode)} $master]} { return 0 }
+    return 1
+}
+set removed_cells {}
+set pending $old_nets
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[$block findNet [$net getName]] eq "NULL"} continue
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set live 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[is_load $iterm]} { set live 1 }
+    }
+    if {$live} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *diode* [[$inst getMaster] getName]]} {
+            lappend removed_cells [[$inst getMaster] getName]
+            odb::dbInst_destroy $inst
+        }
+    }
+    dict unset touched [$net getName]
+    if {$driver ne "" && [is_sweepable $driver]} {
+        set outputs_live 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { set outputs_live 1 }
+        }
+        if {!$outputs_live} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+            }
+            lappend removed_cells [[$driver getMaster] getName]
+            odb::dbInst_destroy $driver
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    } else {
+        touch $net
+    }
+}
+puts $report "cells removed [llength $removed_cells]"
+
+# first places: the mean of the placed cells on a new cell's nets, relaxed over the new cells
+set new_insts [concat $added $new_cells]
+if {$tie_count} {
+    foreach inst [$block getInsts] {
+        if {[string match eco_tie_* [$inst getName]]} { lappend new_insts $inst }
+    }
+}
+set is_new {}
+foreach inst $new_insts { dict set is_new [$inst getName] 1 }
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set places {}
+foreach pass {1 2 3 4 5 6 7 8} {
+    foreach inst $new_insts {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                set other_name [$other_inst getName]
+                if {[dict exists $is_new $other_name]} {
+                    if {![dict exists $places $other_name]} continue
+                    lassign [dict get $places $other_name] x y
+                } else {
+                    lassign [centre $other_inst] x y
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} { dict set places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] }
+    }
+}
+foreach inst $new_insts {
+    if {![dict exists $places [$inst getName]]} { error "no place found for [$inst getName]" }
+    lassign [dict get $places [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# legalize the new cells alone
+proc legalize {movable} {
+    global block before
+    set moving {}
+    foreach inst $movable { dict set moving [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]]} continue
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [dict get $before [$inst getName]]
+        }
+    }
+}
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+legalize $new_insts
+
+set moved 0.0
+foreach inst $new_insts {
+    lassign [dict get $places [$inst getName]] x y
+    set moved [expr {max($moved, abs([lindex [$inst getLocation] 0] - $x) + abs([lindex [$inst getLocation] 1] - $y))}]
+}
+puts $report [format "largest move in legalization %.1f um" [expr {$moved / 1000.0}]]
+
+# clocks of the added registers
+# Each takes the nearest leaf of its region with fewer than 24 sinks within 200 um. Where none
+# has room, a clkbuf_16 leaf is added on the input net of the nearest leaf, so it takes that
+# leaf's latency.
+set leaf_size 24
+set leaf_span 200000
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set new_leaves {}
+foreach line $cone_lines {
+    if {[lindex $line 0] ne "register" || [lindex $line 1] ne "added"} continue
+    lassign $line - - name instance master connections clock
+    set gate [lindex [split [string range $clock 5 end] :] 0]
+    if {![regexp {^u_gate_(\w+)\.u_cell$} $gate -> region]} { error "$name is clocked by $gate, not by a region gate" }
+    set inst [dict get $registers $name]
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 1e12
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf [$block getInsts] {
+        if {![regexp "^clk_${region}_leaf_\[0-9a-z_\]+\$" [$leaf getName]]} continue
+        lassign [centre $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+        set sinks [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}]
+        if {$sinks < $leaf_size && $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || $best_distance > $leaf_span} {
+        set best [odb::dbInst_create $block $leaf_master clk_${region}_leaf_eco_[llength $new_leaves]]
+        odb::dbNet_create $block clk_${region}_leaf_eco_[llength $new_leaves]
+        [$best findITerm A] connect [[$nearest findITerm A] getNet]
+        [$best findITerm X] connect [$block findNet clk_${region}_leaf_eco_[llength $new_leaves]]
+        $best setLocation $x $y
+        $best setPlacementStatus PLACED
+        lappend new_leaves $best
+        touch [[$nearest findITerm A] getNet]
+    }
+    [$inst findITerm CLK] connect [[$best findITerm X] getNet]
+    touch [[$best findITerm X] getNet]
+}
+if {[llength $new_leaves]} {
+    legalize $new_leaves
+}
+puts $report "clock leaves added [llength $new_leaves]"
+
+# scan
+# The added flops go into the clk_core chain whose flop lies nearest their mean place, after
+# that flop, in nearest-neighbour order. The chain file of the start is written again.
+set chains {}
+set chain_clock {}
+set channel [open $start/scan_chains.txt]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> chain clock count]} {
+        set current $chain
+        dict set chains $chain {}
+        dict set chain_clock $chain $clock
+        continue
+    }
+    dict lappend chains $current [string trim $line]
+}
+close $channel
+if {[llength $added]} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $added {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set mean_x [expr {$sum_x / [llength $added]}]
+    set mean_y [expr {$sum_y / [llength $added]}]
+    set best_chain ""
+    set best_index -1
+    set best_distance 1e12
+    dict for {chain flops} $chains {
+        if {[dict get $chain_clock $chain] ne "clk_core"} continue
+        for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+            set inst [$block findInst [lindex $flops $index]]
+            if {$inst eq "NULL"} { error "scan flop [lindex $flops $index] is not in the database" }
+            lassign [centre $inst] x y
+            set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+            if {$distance < $best_distance} {
+                set best_chain $chain
+                set best_index $index
+                set best_distance $distance
+            }
+        }
+    }
+    set flops [dict get $chains $best_chain]
+    set after [$block findInst [lindex $flops $best_index]]
+    set successor [$block findInst [lindex $flops [expr {$best_index + 1}]]]
+    lassign [centre $after] x y
+    set order {}
+    set left $added
+    while {[llength $left]} {
+        set pick 0
+        set pick_distance 1e12
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            lassign [centre [lindex $left $index]] next_x next_y
+            set distance [expr {abs($next_x - $x) + abs($next_y - $y)}]
+            if {$distance < $pick_distance} {
+                set pick $index
+                set pick_distance $distance
+            }
+        }
+        set inst [lindex $left $pick]
+        set left [lreplace $left $pick $pick]
+        lappend order $inst
+        lassign [centre $inst] x y
+    }
+    set scan_in [[$successor findITerm SCD] getNet]
+    set scan_enable [[$successor findITerm SCE] getNet]
+    [$successor findITerm SCD] disconnect
+    foreach inst $order {
+        [$inst findITerm SCD] connect $scan_in
+        [$inst findITerm SCE] connect $scan_enable
+        touch $scan_in
+        touch $scan_enable
+        set q [$inst findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            $q connect [odb::dbNet_create $block "eco_scan_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"]
+        }
+        set scan_in [$q getNet]
+    }
+    [$successor findITerm SCD] connect $scan_in
+    touch $scan_in
+    set names [lmap inst $order {$inst getName}]
+    dict set chains $best_chain [linsert $flops [expr {$best_index + 1}] {*}$names]
+    puts $report "scan: [llength $order] flops into chain $best_chain after [lindex $flops $best_index]"
+}
+set channel [open $out/scan_chains.txt w]
+dict for {chain flops} $chains {
+    puts $channel "chain $chain [dict get $chain_clock $chain] [llength $flops]"
+    foreach flop $flops { puts $channel "  $flop" }
+}
+close $channel
+
+# routes of every touched net
+set rerouted 0
+dict for {name net} $touched {
+    if {[$block findNet $name] eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+}
+puts $report "nets routed again $rerouted"
+global_route -end_incremental -congestion_report_file $out/apply_congestion.rpt
+detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -verbose 1
+set round 0
+while {[check_antennas -report_file $out/apply_antennas.rpt] > 0 && $round < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
+    detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -verbose 1
+    incr round
+}
+puts $report "antenna rounds $round"
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+close $report
+
+write_db $out/route.odb

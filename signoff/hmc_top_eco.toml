@@ -1,0 +1,43 @@
+include = ["signoff/hmc_top.limits.toml", "signoff/hmc_top.common.toml", "signoff/hmc_top_eco.except.toml"]
+design = "eco/design.json"
+
+# release 1.3: release 1.2's routed database with the observation interpolator added by ECO
+[vars]
+backend = "build/eco/backend"
+
+[files]
+synth = "build/eco/flow/synth/hmc_top.v"
+odb = "$backend/final.odb"
+gds = "$backend/hmc_top.gds"
+
+# the interpolator's own tests, beside the twelve runs of the release 1.2 bench
+[[extra_bench]]
+top = "hmc_tb"
+files = ["build/eco/source/tb/hmc_tb.sv"]
+plusargs = ["+test=obsfir", "+test=estimate_fd", "+test=reset_fd"]
+
+[frozen]
+start = "build/backend/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "The ECO copies the fan-in cones of the registers that the interpolator changes or adds, removes the gates that the old cones leave without a load, clocks the added flops from leaves of their own regions and stitches them into a scan chain. The timing rounds that follow resize and buffer as in release 1.2. The cells and sinks listed are exactly those that the ECO added, removed or moved, from a comparison of the start and final databases."
+
+# what the plan expects of the ECO
+[[goal]]
+figure = "cells_added"
+max = 3000
+
+[[goal]]
+figure = "cells_removed"
+max = 2000
+
+[[goal]]
+figure = "cells_resized"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
