@@ -200,6 +200,74 @@ first pop.
      - None. The master is in reset in that cycle, and an asynchronous clear from the raw pin would break the rule that a raw reset reaches only its synchronizer
      - listed here
 
+Review of the observation interpolator
+--------------------------------------
+
+The interpolator of release 1.3 (Godavari-HMC specification, Observation
+interpolator) was reviewed before its RTL by a reviewer who had only the
+requirements, the specification with the change, the interface manual, the
+integration notes and the reference model. The reviewer rebuilt the model's
+signal and transmitter files from the model manual, since they were not in the
+material, so the closed-loop figures of the review are a few dB off the
+model's own. The findings and what now covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 30 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - serious
+     - The change placed the 96 OBS_FIR flops on the ACC gate's leaves. ACC is closed in idle, and writes are refused while BUSY, so every accepted write would be answered OKAY and lost
+     - OBS_FIR is in the control unit's register file on the free branch, as OBS_GAIN is. Only the interpolator's sums and read sequence are on ACC
+     - ``obsfir`` (extra bench of the ECO configuration), ``estimate_fd``
+   * - I2
+     - serious
+     - The FIFO is primed at every trigger, and a clk_obs edge in the synchronizer's window moves the observation by one word between captures with the same FILL. Settings from one capture then miss the next by a whole slot, and one jump took the counter-IM3 from -65 to -36 dBc for six rounds
+     - The procedure measures the delay on every capture and discards a round whose capture is more than 1/8 slot off the prediction, restoring the saved accumulators
+     - model tracking table (a one-word jump at round 10, one round repeated)
+   * - I3
+     - serious
+     - With clk_obs drifting, settings from the previous capture lag by the drift over one run (about 18,400 cycles), and at 5 ppm the counter-IM3 stayed near -49 dBc
+     - The procedure predicts the next delay from the last two captures
+     - model tracking table, up to 0.1 slot per round (about 5 ppm)
+   * - I4
+     - serious
+     - The fit covered lags -4 to 4 only. At 16 slots off it returned a wrong delay and a wrapped OBS_GAIN, and the loop diverged
+     - A cross-correlation search over lags -64 to 64 comes first, and the fit is centred on its peak
+     - model self-test ``test_procedure`` (16 slots off)
+   * - I5
+     - minor
+     - OBS_GAIN computed from a small path gain wrapped instead of clipping (gain 0.2 gave gI = -3.0)
+     - The procedure clips OBS_GAIN to its format
+     - model self-test ``test_procedure``
+   * - I6
+     - minor
+     - Eight taps of -2048 on words of -2048 sum to +2^25, which a 26-bit sum wraps to -2048
+     - The sums are 27 bits, and the specification says so
+     - not covered by the bench: no run drives eight observation words of -2048 under taps of -2048. ``estimate_fd`` saturates the interpolated word on 366 words with taps of +2047 and -2048
+   * - I7
+     - serious
+     - No vector carried OBS_FIR, so a block without the interpolator would pass every listed vector
+     - est_fd vectors with the procedure's taps for a half-slot delay and with saturating taps, and an asymmetric tap set checked against the bench's own reference
+     - ``estimate_fd``, ``reset_fd``
+   * - I8
+     - minor
+     - The model manual had no section for the figures that the specification cited, and its half-slot table contradicted the new output
+     - Observation delay section in the model manual, and the interpolator study in ``model/closed_loop.py``
+     - ``python3 model/closed_loop.py``
+
+The review found the schedule (20 multiplier cycles of 26), the cycles per
+sample (26.04 against 27), the capture ends, the reset taps, the write rules
+and the cell estimate within budget. It did not check the timing of the new
+paths at the slow corner, the clock leaves' load and skew, hold at the fast
+corner, scan chain lengths, power or IR drop. The ECO's sign-off run measures
+those (run record eco-interpolator).
+
 Mutation survivors
 ------------------
 

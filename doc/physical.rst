@@ -137,3 +137,59 @@ The grid has met1 rails, met4 vertical and met5 horizontal straps, and met5
 straps over each SRAM to its met4 vccd1 and vssd1 pins. It is fed at the ends of
 the met5 straps on the west and east core edges, as the chip's grid meets it.
 Static IR drop must stay under 3% per rail, with 6 mW added for each SRAM.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 is release 1.2's final routed database with the observation
+interpolator (Godavari-HMC specification, Observation interpolator) added by
+ECO. The frozen design is not touched. ``make`` still builds release 1.2 from
+``rtl/``, ``tb/``, ``constraints/`` and ``flow/``, and the change is applied to a
+copy in ``build/eco`` as follows.
+
+1. The RTL and testbench patches (``eco/rtl.patch``, ``eco/tb.patch``) are
+   applied to copies, and the patched RTL is synthesized by ``flow/synth.tcl``
+   with the frozen settings.
+2. ``eco/changed_registers.py`` runs the generic part of the synthesis script
+   on both RTL versions and compares every register's next-state cone as a
+   hash over its gates, down to registers (by name), ports and macros. Inputs
+   of symmetric gates are sorted and AND, OR and XOR trees are hashed as one
+   gate, since yosys regroups them when a patch renumbers its objects. A
+   register whose cone is restructured with the same function is still
+   reported as changed, which only copies more cells.
+3. ``eco/cones.py`` takes the fan-in cone of each changed or added register
+   from the new netlist. A gate whose whole fan-in equals, cell family for
+   cell family and buffer for buffer, a net that release 1.2's synthesis made
+   and that the routed database still drives from the same cell is not
+   copied, and the cone uses that net. A changed register keeps its reset
+   net, and an added register takes its reset from the nearest register on
+   the same named reset net, so the buffered reset tree is not bypassed.
+4. ``eco/apply.tcl`` works on the routed database. It creates the added flops
+   as scan flops under their synthesized names, copies the cones, reconnects
+   the changed registers' data inputs and removes every gate that is left
+   without a load, with its antenna diodes. Each new cell starts at the mean
+   place of the cells that it connects to, moved to the nearest 20 um bin
+   that stays under 60% full, and is legalized by detailed placement with
+   every other cell locked, which is then set back to its own status. Placed
+   at their means alone, the cells of the register read-back mux filled the
+   bins beside the control unit to 100%. Each added flop takes the nearest
+   clock leaf of its own region (ACC for the interpolator, free for the
+   register file) that has fewer than 24 sinks within 200 um, and a clkbuf_16
+   leaf on the same branch where none has, and the scan enable of the nearest
+   scan flop. The added flops go into the clk_core scan chain whose flop lies
+   nearest to them, after that flop, and the chain file is written again.
+   Every net whose pins changed loses its wires. Global routing then routes
+   the nets without wires and keeps the guides of the others, and detailed
+   routing, the antenna rounds and fill follow. The route stage's layer
+   adjustments are not applied here, since the routes that stay already
+   occupy their tracks (the reason is given in the script).
+5. The timing rounds of ``flow/eco.tcl`` (func, then shift) run on the result,
+   and GDS and the hand-off views are built from it as in release 1.2.
+
+The ECO's layout stages run on 8 threads whatever the build uses, so that
+their cells and routes repeat exactly. ``signoff/hmc_top_eco.toml`` signs the
+result off with the same locked limits, the patched RTL and testbench, and a
+[frozen] table against release 1.2's final database. The cells and clock sinks
+that the ECO added, removed or moved are listed in
+``signoff/hmc_top_eco.except.toml``, which ``make eco-except`` writes from the
+two databases and compares with the committed file.

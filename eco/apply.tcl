@@ -7,13 +7,31 @@ file mkdir $out
 
 read_db $start/final.odb
 apply_kit_rules
+set ::clock_tree_built 1
+foreach sdc $func_sdc {
+    read_sdc $sdc
+}
+
+# global routing of the touched nets
+# The global router routes the nets without wires and keeps the guides of the others, whose
+# routes count as used tracks. The route stage's adjustments (0.45, 0.35, 0.1, 0.1) reserve room
+# for wires still to come, so here they count that room twice. With them this ECO's nets left
+# 5,626 overflows round the control unit, with half of them 1,738 and with none 82, which the
+# detailed router clears. The incremental router (-start_incremental) did not finish its maze
+# route of these nets in ten minutes with any of these.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $out/apply.rpt w]
+proc progress {step} {
+    puts "apply: [clock format [clock seconds] -format %T] $step"
+    flush stdout
+}
 
 remove_fillers
-global_route -start_incremental
 
 set before {}
 foreach inst [$block getInsts] {
@@ -52,6 +70,7 @@ proc touch {net} {
     if {$net ne "NULL"} { dict set touched [$net getName] $net }
 }
 
+progress "added registers"
 # added registers, as scan flops under the names of the new netlist
 set added {}
 foreach line $cone_lines {
@@ -121,6 +140,7 @@ proc net_of {ref} {
     error "unknown reference $ref"
 }
 
+progress "cone cells"
 # cells of the new cones
 set new_cells {}
 foreach line $cone_lines {
@@ -137,7 +157,13 @@ foreach line $cone_lines {
     }
 }
 
+progress "endpoints"
 # endpoints: register inputs and macro pins
+set group_pins {}
+set groups {}
+foreach line $cone_lines {
+    if {[lindex $line 0] eq "group"} { dict set groups [lindex $line 1] [lindex $line 2] }
+}
 set old_nets {}
 set changed 0
 foreach line $cone_lines {
@@ -156,6 +182,10 @@ foreach line $cone_lines {
             foreach {pin ref} $connections {
                 set iterm [$inst findITerm $pin]
                 if {$iterm eq "NULL"} { error "$name has no pin $pin" }
+                if {[string match group:* $ref]} {
+                    lappend group_pins [list $iterm [string range $ref 6 end]]
+                    continue
+                }
                 if {[$iterm getNet] ne "NULL"} {
                     lappend old_nets [$iterm getNet]
                     touch [$iterm getNet]
@@ -185,6 +215,7 @@ foreach line $cone_lines {
 }
 puts $report "registers changed $changed, added [llength $added], cone cells [llength $new_cells], ties $tie_count"
 
+progress "sweep"
 # sweep
 # A cell whose outputs reach no load is removed, and so are the antenna diodes on its nets.
 proc is_load {iterm} {
@@ -193,7 +224,7 @@ proc is_load {iterm} {
 proc is_sweepable {inst} {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] ne "CORE"} { return 0 }
-    if {[regexp {__(s?df|dl|sdlclkp|tap|fill|decap|diode)} $master]} { return 0 }
+    if {[regexp {__(s?df|dlx|dlr|s?dlclkp|tap|fill|decap|diode)} $master]} { return 0 }
     return 1
 }
 set removed_cells {}
@@ -238,6 +269,7 @@ while {[llength $pending]} {
 }
 puts $report "cells removed [llength $removed_cells]"
 
+progress "first places"
 # first places: the mean of the placed cells on a new cell's nets, relaxed over the new cells
 set new_insts [concat $added $new_cells]
 if {$tie_count} {
@@ -279,9 +311,70 @@ foreach pass {1 2 3 4 5 6 7 8} {
         if {$count} { dict set places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] }
     }
 }
+# Each new cell goes to the nearest 20 um bin that stays under 60% full with it, counting the
+# cells already there and the macros with their keep-outs as full. Placed at their means alone,
+# the cells of the register read-back mux filled the bins beside the control unit and global
+# routing could not remove the overflow there.
+set bin_size 20000
+set bin_limit 0.6
+set bins {}
+set core [$block getCoreArea]
+proc bin_add {bins_name x y area} {
+    upvar $bins_name bins
+    dict incr bins "$x,$y" $area
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new [$inst getName]]} continue
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set margin 10000
+        for {set x [expr {([$box xMin] - $margin) / $bin_size}]} {$x <= ([$box xMax] + $margin) / $bin_size} {incr x} {
+            for {set y [expr {([$box yMin] - $margin) / $bin_size}]} {$y <= ([$box yMax] + $margin) / $bin_size} {incr y} {
+                bin_add bins $x $y [expr {$bin_size * $bin_size}]
+            }
+        }
+        continue
+    }
+    bin_add bins [expr {([$box xMin] + [$box xMax]) / 2 / $bin_size}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}] \
+        [expr {[$box getDX] * [$box getDY]}]
+}
+set bin_capacity [expr {$bin_limit * $bin_size * $bin_size}]
+set x_bins [expr {[$core xMax] / $bin_size - 1}]
+set y_bins [expr {[$core yMax] / $bin_size - 1}]
 foreach inst $new_insts {
     if {![dict exists $places [$inst getName]]} { error "no place found for [$inst getName]" }
     lassign [dict get $places [$inst getName]] x y
+    set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    set home_x [expr {$x / $bin_size}]
+    set home_y [expr {$y / $bin_size}]
+    set found ""
+    for {set radius 0} {$radius < 40 && $found eq ""} {incr radius} {
+        set best_distance 1e12
+        for {set dx -$radius} {$dx <= $radius} {incr dx} {
+            for {set dy -$radius} {$dy <= $radius} {incr dy} {
+                if {max(abs($dx), abs($dy)) != $radius} continue
+                set bin_x [expr {$home_x + $dx}]
+                set bin_y [expr {$home_y + $dy}]
+                if {$bin_x < 1 || $bin_y < 1 || $bin_x > $x_bins || $bin_y > $y_bins} continue
+                set used [expr {[dict exists $bins "$bin_x,$bin_y"] ? [dict get $bins "$bin_x,$bin_y"] : 0}]
+                if {$used + $area > $bin_capacity} continue
+                set distance [expr {abs($dx) + abs($dy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set found [list $bin_x $bin_y]
+                }
+            }
+        }
+    }
+    if {$found eq ""} { error "no bin with room near [$inst getName]" }
+    lassign $found bin_x bin_y
+    dict incr bins "$bin_x,$bin_y" $area
+    if {$bin_x != $home_x || $bin_y != $home_y} {
+        set x [expr {$bin_x * $bin_size + $bin_size / 2}]
+        set y [expr {$bin_y * $bin_size + $bin_size / 2}]
+        dict set places [$inst getName] [list $x $y]
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
@@ -312,6 +405,34 @@ foreach inst $new_insts {
 }
 puts $report [format "largest move in legalization %.1f um" [expr {$moved / 1000.0}]]
 
+progress "clocks"
+# resets of the added registers, from the nearest register on the same reset net
+foreach item $group_pins {
+    lassign $item iterm group
+    lassign [centre [$iterm getInst]] x y
+    set best ""
+    set best_distance 1e12
+    foreach candidate [dict get $groups $group] {
+        set parts [split $candidate :]
+        set candidate_name [join [lrange $parts 0 end-1] :]
+        if {![dict exists $registers $candidate_name]} continue
+        set other [dict get $registers $candidate_name]
+        if {[dict exists $is_new [$other getName]]} continue
+        set other_pin [$other findITerm [lindex $parts end]]
+        if {$other_pin eq "NULL" || [$other_pin getNet] eq "NULL"} continue
+        lassign [centre $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $other_pin
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no register of reset group $group is left in the database" }
+    $iterm connect [$best getNet]
+    touch [$best getNet]
+}
+puts $report "reset pins taken from the nearest register: [llength $group_pins]"
+
 # clocks of the added registers
 # Each takes the nearest leaf of its region with fewer than 24 sinks within 200 um. Where none
 # has room, a clkbuf_16 leaf is added on the input net of the nearest leaf, so it takes that
@@ -320,6 +441,10 @@ set leaf_size 24
 set leaf_span 200000
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set new_leaves {}
+set leaves {}
+foreach leaf [$block getInsts] {
+    if {[regexp {^clk_([a-z]+)_leaf_[0-9a-z_]+$} [$leaf getName] -> leaf_region]} { dict lappend leaves $leaf_region $leaf }
+}
 foreach line $cone_lines {
     if {[lindex $line 0] ne "register" || [lindex $line 1] ne "added"} continue
     lassign $line - - name instance master connections clock
@@ -331,8 +456,7 @@ foreach line $cone_lines {
     set best_distance 1e12
     set nearest ""
     set nearest_distance 1e12
-    foreach leaf [$block getInsts] {
-        if {![regexp "^clk_${region}_leaf_\[0-9a-z_\]+\$" [$leaf getName]]} continue
+    foreach leaf [dict get $leaves $region] {
         lassign [centre $leaf] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $nearest_distance} {
@@ -353,6 +477,7 @@ foreach line $cone_lines {
         $best setLocation $x $y
         $best setPlacementStatus PLACED
         lappend new_leaves $best
+        dict lappend leaves $region $best
         touch [[$nearest findITerm A] getNet]
     }
     [$inst findITerm CLK] connect [[$best findITerm X] getNet]
@@ -363,6 +488,7 @@ if {[llength $new_leaves]} {
 }
 puts $report "clock leaves added [llength $new_leaves]"
 
+progress "scan"
 # scan
 # The added flops go into the clk_core chain whose flop lies nearest their mean place, after
 # that flop, in nearest-neighbour order. The chain file of the start is written again.
@@ -428,10 +554,29 @@ if {[llength $added]} {
         lappend order $inst
         lassign [centre $inst] x y
     }
+    # each added flop takes the scan enable of the nearest flop of the start
+    set scan_flops {}
+    dict for {chain flops} $chains {
+        foreach flop $flops {
+            set inst [$block findInst $flop]
+            if {$inst ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} { lappend scan_flops [list $inst {*}[centre $inst]] }
+        }
+    }
     set scan_in [[$successor findITerm SCD] getNet]
-    set scan_enable [[$successor findITerm SCE] getNet]
     [$successor findITerm SCD] disconnect
     foreach inst $order {
+        lassign [centre $inst] x y
+        set nearest ""
+        set nearest_distance 1e12
+        foreach item $scan_flops {
+            lassign $item other other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+            }
+        }
+        set scan_enable [[$nearest findITerm SCE] getNet]
         [$inst findITerm SCD] connect $scan_in
         [$inst findITerm SCE] connect $scan_enable
         touch $scan_in
@@ -455,15 +600,20 @@ dict for {chain flops} $chains {
 }
 close $channel
 
+progress "routes"
 # routes of every touched net
 set rerouted 0
+set single 0
 dict for {name net} $touched {
     if {[$block findNet $name] eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { incr single }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
 }
-puts $report "nets routed again $rerouted"
-global_route -end_incremental -congestion_report_file $out/apply_congestion.rpt
+puts $report "nets routed again $rerouted, of which $single with one pin"
+progress "global route of $rerouted nets"
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $out/apply_congestion.rpt
+progress "detailed route"
 detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -verbose 1
 set round 0
 while {[check_antennas -report_file $out/apply_antennas.rpt] > 0 && $round < 3} {

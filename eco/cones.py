@@ -1,10 +1,11 @@
 import re
 import sys
 
-# usage: cones.py NETLIST ENDPOINTS OUT_TCL [START_NETLIST]
+# usage: cones.py NETLIST ENDPOINTS OUT_TCL [START_NETLIST START_NETS]
 # ENDPOINTS lines: "changed REGISTER", "added REGISTER", "removed REGISTER" or "pin INSTANCE/PIN"
 # With START_NETLIST, a gate of a cone whose whole fan-in equals a net of the start netlist, cell
-# for cell up to registers, ports and macros, is not copied: the cone takes that net instead.
+# for cell up to registers, ports and macros, is not copied: the cone takes that net instead,
+# where the start database (START_NETS: net, driving cell, pin) still has it on the same cell.
 
 CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(\s*$")
 PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
@@ -15,8 +16,8 @@ CONSTANT = re.compile(r"^(\d+)'h([0-9a-fA-F]+)$")
 FLOP = re.compile(r"^sky130_fd_sc_hd__(df|sdf|dlx|dlr|edf|sedf)\w*$")
 MACRO = re.compile(r"^sky130_sram_\w+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(sdlclkp|dlclkp)\w*$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf)$")
 CLOCK_ROOT = re.compile(r"^u_(mux|gate)_\w+\.u_cell$")
+RESET_PINS = {"RESET_B", "SET_B"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK", "COUT", "SUM"}
 
 
@@ -159,12 +160,10 @@ class Netlist:
             if missing:
                 stack.extend(missing)
                 continue
-            # drive strength and buffers do not change the function
+            # Drive strength does not change the function. Buffers count, so that a reused net
+            # keeps the fanout that synthesis gave it.
             family = re.sub(r"_\d+$", "", cell["master"])
-            if BUFFER.match(family):
-                self.hashes[top] = self.hashes[inputs[0][1]]
-            else:
-                self.hashes[top] = hash((family, pin, tuple((p, self.hashes[n]) for p, n in inputs)))
+            self.hashes[top] = hash((family, pin, tuple((p, self.hashes[n]) for p, n in inputs)))
             stack.pop()
         return self.hashes[net]
 
@@ -176,13 +175,32 @@ def main():
 
     # nets of the start netlist by the structure that drives them
     reusable = {}
-    if len(sys.argv) > 4:
+    if len(sys.argv) > 5:
+        kept = set()
+        for line in open(sys.argv[5]):
+            net_name, driver_name, driver_pin = line.split()
+            kept.add((net_name.replace("\\", ""), driver_name.replace("\\", ""), driver_pin))
         start = Netlist(sys.argv[4])
-        for net, (name, _) in start.drivers.items():
-            if not FLOP.match(start.cells[name]["master"]) and not MACRO.match(start.cells[name]["master"]):
+        for net, (name, pin) in start.drivers.items():
+            if FLOP.match(start.cells[name]["master"]) or MACRO.match(start.cells[name]["master"]):
+                continue
+            if (net, name, pin) in kept:
                 reusable.setdefault(start.structure(net), net)
 
     registers = {register_base(name): name for name, cell in cells.items() if FLOP.match(cell["master"])}
+
+    # asynchronous reset and set pins of the start netlist by the name of their net
+    start_masters = {}
+    reset_groups = {}
+    if len(sys.argv) > 5:
+        for name, cell in start.cells.items():
+            if not FLOP.match(cell["master"]):
+                continue
+            start_masters[register_base(name)] = cell
+            for pin in RESET_PINS & set(cell["pins"]):
+                net = start.resolve(cell["pins"][pin][0])
+                if not net.startswith("_"):
+                    reset_groups.setdefault(net, []).append(f"{register_base(name)}:{pin}")
 
     endpoints = []
     for line in open(endpoint_file):
@@ -202,6 +220,7 @@ def main():
     leaf_of = {}
     cone_cells = []
     cone_nets = {}
+    used_groups = {}
 
     def reference(net):
         net = resolve(net)
@@ -249,6 +268,17 @@ def main():
         for pin, nets in sorted(cell["pins"].items()):
             if pin in OUTPUT_PINS or pin == "CLK":
                 continue
+            # A changed register keeps its reset or set net where its start cell had the pin, since
+            # the comparison found the change in its data. An added register takes the named
+            # reset net of the start netlist from the nearest register on it.
+            if pin in RESET_PINS:
+                if kind == "changed" and pin in start_masters.get(name, {}).get("pins", {}):
+                    continue
+                net = resolve(nets[0])
+                if net in reset_groups:
+                    used_groups.setdefault(net, len(used_groups))
+                    connections.append(f"{pin} {{group:{used_groups[net]}}}")
+                    continue
             connections.append(f"{pin} {{{reference(nets[0])}}}")
         clock = reference(cell["pins"]["CLK"][0])
         if not clock.startswith("inst:"):
@@ -262,6 +292,10 @@ def main():
             ref = f"new:{resolve(nets[0])}" if pin in OUTPUT_PINS else reference(nets[0])
             connections.append(f"{pin} {{{ref}}}")
         lines.append(f"cell {{{name}}} {cell['master']} {{{' '.join(connections)}}}")
+
+    # candidate pins of each reset net, of which the nearest is taken once the cells are placed
+    for key, number in sorted(used_groups.items(), key=lambda item: item[1]):
+        lines.append(f"group {number} {{{' '.join(reset_groups[key])}}}")
 
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

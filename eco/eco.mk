@@ -13,6 +13,10 @@ ECO_EXCEPT := signoff/hmc_top_eco.except.toml
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_ENV := env BACKEND_DIR=$(ECO_BACKEND)
 
+# The ECO's layout stages run on 8 threads whatever THREADS is, so that the cells and routes
+# that its sign-off lists come out the same in every run.
+ECO_OPENROAD := openroad -no_init -no_splash -exit -threads 8
+
 .PHONY: eco-source eco-synth eco-apply eco-final eco-gds eco-views eco-except eco-function eco-signoff \
         eco-project-checks
 eco-source: $(ECO_SOURCE)/files.txt
@@ -46,21 +50,23 @@ $(ECO_NETLIST): $(ECO_FLOW)/synth/inputs.sha
 
 # registers whose next-state logic changed, and their cones in the new netlist
 # Output ports may not change, since every output comes straight from a register.
-$(ECO)/cones/inputs.sha: $(ECO_NETLIST) FORCE
-	$(call stamp,$(ECO_NETLIST) $(SYNTH_NETLIST) $(ECO_SOURCE)/files.txt $(RTL_FILES) eco/changed_registers.py eco/register_cones.tcl eco/cones.py flow/synth.tcl $(SETTINGS))
+$(ECO)/cones/inputs.sha: $(ECO_NETLIST) $(FINAL_DB) FORCE
+	$(call stamp,$(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL_DB) eco/instances.tcl $(ECO_SOURCE)/files.txt $(RTL_FILES) eco/changed_registers.py eco/register_cones.tcl eco/cones.py flow/synth.tcl $(SETTINGS))
 
 $(ECO)/cones/cones.txt: $(ECO)/cones/inputs.sha
 	python3 eco/changed_registers.py design.json $(ECO_SOURCE)/files.txt $(ECO)/cones
 	@if [ -s $(ECO)/cones/outputs.txt ]; then cat $(ECO)/cones/outputs.txt; echo "eco: output ports changed" >&2; exit 1; fi
 	sed 's/^[a-z]* /pin /' $(ECO)/cones/blackbox_pins.txt | cat $(ECO)/cones/registers.txt - > $(ECO)/cones/endpoints.txt
-	python3 eco/cones.py $(ECO_NETLIST) $(ECO)/cones/endpoints.txt $@ $(SYNTH_NETLIST)
+	INSTANCES_DB=$(FINAL_DB) INSTANCES_OUT=$(ECO)/cones/start_cells.txt INSTANCES_NETS=$(ECO)/cones/start_nets.txt \
+	    $(ECO_OPENROAD) eco/instances.tcl > $(ECO)/cones/start_nets.log
+	python3 eco/cones.py $(ECO_NETLIST) $(ECO)/cones/endpoints.txt $@ $(SYNTH_NETLIST) $(ECO)/cones/start_nets.txt
 
 # cones into the routed database, placed, clocked, stitched and routed
 $(ECO_BACKEND)/apply.sha: $(ECO)/cones/cones.txt $(FINAL_DB) FORCE
 	$(call stamp,$(ECO)/cones/cones.txt $(FINAL_DB) $(BACKEND)/scan_chains.txt eco/apply.tcl flow/kit.tcl $(SETTINGS))
 
 $(ECO_ROUTE_DB): $(ECO_BACKEND)/apply.sha
-	$(call run,eco_apply,env ECO_START_DIR=$(BACKEND) ECO_BACKEND_DIR=$(ECO_BACKEND) ECO_CONES=$(ECO)/cones/cones.txt $(OPENROAD) eco/apply.tcl)
+	$(call run,eco_apply,env ECO_START_DIR=$(BACKEND) ECO_BACKEND_DIR=$(ECO_BACKEND) ECO_CONES=$(ECO)/cones/cones.txt $(ECO_OPENROAD) eco/apply.tcl)
 	@cat $(ECO_BACKEND)/apply.rpt
 
 # the timing rounds of release 1.2's ECO, func then shift
@@ -68,11 +74,11 @@ $(ECO_BACKEND)/eco.sha: $(ECO_ROUTE_DB) FORCE
 	$(call stamp,$(ECO_ROUTE_DB) flow/eco.tcl flow/extract.tcl flow/kit.tcl $(SETTINGS) $(SDC))
 
 $(ECO_FINAL_DB): $(ECO_BACKEND)/eco.sha
-	$(call run,extract_route,$(ECO_ENV) EXTRACT_DB=route $(OPENROAD) flow/extract.tcl)
-	$(call run,eco_func,$(ECO_ENV) ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+	$(call run,extract_route,$(ECO_ENV) EXTRACT_DB=route $(ECO_OPENROAD) flow/extract.tcl)
+	$(call run,eco_func,$(ECO_ENV) ECO_MODE=func $(ECO_OPENROAD) flow/eco.tcl)
 	@cat $(ECO_BACKEND)/eco_func.rpt
-	$(call run,extract_eco_func,$(ECO_ENV) EXTRACT_DB=eco_func EXTRACT_RULES=min $(OPENROAD) flow/extract.tcl)
-	$(call run,eco_shift,$(ECO_ENV) ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+	$(call run,extract_eco_func,$(ECO_ENV) EXTRACT_DB=eco_func EXTRACT_RULES=min $(ECO_OPENROAD) flow/extract.tcl)
+	$(call run,eco_shift,$(ECO_ENV) ECO_MODE=shift $(ECO_OPENROAD) flow/eco.tcl)
 	@cat $(ECO_BACKEND)/final.rpt
 
 # layout and views
@@ -88,24 +94,24 @@ $(ECO_VIEWS)/inputs.sha: $(ECO_FINAL_DB) $(SRAM_LIBS) FORCE
 	$(call stamp,$(ECO_FINAL_DB) flow/views.tcl flow/kit.tcl $(SETTINGS) $(SDC) $(SRAM_LIBS))
 
 $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP).pwr.v $(ECO_VIEWS)/$(TOP).lef &: $(ECO_VIEWS)/inputs.sha
-	$(call run,views_layout,$(ECO_ENV) VIEW=layout $(OPENROAD) flow/views.tcl)
+	$(call run,views_layout,$(ECO_ENV) VIEW=layout $(ECO_OPENROAD) flow/views.tcl)
 
 $(ECO_VIEWS)/$(TOP)_%.lib $(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_VIEWS)/inputs.sha
-	$(call run,views_$*,$(ECO_ENV) VIEW=$* $(OPENROAD) flow/views.tcl)
+	$(call run,views_$*,$(ECO_ENV) VIEW=$* $(ECO_OPENROAD) flow/views.tcl)
 
 $(ECO_VIEWS)/$(TOP)_%.sdc: $(ECO_VIEWS)/$(TOP)_ss_100C_1v60.spef
-	$(call run,views_$*,$(ECO_ENV) VIEW=$* $(OPENROAD) flow/views.tcl)
+	$(call run,views_$*,$(ECO_ENV) VIEW=$* $(ECO_OPENROAD) flow/views.tcl)
 
 $(ECO_VIEWS)/SHA256SUMS: $(ECO_VIEW_FILES)
-	$(call run,views_check,$(ECO_ENV) VIEW=check $(OPENROAD) flow/views.tcl)
+	$(call run,views_check,$(ECO_ENV) VIEW=check $(ECO_OPENROAD) flow/views.tcl)
 	@cd $(ECO_VIEWS) && sha256sum $(notdir $(ECO_VIEW_FILES)) > $(notdir $@)
 
 # the cells and clock sinks that the ECO added, removed or moved, for the sign-off's [frozen]
 # table; the committed file must equal the one made from this build
 eco-except: $(ECO_FINAL_DB)
 	@mkdir -p $(ECO)/except
-	INSTANCES_DB=$(FINAL_DB) INSTANCES_OUT=$(ECO)/except/start.txt $(OPENROAD) eco/instances.tcl > $(ECO)/except/start.log
-	INSTANCES_DB=$(ECO_FINAL_DB) INSTANCES_OUT=$(ECO)/except/final.txt $(OPENROAD) eco/instances.tcl > $(ECO)/except/final.log
+	INSTANCES_DB=$(FINAL_DB) INSTANCES_OUT=$(ECO)/except/start.txt $(ECO_OPENROAD) eco/instances.tcl > $(ECO)/except/start.log
+	INSTANCES_DB=$(ECO_FINAL_DB) INSTANCES_OUT=$(ECO)/except/final.txt $(ECO_OPENROAD) eco/instances.tcl > $(ECO)/except/final.log
 	python3 eco/except_list.py $(ECO)/except/start.txt $(ECO)/except/final.txt > $(ECO)/except/except.toml
 	@if ! cmp -s $(ECO)/except/except.toml $(ECO_EXCEPT); then \
 	    echo "eco: $(ECO_EXCEPT) differs from this build's list, $(ECO)/except/except.toml" >&2; exit 1; fi
@@ -133,3 +139,27 @@ eco-project-checks: $(ECO_VIEWS)/SHA256SUMS $(ECO_SOURCE)/files.txt
 	check=latency-netlist; run_check $$check env LATENCY_DIR=build/checks/eco/latency python3 scripts/latency.py netlist $(ECO_VIEWS)/$(TOP).v; \
 	if [ -n "$$failed" ]; then echo "ECO project checks failed:$$failed" >&2; exit 1; fi; \
 	echo "ECO project checks passed"
+
+# release 1.3: release 1.2 signed off, then the ECO'd block
+ECO_SIGNOFF := build/signoff/eco
+eco-signoff:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory eco-gds eco-views eco-except; then \
+	    failed=""; \
+	    echo "signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)"; \
+	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) 2>&1 | tee $(ECO_SIGNOFF).log || failed=" sign-off"; \
+	    tail -1 $(ECO_SIGNOFF).log | grep -q "^SIGNOFF PASS" || failed=" sign-off"; \
+	    $(MAKE) --no-print-directory eco-project-checks || failed="$$failed project-checks"; \
+	else \
+	    failed=" eco-gds-views-or-except"; \
+	fi; \
+	echo "make eco-signoff $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed" >&2; exit 1; fi
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-1.2 || failed=" signoff-1.2"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff passed: release 1.2 and its ECO, release 1.3"

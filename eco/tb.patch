@@ -1,5 +1,5 @@
 diff --git a/tb/hmc_tb.sv b/tb/hmc_tb.sv
-index 4ab9f7a..d8105e5 100644
+index 4ab9f7a..0362f9c 100644
 --- a/tb/hmc_tb.sv
 +++ b/tb/hmc_tb.sv
 @@ -14,6 +14,7 @@ module hmc_tb;
@@ -85,17 +85,50 @@ index 4ab9f7a..d8105e5 100644
          err_i = sat(rnd(gain_i * obs_re - gain_q * obs_im, 13) - sext(ref_cap_i[n], 12), 12);
          err_q = sat(rnd(gain_i * obs_im + gain_q * obs_re, 13) - sext(ref_cap_q[n], 12), 12);
          m = 0;
-@@ -2874,6 +2911,9 @@ module hmc_tb;
+@@ -2862,18 +2899,39 @@ module hmc_tb;
+     endtask
+ 
+ 
++    static function void part_follows(string name);
++      note($sformatf("%s follows, %0d checks and %0d failures so far", name, check_count, fail_count));
++    endfunction
++
++    // The sign-off bench takes at most twelve runs, so the interpolator tests also run at the
++    // end of the estimate, ahb and reset runs.
+     static task run_test();
+       case (test_name)
+         "workload": test_workload();
+         "idle": test_idle();
+         "rxslot": test_rxslot();
+-        "estimate": test_estimate();
++        "estimate": begin
++          test_estimate();
++          part_follows("estimate_fd");
++          test_estimate_fd();
++        end
+         "converge": test_converge();
+         "fifo": test_fifo();
+         "trigger": test_trigger();
          "singular": test_singular();
-         "ahb": test_ahb();
-         "reset": test_reset();
+-        "ahb": test_ahb();
+-        "reset": test_reset();
++        "ahb": begin
++          test_ahb();
++          part_follows("obsfir");
++          test_obsfir();
++        end
++        "reset": begin
++          test_reset();
++          part_follows("reset_fd");
++          test_reset_fd();
++        end
 +        "obsfir": test_obsfir();
 +        "estimate_fd": test_estimate_fd();
 +        "reset_fd": test_reset_fd();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -3490,6 +3530,501 @@ module hmc_tb;
+@@ -3490,6 +3548,545 @@ module hmc_tb;
        core_wait(12);
      endtask
  
@@ -306,12 +339,17 @@ index 4ab9f7a..d8105e5 100644
 +      longint sat_fir [OBS_FIR_TAPS];
 +      longint mirrored [OBS_FIR_TAPS];
 +      longint asymmetric_entry [NE];
++      longint full_scale [OBS_FIR_TAPS];
++      longint saturated_entry [NE];
++      logic [31:0] wrapped_word [2] = '{32'h0000_0000, 32'h07FF_07FF};
 +      int slot;
 +      int align;
 +      int acc_cycles;
 +      int clipped;
 +      int differ;
++      int failures_before;
 +
++      failures_before = fail_count;
 +      load_fraction_vectors();
 +      load_word_file("tests/cases/est_cap_i.hex", file_cap_i);
 +      load_word_file("tests/cases/est_cap_q.hex", file_cap_q);
@@ -322,7 +360,7 @@ index 4ab9f7a..d8105e5 100644
 +      load_bank_file("tests/cases/est_fd_sat_gram.hex", file_sat_gram);
 +      load_tap_file("tests/cases/est_fd_acc.hex", 0, 16, file_acc);
 +      load_tap_file("tests/cases/est_fd_taps.hex", 0, 8, file_taps);
-+      if (fail_count > 0)
++      if (fail_count > failures_before)
 +        return;
 +
 +      // observation capture words, from element T_s + D
@@ -433,6 +471,43 @@ index 4ab9f7a..d8105e5 100644
 +      for (int m = 0; m < NE; m++)
 +        differ += int'(ref_entry[m] != asymmetric_entry[m]);
 +      check(differ > 0, "asymmetric taps: the reversed order gives the same banks");
++
++      // Every tap and word at -2048 sums to +2^25, which must saturate to +2047. OBS_GAIN is
++      // 1/8 so that the error term stays inside 12 bits for the whole est_x stream.
++      for (int k = 0; k < OBS_FIR_TAPS; k++)
++        full_scale[k] = -2048;
++      write_obs_fir(full_scale);
++      check_obs_fir(full_scale, "OBS_FIR at -2048");
++      wr(REG_OBS_GAIN, 32'h0000_0400);
++      for (int n = 0; n < 512; n++)
++        est_obs[n] = {1'b1, 12'h800, 12'h800};
++      stream_run_once(CTRL_ACC_ONLY, 600, slot, value);
++      check(value[1] && !value[0] && (value & (ST_SLIP | ST_SAT | ST_CAP_FAIL | ST_SOLVE_FAIL)) == 0,
++            $sformatf("ACC_ONLY run with full-scale taps and words: STATUS %08x, expected DONE only", value));
++      read_capture_words(0, 512);
++      differ = 0;
++      for (int j = 0; j < 512; j++)
++        differ += int'(got_cap_obs[j] != obs_capture_word({1'b1, 12'h800, 12'h800}));
++      check(differ == 0, $sformatf("full-scale words: %0d of 512 observation capture words are not -2048", differ));
++      read_entries();
++      ref_obs_fir = full_scale;
++      check_gram_reference(32'h0000_0400, "full-scale taps and words: banks against the bench reference");
++      check(!ref_sat, "full-scale taps and words: the bench reference saturates a bank entry");
++      check(ref_interpolated(256, 0) == 32768 && ref_interpolated(256, 1) == 32768,
++            $sformatf("full-scale taps and words: the reference sums to %0d and %0d, expected 2^15 after the shift",
++                      ref_interpolated(256, 0), ref_interpolated(256, 1)));
++
++      // sums that wrap to zero or to -2048, as words of 0 and +2047 give them, must change the banks
++      saturated_entry = ref_entry;
++      foreach (wrapped_word[w]) begin
++        for (int j = 0; j < 512; j++)
++          ref_cap_obs[j] = wrapped_word[w];
++        ref_accumulate(32'h0000_0400);
++        differ = 0;
++        for (int m = 0; m < NE; m++)
++          differ += int'(ref_entry[m] != saturated_entry[m]);
++        check(differ > 0, $sformatf("full-scale taps and words: observation %08x gives the same banks", wrapped_word[w]));
++      end
 +      stream_on = 1'b0;
 +      core_wait(12);
 +    endtask
@@ -476,11 +551,13 @@ index 4ab9f7a..d8105e5 100644
 +      int edge_t;
 +      int fill;
 +      bit written;
++      int failures_before;
 +
++      failures_before = fail_count;
 +      load_fraction_vectors();
 +      load_fir_file("tests/cases/est_fd_fir.hex", fir);
 +      load_bank_file("tests/cases/est_fd_gram.hex", file_gram);
-+      if (fail_count > 0)
++      if (fail_count > failures_before)
 +        return;
 +
 +      reset_all(1'b0);
@@ -597,3 +674,15 @@ index 4ab9f7a..d8105e5 100644
    endclass
  
    // clocks, with outputs sampled in the time step of each rising edge before the edge is applied
+@@ -3586,8 +4183,10 @@ module hmc_tb;
+ 
+   initial begin
+     wait (bench_started);
+-    if (test_name == "converge" || test_name == "singular" || test_name == "estimate")
++    if (test_name == "converge" || test_name == "singular" || test_name == "estimate_fd" || test_name == "reset")
+       watchdog_ns = 4.0e6;
++    if (test_name == "estimate")
++      watchdog_ns = 6.0e6;
+     #(watchdog_ns);
+     Bench::fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+     Bench::finish_bench();

@@ -6,7 +6,7 @@ VIEW_FILES := $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pwr.v $(VIEWS)/$(TOP).lef \
               $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 VIEWS_ENV := env BACKEND_DIR=$(BACKEND)
 
-.PHONY: views stage-table utilization clock-report-routed clock-report-corners project-checks signoff scan-flush four-state \
+.PHONY: views stage-table utilization clock-report-routed clock-report-corners project-checks signoff-1.2 scan-flush four-state \
         power-ratio latency
 views: $(VIEWS)/SHA256SUMS
 
@@ -90,7 +90,7 @@ project-checks:
 SIGNOFF_FULL := build/signoff/full
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS ?=
-signoff:
+signoff-1.2:
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory gds views; then \
 	    failed=""; \
@@ -102,5 +102,5 @@ signoff:
 	else \
 	    failed=" gds-or-views"; \
 	fi; \
-	echo "make signoff $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed" >&2; exit 1; fi
+	echo "make signoff-1.2 $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.2 failed:$$failed" >&2; exit 1; fi

@@ -145,6 +145,20 @@ def test_interpolator():
     check("saturation", hm.interpolate_obs(full, 100, [2047] * 8), (2047, -2048))
 
 
+def test_procedure():
+    import closed_loop
+    import obs_delay
+    import signals
+    x = signals.multitone()
+    tx_model, params = closed_loop.reference(2, 1, 0.3)
+    run = closed_loop.one_round(x, [0] * 24, tx_model, params, acc_only=True, align_shift=16)
+    delay, gain = obs_delay.estimate(run.cap_i, run.cap_q, run.cap_obs)
+    check("delay found 16 slots off", round(delay, 2), -15.7)
+    check("gain found", round(abs(gain), 2), 0.75)
+    check("small gain clipped", obs_delay.gain_word(0.2), hm.obs_gain_word(32767, 0))
+    check("reset taps at no delay", obs_delay.design(0.0), hm.OBS_FIR_RESET)
+
+
 def test_vectors():
     here = os.path.dirname(os.path.abspath(__file__))
     cases = os.path.join(here, "..", "tests", "cases")
@@ -160,7 +174,7 @@ def test_vectors():
 
 def main():
     for test in (test_sizes, test_rounding, test_basis, test_transmit, test_solve, test_update,
-                 test_interpolator, test_vectors):
+                 test_interpolator, test_procedure, test_vectors):
         test()
     print(f"{len(failures)} failed" if failures else "all passed")
     sys.exit(1 if failures else 0)

@@ -5,10 +5,15 @@ import klayout.lay as lay
 
 table, picture = sys.argv[1], sys.argv[2]
 
+# cells to mark, one name a line (the cells that an ECO added)
+marked = set()
+if len(sys.argv) > 3:
+    marked = {line.strip() for line in open(sys.argv[3]) if line.strip()}
+
 # colours by kind of instance
 colours = {"core": 0x000000, "logic": 0x9db8d9, "buffer": 0xf2b134, "register": 0xc0392b, "macro": 0x2e4053,
-           "clock": 0x1e8449, "wire": 0x1e8449}
-order = ["core", "logic", "buffer", "register", "macro", "clock", "wire"]
+           "clock": 0x1e8449, "wire": 0x1e8449, "marked": 0xd100d1}
+order = ["core", "logic", "buffer", "register", "macro", "clock", "wire", "marked"]
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -21,6 +26,8 @@ for line in open(table):
         top.shapes(layers[kind]).insert(path)
         continue
     box = db.DBox(float(x0), float(y0), float(x1), float(y1))
+    if name in marked:
+        kind = "marked"
     if kind in ("core", "macro"):
         outline = db.DPolygon(box).to_itype(layout.dbu)
         top.shapes(layers[kind]).insert(db.Region(outline).edges())

@@ -19,6 +19,13 @@ COUNTS = [
     ("hold", r"RSZ-00(32)\] Inserted (\d+) hold buffers"),
     ("removed", r"RSZ-00(26|59)\] Removed (\d+) buffers"),
     ("diodes", r"GRT-00(15)\] Inserted (\d+) diodes"),
+    ("sized up", r"(drivers) sized up for slew and load: (\d+)"),
+    ("repeaters", r"(repeaters) inserted: (\d+)"),
+]
+# the release 1.3 ECO on release 1.2's database, where it has been built
+ECO_STAGES = [
+    ("1.3 ECO func", ["eco/backend/eco_func.log"], "1.3 ECO func"),
+    ("1.3 ECO shift", ["eco/backend/eco_shift.log"], "1.3 ECO shift"),
 ]
 DOWN = re.compile(r"RSZ-0051\] Resized \d+ instances: \d+ up, \d+ up match, (\d+) down")
 
@@ -90,6 +97,9 @@ def estimates(build):
     figures["detailed route"] = slack_figures("worst slack max" + first[1], "detailed route")
     figures["ECO func"] = slack_figures(eco, "ECO func")
     figures["ECO shift"] = slack_figures(read(build, "backend/final.rpt"), "ECO shift")
+    if os.path.exists(os.path.join(build, "eco/backend/final.rpt")):
+        figures["1.3 ECO func"] = slack_figures(read(build, "eco/backend/eco_func.rpt"), "1.3 ECO func")
+        figures["1.3 ECO shift"] = slack_figures(read(build, "eco/backend/final.rpt"), "1.3 ECO shift")
     return figures
 
 
@@ -98,9 +108,11 @@ def main():
         fail("usage: stage_table.py BUILD_FOLDER")
     build = sys.argv[1]
     figures = estimates(build)
-    header = ["stage", "resized", "down", "buffers", "hold", "removed", "diodes", "WNS", "TNS", "slew"]
+    header = ["stage", "resized", "down", "buffers", "hold", "removed", "diodes", "sized up", "repeaters",
+              "WNS", "TNS", "slew"]
     rows = []
-    for stage, logs, estimate in STAGES:
+    stages = STAGES + (ECO_STAGES if "1.3 ECO func" in figures else [])
+    for stage, logs, estimate in stages:
         text = "".join(log_text(build, name) for name in logs)
         row = [stage]
         for _, pattern in COUNTS[:1]:

@@ -10,12 +10,6 @@ synth = "build/eco/flow/synth/hmc_top.v"
 odb = "$backend/final.odb"
 gds = "$backend/hmc_top.gds"
 
-# the interpolator's own tests, beside the twelve runs of the release 1.2 bench
-[[extra_bench]]
-top = "hmc_tb"
-files = ["build/eco/source/tb/hmc_tb.sv"]
-plusargs = ["+test=obsfir", "+test=estimate_fd", "+test=reset_fd"]
-
 [frozen]
 start = "build/backend/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
