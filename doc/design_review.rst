@@ -224,7 +224,7 @@ model's own. The findings and what now covers them:
      - serious
      - The change placed the 96 OBS_FIR flops on the ACC gate's leaves. ACC is closed in idle, and writes are refused while BUSY, so every accepted write would be answered OKAY and lost
      - OBS_FIR is in the control unit's register file on the free branch, as OBS_GAIN is. Only the interpolator's sums and read sequence are on ACC
-     - ``obsfir`` (extra bench of the ECO configuration), ``estimate_fd``
+     - ``ahb`` and ``estimate`` of the ECO configuration (their OBS_FIR parts)
    * - I2
      - serious
      - The FIFO is primed at every trigger, and a clk_obs edge in the synchronizer's window moves the observation by one word between captures with the same FILL. Settings from one capture then miss the next by a whole slot, and one jump took the counter-IM3 from -65 to -36 dBc for six rounds
@@ -249,12 +249,12 @@ model's own. The findings and what now covers them:
      - minor
      - Eight taps of -2048 on words of -2048 sum to +2^25, which a 26-bit sum wraps to -2048
      - The sums are 27 bits, and the specification says so
-     - not covered by the bench: no run drives eight observation words of -2048 under taps of -2048. ``estimate_fd`` saturates the interpolated word on 366 words with taps of +2047 and -2048
+     - ``estimate`` of the ECO configuration: an ACC_ONLY run with every tap at -2048 on a capture of -2048 words, against the bench's own reference. Only the positive limit is checked this way
    * - I7
      - serious
      - No vector carried OBS_FIR, so a block without the interpolator would pass every listed vector
      - est_fd vectors with the procedure's taps for a half-slot delay and with saturating taps, and an asymmetric tap set checked against the bench's own reference
-     - ``estimate_fd``, ``reset_fd``
+     - ``estimate`` and ``reset`` of the ECO configuration (their interpolator parts)
    * - I8
      - minor
      - The model manual had no section for the figures that the specification cited, and its half-slot table contradicted the new output

@@ -169,7 +169,7 @@ copy in ``build/eco`` as follows.
    the changed registers' data inputs and removes every gate that is left
    without a load, with its antenna diodes. Each new cell starts at the mean
    place of the cells that it connects to, moved to the nearest 20 um bin
-   that stays under 60% full, and is legalized by detailed placement with
+   that stays under 45% full, and is legalized by detailed placement with
    every other cell locked, which is then set back to its own status. Placed
    at their means alone, the cells of the register read-back mux filled the
    bins beside the control unit to 100%. Each added flop takes the nearest
@@ -180,9 +180,9 @@ copy in ``build/eco`` as follows.
    nearest to them, after that flop, and the chain file is written again.
    Every net whose pins changed loses its wires. Global routing then routes
    the nets without wires and keeps the guides of the others, and detailed
-   routing, the antenna rounds and fill follow. The route stage's layer
-   adjustments are not applied here, since the routes that stay already
-   occupy their tracks (the reason is given in the script).
+   routing, the antenna rounds and fill follow. The global router takes about
+   two thirds of the route stage's layer adjustments, since the routes that
+   stay already occupy their tracks (the reason is given in the script).
 5. The timing rounds of ``flow/eco.tcl`` (func, then shift) run on the result,
    and GDS and the hand-off views are built from it as in release 1.2.
 

@@ -83,6 +83,10 @@ register under its RTL name and every state machine in its RTL encoding, gives
 cells, which is 45.93% of the fixed core with the macros. A later change to the RTL names, in its commit, the
 report, review or failing test that asks for it.
 
+Release 1.3 leaves ``rtl/`` and ``tb/`` as frozen and adds the observation
+interpolator as patches (``eco/rtl.patch``, ``eco/tb.patch``) that the build
+applies to copies. The patched RTL synthesizes to 41,108 cells, 856 more.
+
 Number formats
 --------------
 

@@ -15,13 +15,13 @@ foreach sdc $func_sdc {
 # global routing of the touched nets
 # The global router routes the nets without wires and keeps the guides of the others, whose
 # routes count as used tracks. The route stage's adjustments (0.45, 0.35, 0.1, 0.1) reserve room
-# for wires still to come, so here they count that room twice. With them this ECO's nets left
-# 5,626 overflows round the control unit, with half of them 1,738 and with none 82, which the
-# detailed router clears. The incremental router (-start_incremental) did not finish its maze
-# route of these nets in ten minutes with any of these.
+# for wires still to come, and here they count part of it twice, so about two thirds of them are
+# taken. With none, the guides ran through the control unit's full gcells and detailed routing
+# stood at 35,715 violations after three passes. The incremental router (-start_incremental)
+# did not finish its maze route of these nets in ten minutes.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach layer {met1 met2 met3 met4} {
-    set_global_routing_layer_adjustment $layer 0.0
+foreach {layer adjustment} {met1 0.3 met2 0.25 met3 0.05 met4 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -239,7 +239,10 @@ while {[llength $pending]} {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         if {[is_load $iterm]} { set live 1 }
     }
-    if {$live} continue
+    if {$live} {
+        touch $net
+        continue
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match *diode* [[$inst getMaster] getName]]} {
@@ -311,12 +314,12 @@ foreach pass {1 2 3 4 5 6 7 8} {
         if {$count} { dict set places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] }
     }
 }
-# Each new cell goes to the nearest 20 um bin that stays under 60% full with it, counting the
+# Each new cell goes to the nearest 20 um bin that stays under 45% full with it, counting the
 # cells already there and the macros with their keep-outs as full. Placed at their means alone,
-# the cells of the register read-back mux filled the bins beside the control unit and global
-# routing could not remove the overflow there.
+# the cells of the register read-back mux filled the bins beside the control unit, and at 60%
+# detailed routing there did not converge.
 set bin_size 20000
-set bin_limit 0.6
+set bin_limit 0.45
 set bins {}
 set core [$block getCoreArea]
 proc bin_add {bins_name x y area} {

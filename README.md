@@ -29,6 +29,19 @@ Release 1.1 was signed off before it (run release-1.1, record
 runs/release-1.1.rst). A clean checkout of 4d355b5 and `make signoff` there
 rebuild release 1.1 with the same tools.
 
+Release 1.3 is release 1.2 plus an ECO that adds an 8-tap interpolator on the
+observation words ahead of OBS_GAIN (specification, Observation interpolator),
+so that firmware can align the observation to a fraction of a slot. The frozen
+RTL, bench, constraints and flow scripts are unchanged. The change is a patch
+in `eco/` that `make` applies to a copy and places into release 1.2's routed
+database (physical plan, Release 1.3 ECO), with its own sign-off
+configuration, `signoff/hmc_top_eco.toml`. **Release 1.3 is not signed off.**
+The patched RTL passes all twelve bench runs with the interpolator's tests
+folded in, and the model reaches the aligned figures at every fraction tried,
+but the ECO's layout has not yet passed routing (record eco-interpolator), and
+no `make signoff` of release 1.3 has run. `make signoff-1.2` builds and signs
+off release 1.2 alone, and `make signoff` does both.
+
 ![routed layout](runs/release-1.2b/layout.png)
 
 *Run release-1.2b, routed: logic blue, buffers yellow, registers red, SRAMs
@@ -76,11 +89,15 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint and layout checks, `signoff run --early` on the placed database and the floorplan rules |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the same lock, design and bench checks of the release 1.3 ECO configuration, the flow through global placement with its constraint and layout checks, `signoff run --early` on the placed database and the floorplan rules |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make scan`, `make cts`, `make route`, `make eco`, `make gds` | the back end: scan chains, clock trunk and trees, routing, timing repair on the routed database, GDS |
 | `make views` | the hand-off views in `build/backend/views`: netlist, abstract LEF, Liberty and SPEF for ss, tt and ff, and the SDC of each mode, which is read against the view netlist and must match every object and name no local path |
-| `make signoff` | everything from a clean checkout to GDS and views, the full sign-off and the project's checks below; it passes only on SIGNOFF PASS |
+| `make signoff` | everything from a clean checkout to GDS and views, the full sign-off and the project's checks below, for release 1.2 and then for its ECO (release 1.3); it passes only on SIGNOFF PASS of both |
+| `make signoff-1.2` | the same for release 1.2 alone |
+| `make eco-final`, `make eco-gds`, `make eco-views` | the release 1.3 ECO in `build/eco`: patched copy, synthesis, changed registers and their cones, cone copy with placement, clocks, scan and routing, the timing rounds, GDS and views |
+| `make eco-function` | sign-off's lock, design and bench checks of the ECO configuration on the patched RTL and bench (part of `make ci`) |
+| `make eco-except`, `make eco-project-checks` | the ECO's added, removed and moved cells against the committed list, and the project's checks on the ECO's layout |
 | `make clock-report`, `make clock-report-routed` | clk_core insertion delay and skew per region after the tree and on the final layout, against 3.5 and 0.6 ns |
 | `make clock-report-corners` | the same report on the final layout at tt and ff, each corner in its own session, without limits |
 | `make scan-flush`, `make four-state`, `make power-ratio`, `make latency`, `make utilization` | the project's own checks on the final netlist |
@@ -89,8 +106,8 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make model` | the reference model's self-test, and the committed vectors against a fresh generation |
 | `make proofs` | the formal proofs that mutants 5, 2 and 91 change no output, the proofs of the properties that the second and third assume (of hmc_ctrl, and of the SOL region with its gate closed), and the tasks that must fail or cover |
 
-`make ci` took 18 minutes (1,070 s) from a clean clone at 892f3ab on 8
-threads. In run release-1.2b, on 12 threads, synthesis to the tree took 14
+`make ci` took 16 minutes (969 s) from a clean clone at 0f1ffaa on 8
+threads, with an empty HOME. In run release-1.2b, on 12 threads, synthesis to the tree took 14
 minutes, routing 40 minutes (two antenna rounds), the ECO 9 minutes (none),
 and the sign-off about 30 minutes at `-j 12` (DRC the longest), 7,057 s in
 all. `make proofs` runs the mutation proofs (718 s in one run, outside CI).
@@ -131,8 +148,11 @@ Open, and listed in `signoff/pending` or in the design review:
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
-- The observation path's fractional delay is only partly absorbed
-  (`observation_fractional_delay`).
+- Release 1.3's ECO is not signed off (`release_1_3_eco`). Its cone copy
+  takes 2,770 cells, most of them because synthesis maps the register
+  read-back mux and the write decode again, and the incremental route of its
+  4,500 nets round the control unit did not converge in the runs so far
+  (record eco-interpolator).
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
@@ -150,8 +170,8 @@ Open, and listed in `signoff/pending` or in the design review:
 - doc/plan.rst: the specification (formats, pipeline, estimation arithmetic,
   control, resets, regions)
 - doc/interface.rst: ports, registers and the outcome where requests meet
-- doc/physical.rst: floorplan, clock trunk and power grid (the trunk plan and its
-  budget are in the specification)
+- doc/physical.rst: floorplan, clock trunk, power grid and the release 1.3 ECO
+  (the trunk plan and its budget are in the specification)
 - doc/integration.rst: the block as the chip sees it (outline, pins, routing
   over the block, power feed, clocks, resets, port budgets, test, views)
 - doc/model.rst: the reference model, the transmitter model and the vectors
