@@ -193,3 +193,11 @@ result off with the same locked limits, the patched RTL and testbench, and a
 that the ECO added, removed or moved are listed in
 ``signoff/hmc_top_eco.except.toml``, which ``make eco-except`` writes from the
 two databases and compares with the committed file.
+
+The sign-off configuration bounds the ECO by its own goals: at most 3,000
+cells added, 2,000 removed, 600 resized, 600 moved and 6,000 nets routed
+again. The cone copy of the runs so far adds 2,770 cells and 151 flops before
+any repair, so it would exceed the first bound. No run of this ECO has
+finished detailed routing yet. The runs so far, their
+cone sizes, placement and routing figures, and the changes that they point to
+are in the run record eco-interpolator.

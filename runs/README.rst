@@ -30,7 +30,7 @@ release-1.2         sign-off    2      +0.324     0.000       0.381     0       
 slew-repeaters      routing     2      +0.324     0.000       0.381     0         0      ECO of release-1.2, 4 buffers
 release-1.2b        sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, SIGNOFF PASS
 fifo-placement      routing     2      +0.084     0.000       0.349     0         0      not kept, 21.860 mW
-eco-interpolator    routing     2      -          -           -         250       12957  release 1.3 ECO, 2,770 cells
+eco-interpolator    routing     2      -          -           -         196       448    stopped, release 1.3 ECO
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -91,6 +91,6 @@ hold are the ECO stage's extraction in ``func`` at ss, and the change was not
 kept.
 
 ``eco-interpolator`` gathers the first runs of the release 1.3 ECO on a copy of
-release-1.2b's build. Its row gives the best trial: global-route overflow of
-the touched nets and the detailed router's violations after three passes.
-Detailed routing has not passed, so timing was not taken.
+release-1.2b's build. Its row gives the last run: global-route overflow of the
+touched nets and the detailed router's violations after pass 10, where it was
+stopped. Timing was not taken.

@@ -81,7 +81,38 @@ it) spent its time in the maze router (``FastRouteCore::mazeRouteMSMD``) and
 did not finish any of four attempts of 6 to 10 minutes. A global route of the
 nets without wires takes 30 to 60 s and keeps the guides of the others.
 
-The last trial stopped in its fourth pass with ``DRT-0206 checkConnectivity
+The 45% trial stopped in its fourth pass with ``DRT-0206 checkConnectivity
 error`` on four buffer nets of release 1.2 (``net13836``, ``net12973``,
 ``net13059``, ``net13841``). Each had lost a load to the sweep of dead gates
 but kept its wire, so a stub was left. The sweep now routes such a net again.
+
+The run with that fix (``make eco-final`` at the committed scripts, 8
+threads) routed 4,501 nets globally with 196 overflows and 1,296,937 um of
+guides. Its detailed routing went down slowly:
+
+.. code-block:: text
+
+   pass   0      1      2      3     4     5     6    7    8    9    10
+   viol   28123  12333  10953  4767  2684  1681  1052 935  615  599  448
+
+Pass 10 took about 8 minutes, and the run was stopped there, so the ECO has
+no routed database yet and its timing, clock tree, scan, power and sign-off
+were not taken. Of the 448 violations, 347 lie in the 100 um square at x 1,100
+to 1,200 um, y 900 to 1,000 um, which holds the TX, CAP and free gates and
+their roots (the clock hub), and 362 are on met1. The wire after pass 10 is
+3,183,195 um, against 2,342,461 um in a trial of the same flow that changed
+only 24 registers, because the bins send the copied cells up to a few hundred
+microns from the registers that they join.
+
+What follows from these runs:
+
+- The ECO is too large for an incremental route through the middle of the
+  block. 875 of its cells are the read-back mux, which synthesis maps anew.
+  An ECO that keeps the old mux and puts one 2:1 stage in front of
+  ``bridge_read_data`` for the eight new words, and keeps the write decode of
+  the registers whose function did not change, would copy a few hundred cells.
+  The cone copy can find it by matching nets of the two netlists by function
+  (random simulation over the shared registers, then the sign-off's
+  equivalence check) instead of by structure.
+- The bins must keep out of the clock hub and the lane band's trunk, where
+  the detailed router left three quarters of its last violations.

@@ -150,9 +150,9 @@ Open, and listed in `signoff/pending` or in the design review:
   makes on this block (record route-antennas).
 - Release 1.3's ECO is not signed off (`release_1_3_eco`). Its cone copy
   takes 2,770 cells, most of them because synthesis maps the register
-  read-back mux and the write decode again, and the incremental route of its
-  4,500 nets round the control unit did not converge in the runs so far
-  (record eco-interpolator).
+  read-back mux and the write decode again, and the detailed route of its
+  4,500 nets stood at 448 violations beside the clock hub after ten passes
+  when it was stopped (record eco-interpolator).
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
