@@ -1,11 +1,17 @@
+import os
 import re
 import sys
 
-# usage: cones.py NETLIST ENDPOINTS OUT_TCL [START_NETLIST START_NETS]
+import matching
+
+# usage: cones.py NETLIST ENDPOINTS OUT_TCL START_SYNTH_NETLIST START_NETLIST START_CELLS LIBERTY
 # ENDPOINTS lines: "changed REGISTER", "added REGISTER", "removed REGISTER" or "pin INSTANCE/PIN"
-# With START_NETLIST, a gate of a cone whose whole fan-in equals a net of the start netlist, cell
-# for cell up to registers, ports and macros, is not copied: the cone takes that net instead,
-# where the start database (START_NETS: net, driving cell, pin) still has it on the same cell.
+# A gate of a cone whose output computes what a net of the start database (START_NETLIST, written
+# from it) computes, or its complement, is not copied: the cone takes that net, or an inverter on
+# it, once z3 has proved the pair. Of several such nets, the one whose driver lies nearest to the
+# registers that the cone feeds is taken (START_CELLS: the database's cells and places). A changed
+# register whose data input then comes to its own start net is left as it is. START_SYNTH_NETLIST
+# gives the named reset nets.
 
 CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(\s*$")
 PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
@@ -112,9 +118,68 @@ def read_netlist(path):
     return ports, cells, aliases
 
 
+def connection_text(text, start):
+    """The text inside the parentheses that open at start, escaped names read whole."""
+    depth = 0
+    position = start
+    while position < len(text):
+        char = text[position]
+        if char == "\\":
+            while position < len(text) and not text[position].isspace():
+                position += 1
+            continue
+        if char == "(":
+            depth += 1
+        elif char == ")":
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:position], position + 1
+        position += 1
+    raise SystemExit(f"cones: unbalanced connection: {text[start:start + 80]}")
+
+
+def read_statements(path):
+    """A netlist in any layout of lines, as OpenROAD writes it."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    widths = {}
+    ports = set()
+    cells = {}
+    aliases = {}
+    for statement in text.split(";"):
+        statement = " ".join(statement.split())
+        if not statement or statement.startswith(("module", "endmodule")):
+            continue
+        declaration = DECLARE.match(statement + ";")
+        if declaration:
+            name = identifier(declaration.group(5))
+            if declaration.group(2):
+                widths[name] = (int(declaration.group(3)), int(declaration.group(4)))
+            if declaration.group(1) == "input":
+                ports.update(bits(name, widths))
+            continue
+        assign = ASSIGN.match(statement + ";")
+        if assign:
+            for left, right in zip(bits(assign.group(1), widths), bits(assign.group(2), widths)):
+                aliases[left] = right
+            continue
+        cell = re.match(r"^(sky130_\w+) (\\\S+|\w+) ?\(", statement)
+        if not cell:
+            raise SystemExit(f"cones: unparsed statement in {path}: {statement[:120]}")
+        name = identifier(cell.group(2))
+        pins = {}
+        body, _ = connection_text(statement, cell.end() - 1)
+        for pin in re.finditer(r"\.(\w+) ?\(", body):
+            inside, _ = connection_text(body, pin.end() - 1)
+            pins[pin.group(1)] = bits(inside, widths)
+        cells[name] = {"master": cell.group(1), "pins": pins}
+    return ports, cells, aliases
+
+
 class Netlist:
-    def __init__(self, path):
-        self.ports, self.cells, self.aliases = read_netlist(path)
+    def __init__(self, path, reader=read_netlist):
+        self.ports, self.cells, self.aliases = reader(path)
         self.drivers = {}
         for name, cell in self.cells.items():
             for pin, nets in cell["pins"].items():
@@ -124,7 +189,6 @@ class Netlist:
                 for position, net in enumerate(reversed(nets)):
                     label = pin if len(nets) == 1 else f"{pin}[{position}]"
                     self.drivers[self.resolve(net)] = (name, label)
-        self.hashes = {}
 
     def resolve(self, net):
         seen = set()
@@ -133,74 +197,69 @@ class Netlist:
             net = self.aliases[net]
         return net
 
-    def structure(self, net):
-        """A key for the logic that drives a net, down to registers, ports and macros."""
-        net = self.resolve(net)
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in self.hashes:
-                stack.pop()
-                continue
-            if top.startswith("const:") or top in self.ports or top not in self.drivers:
-                self.hashes[top] = hash(("leaf", top))
-                stack.pop()
-                continue
-            name, pin = self.drivers[top]
-            cell = self.cells[name]
-            if FLOP.match(cell["master"]) or MACRO.match(cell["master"]) or CLOCK_GATE.match(cell["master"]) \
-                    or CLOCK_ROOT.match(name):
-                label = register_base(name) if FLOP.match(cell["master"]) else name
-                self.hashes[top] = hash(("leaf", label, pin))
-                stack.pop()
-                continue
-            inputs = [(input_pin, self.resolve(nets[0])) for input_pin, nets in sorted(cell["pins"].items())
-                      if input_pin not in OUTPUT_PINS]
-            missing = [input_net for _, input_net in inputs if input_net not in self.hashes]
-            if missing:
-                stack.extend(missing)
-                continue
-            # Drive strength does not change the function. Buffers count, so that a reused net
-            # keeps the fanout that synthesis gave it.
-            family = re.sub(r"_\d+$", "", cell["master"])
-            self.hashes[top] = hash((family, pin, tuple((p, self.hashes[n]) for p, n in inputs)))
-            stack.pop()
-        return self.hashes[net]
-
 
 def main():
-    netlist, endpoint_file, out_path = sys.argv[1:4]
+    netlist, endpoint_file, out_path, synth_path, start_path, cells_path, liberty = sys.argv[1:8]
     design = Netlist(netlist)
     ports, cells, aliases, drivers, resolve = design.ports, design.cells, design.aliases, design.drivers, design.resolve
+    start = Netlist(synth_path)
+    layout = Netlist(start_path, read_statements)
+    functions = matching.read_functions(liberty)
 
-    # nets of the start netlist by the structure that drives them
-    reusable = {}
-    if len(sys.argv) > 5:
-        kept = set()
-        for line in open(sys.argv[5]):
-            net_name, driver_name, driver_pin = line.split()
-            kept.add((net_name.replace("\\", ""), driver_name.replace("\\", ""), driver_pin))
-        start = Netlist(sys.argv[4])
-        for net, (name, pin) in start.drivers.items():
-            if FLOP.match(start.cells[name]["master"]) or MACRO.match(start.cells[name]["master"]):
-                continue
-            if (net, name, pin) in kept:
-                reusable.setdefault(start.structure(net), net)
+    def leaf_of(netlist_design, net):
+        if net in netlist_design.ports:
+            return f"port:{net}"
+        if net not in netlist_design.drivers:
+            return f"undriven:{id(netlist_design)}:{net}"
+        name, pin = netlist_design.drivers[net]
+        master = netlist_design.cells[name]["master"]
+        if FLOP.match(master):
+            return f"flop:{register_base(name)}:{pin}"
+        if MACRO.match(master) or CLOCK_GATE.match(master) or CLOCK_ROOT.match(name):
+            return f"inst:{name}:{pin}"
+        if pin not in functions.get(master, {}):
+            return f"cell:{id(netlist_design)}:{name}:{pin}"
+        return None
+
+    sides = {"n": matching.Functions(design, functions, leaf_of, "n"),
+             "s": matching.Functions(layout, functions, leaf_of, "s")}
+
+    # start nets by the values that they take, with their loads
+    loads = {}
+    for cell in layout.cells.values():
+        for pin, nets in cell["pins"].items():
+            if pin not in OUTPUT_PINS and not pin.startswith("dout"):
+                for net in nets:
+                    net = layout.resolve(net)
+                    loads[net] = loads.get(net, 0) + 1
+    by_value = {}
+    for net in layout.drivers:
+        if leaf_of(layout, net) is None:
+            by_value.setdefault(sides["s"].value(net), []).append(net)
+    places = {}
+    for line in open(cells_path):
+        fields = line.split()
+        places[fields[0].replace("\\", "")] = (int(fields[2]), int(fields[3]))
+
+    def driver_place(net):
+        return places.get(layout.drivers[net][0].replace("\\", ""))
 
     registers = {register_base(name): name for name, cell in cells.items() if FLOP.match(cell["master"])}
 
     # asynchronous reset and set pins of the start netlist by the name of their net
     start_masters = {}
     reset_groups = {}
-    if len(sys.argv) > 5:
-        for name, cell in start.cells.items():
-            if not FLOP.match(cell["master"]):
-                continue
-            start_masters[register_base(name)] = cell
-            for pin in RESET_PINS & set(cell["pins"]):
-                net = start.resolve(cell["pins"][pin][0])
-                if not net.startswith("_"):
-                    reset_groups.setdefault(net, []).append(f"{register_base(name)}:{pin}")
+    for name, cell in start.cells.items():
+        if not FLOP.match(cell["master"]):
+            continue
+        start_masters[register_base(name)] = cell
+        for pin in RESET_PINS & set(cell["pins"]):
+            net = start.resolve(cell["pins"][pin][0])
+            if not net.startswith("_"):
+                reset_groups.setdefault(net, []).append(f"{register_base(name)}:{pin}")
+    layout_flops = {register_base(name): cell for name, cell in layout.cells.items() if FLOP.match(cell["master"])}
+    flop_names = {register_base(name): name.replace("\\", "") for name, cell in layout.cells.items()
+                  if FLOP.match(cell["master"])}
 
     endpoints = []
     for line in open(endpoint_file):
@@ -216,93 +275,173 @@ def main():
         else:
             raise SystemExit(f"cones: unknown endpoint line: {line.rstrip()}")
 
-    # walk each endpoint's inputs back to registers, ports, macro outputs and constants
-    leaf_of = {}
-    cone_cells = []
-    cone_nets = {}
-    used_groups = {}
+    # walk each endpoint's inputs back to registers, ports, macro outputs, constants and the start
+    # nets that compute the same
+    def walk(reuse):
+        copied = {}
+        cone_cells = []
+        cone_nets = []
+        used_groups = {}
+        inverters = {}
 
-    def reference(net):
-        net = resolve(net)
-        if net.startswith("const:"):
-            return net
-        if net in ports:
-            return f"port:{net}"
-        if net not in drivers:
-            raise SystemExit(f"cones: net {net} has no driver")
-        name, pin = drivers[net]
-        master = cells[name]["master"]
-        if FLOP.match(master):
-            return f"flop:{register_base(name)}:{pin}"
-        if MACRO.match(master) or CLOCK_GATE.match(master) or CLOCK_ROOT.match(name):
-            return f"inst:{name}:{pin}"
-        key = design.structure(net)
-        if key in reusable:
-            return f"net:{reusable[key]}"
-        if name not in leaf_of:
-            leaf_of[name] = True
-            cone_cells.append(name)
-            for input_pin, input_nets in cells[name]["pins"].items():
-                if input_pin in OUTPUT_PINS:
+        def reference(net):
+            net = resolve(net)
+            if net.startswith("const:"):
+                return net
+            if net in ports:
+                return f"port:{net}"
+            if net not in drivers:
+                raise SystemExit(f"cones: net {net} has no driver")
+            name, pin = drivers[net]
+            master = cells[name]["master"]
+            if FLOP.match(master):
+                return f"flop:{register_base(name)}:{pin}"
+            if MACRO.match(master) or CLOCK_GATE.match(master) or CLOCK_ROOT.match(name):
+                return f"inst:{name}:{pin}"
+            if net in reuse:
+                start_net, inverted, _ = reuse[net]
+                if not inverted:
+                    return f"net:{start_net}"
+                inverters.setdefault(start_net, f"eco_invert_{len(inverters)}")
+                return f"new:{inverters[start_net]}"
+            if name not in copied:
+                copied[name] = True
+                cone_cells.append(name)
+                for input_pin, input_nets in cells[name]["pins"].items():
+                    if input_pin in OUTPUT_PINS:
+                        continue
+                    for input_net in input_nets:
+                        reference(input_net)
+            cone_nets.append(net)
+            return f"new:{net}"
+
+        lines = []
+        unchanged = 0
+        for kind, name in endpoints:
+            if kind == "pin":
+                instance, pin = name.rsplit("/", 1)
+                base = re.match(r"^(\w+)\[(\d+)\]$", pin)
+                cell = cells.get(instance)
+                if cell is None:
+                    raise SystemExit(f"cones: instance {instance} is not in {netlist}")
+                nets = cell["pins"][base.group(1)] if base else cell["pins"][pin]
+                net = nets[len(nets) - 1 - int(base.group(2))] if base else nets[0]
+                lines.append(f"pin {{{instance}}} {{{pin}}} {{{reference(net)}}}")
+                continue
+            instance = registers[name]
+            cell = cells[instance]
+            connections = []
+            same = kind == "changed" and name in layout_flops
+            for pin, nets in sorted(cell["pins"].items()):
+                if pin in OUTPUT_PINS or pin == "CLK":
                     continue
-                for input_net in input_nets:
-                    reference(input_net)
-        cone_nets[net] = f"new:{net}"
-        return f"new:{net}"
+                # A changed register keeps its reset or set net where its start cell had the pin,
+                # since the comparison found the change in its data. An added register takes the
+                # named reset net of the start netlist from the nearest register on it.
+                if pin in RESET_PINS:
+                    if kind == "changed" and pin in start_masters.get(name, {}).get("pins", {}):
+                        continue
+                    net = resolve(nets[0])
+                    if net in reset_groups:
+                        used_groups.setdefault(net, len(used_groups))
+                        connections.append(f"{pin} {{group:{used_groups[net]}}}")
+                        continue
+                ref = reference(nets[0])
+                start_pin = layout_flops.get(name, {}).get("pins", {}).get(pin)
+                if not start_pin or ref != f"net:{layout.resolve(start_pin[0])}":
+                    same = False
+                connections.append(f"{pin} {{{ref}}}")
+            if same:
+                unchanged += 1
+                continue
+            clock = reference(cell["pins"]["CLK"][0])
+            if not clock.startswith("inst:"):
+                raise SystemExit(f"cones: the clock of {name} is not a clock gate or mux output: {clock}")
+            lines.append(f"register {kind} {{{name}}} {{{instance}}} {cell['master']} {{{' '.join(connections)}}} {{{clock}}}")
 
-    lines = []
+        for name in cone_cells:
+            cell = cells[name]
+            connections = []
+            for pin, nets in sorted(cell["pins"].items()):
+                ref = f"new:{resolve(nets[0])}" if pin in OUTPUT_PINS else reference(nets[0])
+                connections.append(f"{pin} {{{ref}}}")
+            lines.append(f"cell {{{name}}} {cell['master']} {{{' '.join(connections)}}}")
+        for start_net, name in inverters.items():
+            lines.append(f"cell {{{name}}} sky130_fd_sc_hd__inv_1 {{A {{net:{start_net}}} Y {{new:{name}}}}}")
+
+        # candidate pins of each reset net, of which the nearest is taken once the cells are placed
+        for key, number in sorted(used_groups.items(), key=lambda item: item[1]):
+            lines.append(f"group {number} {{{' '.join(reset_groups[key])}}}")
+        return lines, cone_cells, cone_nets, inverters, unchanged
+
+    # first the whole cones, then the same walk ending on the proven start nets
+    _, whole_cells, whole_nets, _, _ = walk({})
+
+    # where each net of the cones is wanted: the mean place of the registers that it feeds, a new
+    # register standing at the mean of the start registers in its cone
+    wanted = {}
     for kind, name in endpoints:
         if kind == "pin":
-            instance, pin = name.rsplit("/", 1)
-            base = re.match(r"^(\w+)\[(\d+)\]$", pin)
-            cell = cells.get(instance)
-            if cell is None:
-                raise SystemExit(f"cones: instance {instance} is not in {netlist}")
-            nets = cell["pins"][base.group(1)] if base else cell["pins"][pin]
-            net = nets[len(nets) - 1 - int(base.group(2))] if base else nets[0]
-            lines.append(f"pin {{{instance}}} {{{pin}}} {{{reference(net)}}}")
             continue
-        instance = registers[name]
-        cell = cells[instance]
-        connections = []
-        for pin, nets in sorted(cell["pins"].items()):
-            if pin in OUTPUT_PINS or pin == "CLK":
+        cell = cells[registers[name]]
+        stack = [resolve(nets[0]) for pin, nets in cell["pins"].items() if pin not in OUTPUT_PINS and pin != "CLK"]
+        cone = set()
+        leaves = []
+        while stack:
+            net = stack.pop()
+            if net in cone or net.startswith("const:") or net in ports or net not in drivers:
                 continue
-            # A changed register keeps its reset or set net where its start cell had the pin, since
-            # the comparison found the change in its data. An added register takes the named
-            # reset net of the start netlist from the nearest register on it.
-            if pin in RESET_PINS:
-                if kind == "changed" and pin in start_masters.get(name, {}).get("pins", {}):
-                    continue
-                net = resolve(nets[0])
-                if net in reset_groups:
-                    used_groups.setdefault(net, len(used_groups))
-                    connections.append(f"{pin} {{group:{used_groups[net]}}}")
-                    continue
-            connections.append(f"{pin} {{{reference(nets[0])}}}")
-        clock = reference(cell["pins"]["CLK"][0])
-        if not clock.startswith("inst:"):
-            raise SystemExit(f"cones: the clock of {name} is not a clock gate or mux output: {clock}")
-        lines.append(f"register {kind} {{{name}}} {{{instance}}} {cell['master']} {{{' '.join(connections)}}} {{{clock}}}")
+            cone.add(net)
+            driver, _ = drivers[net]
+            master = cells[driver]["master"]
+            if FLOP.match(master):
+                start_flop = layout_flops.get(register_base(driver))
+                if start_flop is not None:
+                    leaves.append(register_base(driver))
+                continue
+            if MACRO.match(master) or CLOCK_GATE.match(master) or CLOCK_ROOT.match(driver):
+                continue
+            stack += [resolve(nets[0]) for pin, nets in cells[driver]["pins"].items() if pin not in OUTPUT_PINS]
+        anchors = [name] if name in layout_flops else leaves
+        points = [places[flop_names[anchor]] for anchor in anchors if flop_names.get(anchor) in places]
+        if not points:
+            continue
+        anchor = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        for net in cone:
+            wanted.setdefault(net, []).append(anchor)
 
-    for name in cone_cells:
-        cell = cells[name]
-        connections = []
-        for pin, nets in sorted(cell["pins"].items()):
-            ref = f"new:{resolve(nets[0])}" if pin in OUTPUT_PINS else reference(nets[0])
-            connections.append(f"{pin} {{{ref}}}")
-        lines.append(f"cell {{{name}}} {cell['master']} {{{' '.join(connections)}}}")
+    def distance(net, start_net):
+        place = driver_place(start_net)
+        points = wanted.get(net)
+        if place is None or not points:
+            return 0
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        return abs(place[0] - x) + abs(place[1] - y)
 
-    # candidate pins of each reset net, of which the nearest is taken once the cells are placed
-    for key, number in sorted(used_groups.items(), key=lambda item: item[1]):
-        lines.append(f"group {number} {{{' '.join(reset_groups[key])}}}")
+    pairs = []
+    for net in dict.fromkeys(whole_nets):
+        value = sides["n"].value(net)
+        for inverted, key in ((False, value), (True, matching.MASK ^ value)):
+            candidates = sorted(by_value.get(key, []), key=lambda start_net: (distance(net, start_net), loads.get(start_net, 0), start_net))
+            pairs += [(net, start_net, inverted) for start_net in candidates[:3]]
+    proven = matching.prove(pairs, sides, leaf_of, os.path.splitext(out_path)[0] + ".smt2")
+    # the nearest proven net, an inverter counting as 50 um
+    reuse = {}
+    for net, start_net, inverted in proven:
+        cost = distance(net, start_net) + (50000 if inverted else 0)
+        if net not in reuse or cost < reuse[net][2]:
+            reuse[net] = (start_net, inverted, cost)
+    lines, cone_cells, _, inverters, unchanged = walk(reuse)
 
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     added = sum(1 for kind, _ in endpoints if kind == "added")
     reused = len({line for line in lines if "{net:" in line})
-    print(f"cones: {len(endpoints)} endpoints ({added} added registers), {len(cone_cells)} cells in their cones"
-          f" to copy, {reused} lines reuse nets of the start netlist")
+    print(f"cones: {len(endpoints)} endpoints ({added} added registers), {unchanged} changed registers equal"
+          f" to their start cones, {len(whole_cells)} cells in the whole cones, {len(pairs)} candidate"
+          f" pairs of which {len(proven)} proven, {len(cone_cells)} cells to copy and {len(inverters)}"
+          f" inverters, {reused} lines reuse nets of the start database")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ ECO_FINAL_DB := $(ECO_BACKEND)/final.odb
 ECO_GDS := $(ECO_BACKEND)/$(TOP).gds
 ECO_VIEWS := $(ECO_BACKEND)/views
 ECO_CONFIG := signoff/hmc_top_eco.toml
+TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 ECO_EXCEPT := signoff/hmc_top_eco.except.toml
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_ENV := env BACKEND_DIR=$(ECO_BACKEND)
@@ -51,15 +52,16 @@ $(ECO_NETLIST): $(ECO_FLOW)/synth/inputs.sha
 # registers whose next-state logic changed, and their cones in the new netlist
 # Output ports may not change, since every output comes straight from a register.
 $(ECO)/cones/inputs.sha: $(ECO_NETLIST) $(FINAL_DB) FORCE
-	$(call stamp,$(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL_DB) eco/instances.tcl $(ECO_SOURCE)/files.txt $(RTL_FILES) eco/changed_registers.py eco/register_cones.tcl eco/cones.py flow/synth.tcl $(SETTINGS))
+	$(call stamp,$(ECO_NETLIST) $(SYNTH_NETLIST) $(FINAL_DB) eco/instances.tcl $(ECO_SOURCE)/files.txt $(RTL_FILES) eco/changed_registers.py eco/register_cones.tcl eco/cones.py eco/matching.py flow/synth.tcl $(SETTINGS))
 
 $(ECO)/cones/cones.txt: $(ECO)/cones/inputs.sha
 	python3 eco/changed_registers.py design.json $(ECO_SOURCE)/files.txt $(ECO)/cones
 	@if [ -s $(ECO)/cones/outputs.txt ]; then cat $(ECO)/cones/outputs.txt; echo "eco: output ports changed" >&2; exit 1; fi
 	sed 's/^[a-z]* /pin /' $(ECO)/cones/blackbox_pins.txt | cat $(ECO)/cones/registers.txt - > $(ECO)/cones/endpoints.txt
-	INSTANCES_DB=$(FINAL_DB) INSTANCES_OUT=$(ECO)/cones/start_cells.txt INSTANCES_NETS=$(ECO)/cones/start_nets.txt \
-	    $(ECO_OPENROAD) eco/instances.tcl > $(ECO)/cones/start_nets.log
-	python3 eco/cones.py $(ECO_NETLIST) $(ECO)/cones/endpoints.txt $@ $(SYNTH_NETLIST) $(ECO)/cones/start_nets.txt
+	INSTANCES_DB=$(FINAL_DB) INSTANCES_OUT=$(ECO)/cones/start_cells.txt INSTANCES_VERILOG=$(ECO)/cones/start.v \
+	    $(ECO_OPENROAD) eco/instances.tcl > $(ECO)/cones/start.log
+	python3 eco/cones.py $(ECO_NETLIST) $(ECO)/cones/endpoints.txt $@ $(SYNTH_NETLIST) $(ECO)/cones/start.v \
+	    $(ECO)/cones/start_cells.txt $(TYPICAL_LIB)
 
 # cones into the routed database, placed, clocked, stitched and routed
 $(ECO_BACKEND)/apply.sha: $(ECO)/cones/cones.txt $(FINAL_DB) FORCE

@@ -12,16 +12,7 @@ foreach inst [$block getInsts] {
 }
 close $channel
 
-# nets with the cell and pin that drive them, for the cone copy
-if {[info exists ::env(INSTANCES_NETS)]} {
-    set channel [open $::env(INSTANCES_NETS) w]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                puts $channel "[$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    close $channel
+# the database's netlist, for the cone copy
+if {[info exists ::env(INSTANCES_VERILOG)]} {
+    write_verilog $::env(INSTANCES_VERILOG)
 }
