@@ -131,8 +131,13 @@ check-floorplan: $(GLOBAL_DB)
 # Each proof compares a unit with a copy that carries one mutation, written here by sed. The
 # copy must differ from its source in exactly the module name and the mutated line, so a sed
 # that no longer matches stops the target instead of proving the unit against itself.
+# The .sby files read the RTL and the mutants through PROOF_RTL and PROOF_MUTANTS, so
+# another RTL folder, harness folder and output folder can be given on the command line.
+PROOF_RTL := rtl
+PROOF_HARNESS := formal
 FORMAL := build/formal
 SBY := sby -f
+PROOF_ENV = env PROOF_RTL=$(abspath $(PROOF_RTL)) PROOF_MUTANTS=$(abspath $(FORMAL))
 
 define mutant_check
 	@test "$$(diff $(1) $(2) | grep -c '^>')" = 2 || { echo "proofs: the mutation of $(1) did not apply to $(2)" >&2; exit 1; }
@@ -143,22 +148,23 @@ proofs:
 	@mkdir -p $(FORMAL)
 	@sed -e 's/^module hmc_ctrl #(/module hmc_ctrl_mutant #(/' \
 	    -e 's/^      if (write_ok & is_tap_acc) begin$$/      if (!(write_ok \& is_tap_acc)) begin/' \
-	    rtl/hmc_ctrl.sv > $(FORMAL)/hmc_ctrl_mutant.sv
-	$(call mutant_check,rtl/hmc_ctrl.sv,$(FORMAL)/hmc_ctrl_mutant.sv)
+	    $(PROOF_RTL)/hmc_ctrl.sv > $(FORMAL)/hmc_ctrl_mutant.sv
+	$(call mutant_check,$(PROOF_RTL)/hmc_ctrl.sv,$(FORMAL)/hmc_ctrl_mutant.sv)
 	@sed -e 's/^module hmc_capture (/module hmc_capture_mutant (/' \
 	    -e "s/^  assign fifo_pop = active & ~capture_fail/  assign fifo_pop = 1'b1 \& ~capture_fail/" \
-	    rtl/hmc_capture.sv > $(FORMAL)/hmc_capture_mutant.sv
-	$(call mutant_check,rtl/hmc_capture.sv,$(FORMAL)/hmc_capture_mutant.sv)
+	    $(PROOF_RTL)/hmc_capture.sv > $(FORMAL)/hmc_capture_mutant.sv
+	$(call mutant_check,$(PROOF_RTL)/hmc_capture.sv,$(FORMAL)/hmc_capture_mutant.sv)
 	@sed -e 's/^module hmc_ctrl #(/module hmc_ctrl_sol_mutant #(/' \
 	    -e 's/^\(      sol_enable <= .* tap_load_next | \)command_clear |$$/\11'"'"'b1 |/' \
-	    rtl/hmc_ctrl.sv > $(FORMAL)/hmc_ctrl_sol_mutant.sv
-	$(call mutant_check,rtl/hmc_ctrl.sv,$(FORMAL)/hmc_ctrl_sol_mutant.sv)
+	    $(PROOF_RTL)/hmc_ctrl.sv > $(FORMAL)/hmc_ctrl_sol_mutant.sv
+	$(call mutant_check,$(PROOF_RTL)/hmc_ctrl.sv,$(FORMAL)/hmc_ctrl_sol_mutant.sv)
 	@start=$$(date +%s); \
 	for job in acc_write:bridge acc_write:free_bridge fifo_pop:stuck fifo_pop:read_pointer \
 	           capture_run:prove capture_run:start sol_quiet:prove sol_quiet:start_missed \
 	           sol_gate:held_open sol_gate:read_data; do \
 	    file=$${job%%:*}; task=$${job##*:}; begin=$$(date +%s); \
-	    if (cd formal && $(SBY) -d ../$(FORMAL)/$${file}_$$task $$file.sby $$task) > $(FORMAL)/$${file}_$$task.log 2>&1; \
+	    if (cd $(PROOF_HARNESS) && $(PROOF_ENV) $(SBY) -d $(abspath $(FORMAL))/$${file}_$$task $$file.sby $$task) \
+	        > $(FORMAL)/$${file}_$$task.log 2>&1; \
 	    then status=0; else status=1; fi; \
 	    result=$$(grep "DONE" $(FORMAL)/$${file}_$$task.log | tail -1 | sed "s/^.*DONE/$$file $$task:/"); \
 	    echo "$${result:-$$file $$task: no result} $$(( $$(date +%s) - begin )) s"; \

@@ -372,6 +372,17 @@ reach its cover statement.
      - counterexample at step 5
      - 62 s
 
+``make eco-proofs`` runs the same ten jobs on release 1.3's patched RTL, with
+the harnesses patched by eco/formal.patch, and writes them to build/eco/formal.
+The patch declares hmc_ctrl's new output obs_fir where hmc_ctrl is connected by
+``.*``. It also adds obs_fir to the outputs that ``acc_write`` compares and to
+the registers that the helper assertions of ``sol_gate`` hold equal, because
+with obs_fir only declared ``bridge`` reached its 1,500 s timeout and the
+induction step of ``held_open`` failed. Every job gave its expected result, at
+the same steps as above, in 890 s (``bridge`` 456 s, ``held_open`` 283 s).
+The ``make proofs`` run made with this change took 733 s (``bridge`` 318 s,
+``held_open`` 240 s).
+
 Mutant 2 lets the capture unit pop the observation FIFO outside a capture.
 The extra pops only move the FIFO's read pointer, which the prime at the start
 of every run reloads before any word is used (Godavari-HMC specification,

@@ -165,3 +165,13 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff passed: release 1.2 and its ECO, release 1.3"
+
+# the mutation proofs on the patched RTL
+# eco/formal.patch declares hmc_ctrl's new output in the harnesses that connect it by .*,
+# and compares it in the two miters that prove hmc_ctrl mutants.
+.PHONY: eco-proofs
+eco-proofs: $(ECO_SOURCE)/files.txt
+	rm -rf $(ECO_SOURCE)/formal
+	cp -r formal $(ECO_SOURCE)/
+	patch --no-backup-if-mismatch -s -p1 -d $(ECO_SOURCE) < eco/formal.patch
+	$(MAKE) --no-print-directory proofs PROOF_RTL=$(ECO_SOURCE)/rtl PROOF_HARNESS=$(ECO_SOURCE)/formal FORMAL=$(ECO)/formal

@@ -21,7 +21,7 @@ setundef -anyseq
 [files]
 sky130_fd_sc_hd__sdlclkp_4.v
 acc_write_miter.sv
-../rtl/hmc_sync.sv
-../rtl/hmc_clock_gate.sv
-../rtl/hmc_ctrl.sv
-../build/formal/hmc_ctrl_mutant.sv
+${PROOF_RTL}/hmc_sync.sv
+${PROOF_RTL}/hmc_clock_gate.sv
+${PROOF_RTL}/hmc_ctrl.sv
+${PROOF_MUTANTS}/hmc_ctrl_mutant.sv

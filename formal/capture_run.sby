@@ -24,7 +24,7 @@ setundef -anyseq
 [files]
 sky130_fd_sc_hd__sdlclkp_4.v
 capture_run_check.sv
-../rtl/hmc_sync.sv
-../rtl/hmc_clock_gate.sv
-../rtl/hmc_ctrl.sv
-../rtl/hmc_capture.sv
+${PROOF_RTL}/hmc_sync.sv
+${PROOF_RTL}/hmc_clock_gate.sv
+${PROOF_RTL}/hmc_ctrl.sv
+${PROOF_RTL}/hmc_capture.sv

@@ -26,8 +26,8 @@ setundef -anyseq
 [files]
 sky130_fd_sc_hd__sdlclkp_4.v
 fifo_pop_miter.sv
-../rtl/hmc_sync.sv
-../rtl/hmc_clock_gate.sv
-../rtl/hmc_obs_fifo.sv
-../rtl/hmc_capture.sv
-../build/formal/hmc_capture_mutant.sv
+${PROOF_RTL}/hmc_sync.sv
+${PROOF_RTL}/hmc_clock_gate.sv
+${PROOF_RTL}/hmc_obs_fifo.sv
+${PROOF_RTL}/hmc_capture.sv
+${PROOF_MUTANTS}/hmc_capture_mutant.sv

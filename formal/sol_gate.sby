@@ -27,10 +27,10 @@ setundef -anyseq
 [files]
 sky130_fd_sc_hd__sdlclkp_4.v
 sol_gate_miter.sv
-../rtl/hmc_sync.sv
-../rtl/hmc_clock_gate.sv
-../rtl/hmc_ctrl.sv
-../rtl/hmc_solver.sv
-../rtl/hmc_tap_update.sv
-../rtl/hmc_mem_arb.sv
-../build/formal/hmc_ctrl_sol_mutant.sv
+${PROOF_RTL}/hmc_sync.sv
+${PROOF_RTL}/hmc_clock_gate.sv
+${PROOF_RTL}/hmc_ctrl.sv
+${PROOF_RTL}/hmc_solver.sv
+${PROOF_RTL}/hmc_tap_update.sv
+${PROOF_RTL}/hmc_mem_arb.sv
+${PROOF_MUTANTS}/hmc_ctrl_sol_mutant.sv

@@ -26,8 +26,8 @@ setundef -anyseq
 [files]
 sky130_fd_sc_hd__sdlclkp_4.v
 sol_quiet_check.sv
-../rtl/hmc_sync.sv
-../rtl/hmc_clock_gate.sv
-../rtl/hmc_ctrl.sv
-../rtl/hmc_solver.sv
-../rtl/hmc_tap_update.sv
+${PROOF_RTL}/hmc_sync.sv
+${PROOF_RTL}/hmc_clock_gate.sv
+${PROOF_RTL}/hmc_ctrl.sv
+${PROOF_RTL}/hmc_solver.sv
+${PROOF_RTL}/hmc_tap_update.sv

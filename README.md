@@ -105,6 +105,7 @@ Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make wire-calibration` | the per-layer capacitance factors of the global-route estimate, fitted to the extraction of the routed build |
 | `make model` | the reference model's self-test, and the committed vectors against a fresh generation |
 | `make proofs` | the formal proofs that mutants 5, 2 and 91 change no output, the proofs of the properties that the second and third assume (of hmc_ctrl, and of the SOL region with its gate closed), and the tasks that must fail or cover |
+| `make eco-proofs` | the same proofs on release 1.3's patched RTL, with the harnesses patched by `eco/formal.patch` |
 
 `make ci` took 16 minutes (969 s) from a clean clone at 0f1ffaa on 8
 threads, with an empty HOME. In run release-1.2b, on 12 threads, synthesis to the tree took 14
