@@ -156,14 +156,24 @@ copy in ``build/eco`` as follows.
    of symmetric gates are sorted and AND, OR and XOR trees are hashed as one
    gate, since yosys regroups them when a patch renumbers its objects. A
    register whose cone is restructured with the same function is still
-   reported as changed, which only copies more cells.
+   reported as changed here, and the next step finds it equal.
 3. ``eco/cones.py`` takes the fan-in cone of each changed or added register
-   from the new netlist. A gate whose whole fan-in equals, cell family for
-   cell family and buffer for buffer, a net that release 1.2's synthesis made
-   and that the routed database still drives from the same cell is not
-   copied, and the cone uses that net. A changed register keeps its reset
-   net, and an added register takes its reset from the nearest register on
-   the same named reset net, so the buffered reset tree is not bypassed.
+   from the new netlist and compares its nets by function with the nets of the
+   routed database, whose netlist ``eco/instances.tcl`` writes. Both netlists
+   are simulated with the Liberty functions of the cells on 4,096 patterns per
+   register, port and macro output that they share, half of them leaning
+   towards 0 or 1 so that wide decodes take their rare values. A new net whose
+   values equal those of a start net, or their complement, is a candidate, and
+   z3 proves each candidate pair over every value of the shared leaves before
+   it is used (``eco/matching.py``). The cone then ends on the proved start net,
+   or on an inverter on it, and of several proved nets the one whose driver
+   lies nearest to the registers that the cone feeds is taken. A changed
+   register whose data input then comes to its own start net is left alone. A
+   changed register keeps its reset net, and an added register takes its
+   reset from the nearest register on the same named reset net, so the
+   buffered reset tree is not bypassed. Synthesis restructures the whole
+   register read-back mux when a word is added, and by structure alone the
+   copy took 2,770 cells, 1,427 of them in the read-back cone.
 4. ``eco/apply.tcl`` works on the routed database. It creates the added flops
    as scan flops under their synthesized names, copies the cones, reconnects
    the changed registers' data inputs and removes every gate that is left
@@ -180,7 +190,18 @@ copy in ``build/eco`` as follows.
    nearest to them, after that flop, and the chain file is written again.
    Every net whose pins changed loses its wires. Global routing then routes
    the nets without wires and keeps the guides of the others, and detailed
-   routing, the antenna rounds and fill follow. The global router takes about
+   routing follows, and the database is written (``apply_routed.odb``).
+   ``eco/antenna.tcl`` then runs the antenna rounds and fill in a session of
+   its own. The rounds run on detailed routes only, because where some nets
+   have them the repair leaves its own wires from the global routes of the
+   others in place. ``repair_antennas`` names each diode ANTENNA_n, counting
+   on from the first free number, and crashes on a name that is taken further
+   up. The sweep frees the names of the diodes that it removes, so the diodes
+   above the first free number are held under other names until the last
+   route, and the new diodes then take the free numbers, lowest first. The
+   renaming waits for the last route because the detailed router stops
+   (DRT-0297) on a cell renamed after it has run in the same session. Every
+   other cell is locked while the diodes are legalized. The global router takes about
    two thirds of the route stage's layer adjustments, since the routes that
    stay already occupy their tracks (the reason is given in the script).
 5. The timing rounds of ``flow/eco.tcl`` (func, then shift) run on the result,

@@ -617,70 +617,8 @@ puts $report "nets routed again $rerouted, of which $single with one pin"
 progress "global route of $rerouted nets"
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $out/apply_congestion.rpt
 
-# antenna diodes
-# repair_antennas numbers its diodes ANTENNA_<n> on from the first free number and crashes on a
-# name that is taken further up, as the names of the diodes that the sweep removed leave gaps.
-# The diodes above the first gap are held under other names during each repair, and the new
-# diodes then take the free numbers, lowest first, so that later repairs find no gap. Every
-# other cell is locked meanwhile, so that the diodes' legalization moves none of them.
-proc repair_antenna_diodes {args} {
-    global block
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set diodes {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} { dict set diodes $number $inst }
-    }
-    set first 1
-    while {[dict exists $diodes $first]} { incr first }
-    set held {}
-    dict for {number inst} $diodes {
-        if {$number > $first} {
-            $inst rename eco_held_diode_$number
-            dict set held $number $inst
-        }
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only {*}$args
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set new_diodes {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number] && $number >= $first} {
-            lappend new_diodes $inst
-            $inst rename eco_new_diode_[llength $new_diodes]
-        }
-    }
-    dict for {number inst} $held { $inst rename ANTENNA_$number }
-    set number 1
-    foreach inst $new_diodes {
-        while {[$block findInst ANTENNA_$number] ne "NULL"} { incr number }
-        $inst rename ANTENNA_$number
-    }
-    return [llength $new_diodes]
-}
-
-# The repair runs on detailed routes only. Where some nets have them, it leaves its own wires
-# from the global routes of the others in place.
 progress "detailed route"
 detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -verbose 1
-write_db $out/apply_routed.odb
-set round 0
-while {[check_antennas -report_file $out/apply_antennas.rpt] > 0 && $round < 3} {
-    progress "antenna round [expr {$round + 1}]"
-    puts $report "antenna diodes [repair_antenna_diodes -iterations 1]"
-    check_placement -verbose
-    detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -verbose 1
-    incr round
-}
-puts $report "antenna rounds $round"
-
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
 close $report
 
-write_db $out/route.odb
+write_db $out/apply_routed.odb

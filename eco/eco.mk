@@ -64,12 +64,21 @@ $(ECO)/cones/cones.txt: $(ECO)/cones/inputs.sha
 	    $(ECO)/cones/start_cells.txt $(TYPICAL_LIB)
 
 # cones into the routed database, placed, clocked, stitched and routed
+ECO_APPLY_DB := $(ECO_BACKEND)/apply_routed.odb
 $(ECO_BACKEND)/apply.sha: $(ECO)/cones/cones.txt $(FINAL_DB) FORCE
 	$(call stamp,$(ECO)/cones/cones.txt $(FINAL_DB) $(BACKEND)/scan_chains.txt eco/apply.tcl flow/kit.tcl $(SETTINGS))
 
-$(ECO_ROUTE_DB): $(ECO_BACKEND)/apply.sha
+$(ECO_APPLY_DB): $(ECO_BACKEND)/apply.sha
 	$(call run,eco_apply,env ECO_START_DIR=$(BACKEND) ECO_BACKEND_DIR=$(ECO_BACKEND) ECO_CONES=$(ECO)/cones/cones.txt $(ECO_OPENROAD) eco/apply.tcl)
 	@cat $(ECO_BACKEND)/apply.rpt
+
+# antenna rounds and fill, in a session of their own
+$(ECO_BACKEND)/antenna.sha: $(ECO_APPLY_DB) FORCE
+	$(call stamp,$(ECO_APPLY_DB) eco/antenna.tcl flow/kit.tcl $(SETTINGS))
+
+$(ECO_ROUTE_DB): $(ECO_BACKEND)/antenna.sha
+	$(call run,eco_antenna,env ECO_BACKEND_DIR=$(ECO_BACKEND) $(ECO_OPENROAD) eco/antenna.tcl)
+	@cat $(ECO_BACKEND)/antenna.rpt
 
 # the timing rounds of release 1.2's ECO, func then shift
 $(ECO_BACKEND)/eco.sha: $(ECO_ROUTE_DB) FORCE
