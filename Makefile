@@ -36,10 +36,11 @@ place: $(PLACED_DB)
 # content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so
 # a stage reruns on new content and never on a new date alone.
+# The temporary file is named by process, since release 1.2's sign-off and the ECO's build read
+# the same stamps at once.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # run a stage, keep its log and its time

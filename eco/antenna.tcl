@@ -12,6 +12,18 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set report [open $out/antenna.rpt w]
 
+# net names
+# A net that the ECO named like a cell (a new clock leaf and its output, an inverter and its
+# output) takes a suffix, since a Verilog netlist has one namespace for both.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts $report "nets renamed $renamed"
+
 # diode names
 # repair_antennas numbers its diodes ANTENNA_<n> on from the first free number and crashes on a
 # name that is taken further up, as the names of the diodes that the sweep removed leave gaps.

@@ -152,6 +152,8 @@ eco-project-checks: $(ECO_VIEWS)/SHA256SUMS $(ECO_SOURCE)/files.txt
 	echo "ECO project checks passed"
 
 # release 1.3: release 1.2 signed off, then the ECO'd block
+# Release 1.2's sign-off and project checks run beside the ECO's build, which needs only its
+# final database, and the ECO's sign-off follows.
 ECO_SIGNOFF := build/signoff/eco
 eco-signoff:
 	@start=$$(date +%s); \
@@ -170,8 +172,12 @@ eco-signoff:
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-1.2 || failed=" signoff-1.2"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory gds views || { echo "make signoff failed: release 1.2's build" >&2; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-1.2 > $(BUILD)/signoff-1.2.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-gds eco-views eco-except || failed=" eco-build"; \
+	wait $$release || failed=" signoff-1.2$$failed"; \
+	cat $(BUILD)/signoff-1.2.log; \
+	case "$$failed" in *eco-build*) ;; *) $(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff" ;; esac; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff passed: release 1.2 and its ECO, release 1.3"
 
