@@ -188,9 +188,21 @@ copy in ``build/eco`` as follows.
    leaf on the same branch where none has, and the scan enable of the nearest
    scan flop. The added flops go into the clk_core scan chain whose flop lies
    nearest to them, after that flop, and the chain file is written again.
+   The copied cells come as synthesis mapped them, without the buffering and
+   sizing that the placement stages gave release 1.2, so ``repair_design``
+   runs next on placement estimates with the placement stage's margins. Every
+   net without a pin on a new cell, and the clock, reset and scan enable nets
+   of the new flops, are held by dont_touch during the repair, so that it
+   buffers and sizes only the copied logic and the start nets that feed it.
+   The cells of the start database are not held, because dont_touch on a load
+   also stops buffering in front of it (RSZ-3006), and a driver that the
+   repair sizes up is legalized with the new cells.
    Every net whose pins changed loses its wires. Global routing then routes
    the nets without wires and keeps the guides of the others, and detailed
-   routing follows, and the database is written (``apply_routed.odb``).
+   routing follows, and the database is written (``apply_routed.odb``). The
+   global router takes about two thirds of the route stage's layer
+   adjustments, since the routes that stay already occupy their tracks (the
+   reason is given in the script).
    ``eco/antenna.tcl`` then runs the antenna rounds and fill in a session of
    its own. The rounds run on detailed routes only, because where some nets
    have them the repair leaves its own wires from the global routes of the
@@ -201,9 +213,10 @@ copy in ``build/eco`` as follows.
    route, and the new diodes then take the free numbers, lowest first. The
    renaming waits for the last route because the detailed router stops
    (DRT-0297) on a cell renamed after it has run in the same session. Every
-   other cell is locked while the diodes are legalized. The global router takes about
-   two thirds of the route stage's layer adjustments, since the routes that
-   stay already occupy their tracks (the reason is given in the script).
+   other cell is locked while the diodes are legalized. A net named like a
+   cell (a new clock leaf, an inverter) takes a suffix, since a Verilog
+   netlist has one namespace for both, and release 1.2's four repeaters are
+   renamed, since ``flow/eco.tcl`` numbers its own from eco_repeater_0.
 5. The timing rounds of ``flow/eco.tcl`` (func, then shift) run on the result,
    and GDS and the hand-off views are built from it as in release 1.2.
 
@@ -217,8 +230,13 @@ two databases and compares with the committed file.
 
 The sign-off configuration bounds the ECO by its own goals: at most 3,000
 cells added, 2,000 removed, 600 resized, 600 moved and 6,000 nets routed
-again. The cone copy of the runs so far adds 2,770 cells and 151 flops before
-any repair, so it would exceed the first bound. No run of this ECO has
-finished detailed routing yet. The runs so far, their
-cone sizes, placement and routing figures, and the changes that they point to
-are in the run record eco-interpolator.
+again. The cone copy by function adds 1,205 cells, 36 inverters and 151
+flops before any repair, and the electrical repair about 1,400 buffers at
+global route (run eco-interpolator-b), so with the antenna diodes the first
+bound is close. No run of this ECO has yet met timing. The ECO's routed
+database passes sign-off's equivalence, structure and crossing checks, and its
+setup slack at global route is -5.90 ns on the interpolator's sum and
+-2.40 ns on the bridge's crossing paths, because the copied cells lie spread
+over about 250 by 300 um between the control unit and the lane band. The runs,
+their figures and the changes that they point to are in the run records
+eco-interpolator and eco-interpolator-b.

@@ -81,6 +81,21 @@ foreach inst $new_diodes {
 }
 puts $report "antenna diodes added [llength $new_diodes]"
 
+# release 1.2's repeaters
+# flow/eco.tcl names its repeaters eco_repeater_<n> and their nets eco_repeater_net_<n> from 0, as
+# in release 1.2's own ECO, and stops on a name that is taken. Those of release 1.2 are renamed.
+set repeaters_renamed 0
+foreach inst [$block getInsts] {
+    if {[regexp {^eco_repeater_([0-9]+)$} [$inst getName] -> number]} {
+        $inst rename eco12_repeater_$number
+        incr repeaters_renamed
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^eco_repeater_net_([0-9]+)$} [$net getName] -> number]} { $net rename eco12_repeater_net_$number }
+}
+puts $report "repeaters of release 1.2 renamed $repeaters_renamed"
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

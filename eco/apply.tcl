@@ -603,6 +603,56 @@ dict for {chain flops} $chains {
 }
 close $channel
 
+progress "repair"
+# repair of the new nets
+# The cones come as synthesis mapped them, without the buffering and sizing that the placement
+# stages gave release 1.2, and the bins spread them, so their long nets reached 10 ns of slew
+# and the timing rounds could not mend them. repair_design buffers and sizes them on placement
+# estimates, with every cell of the start database and every net without a new pin held by
+# dont_touch, and the clock, reset and scan enable nets of the new flops held as well. A cell of the
+# start database may be sized up where it drives a new pin, and is then legalized with the new
+# cells, since dont_touch on the cells also stops buffering in front of them (RSZ-3006).
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set hold 1
+    foreach iterm [$net getITerms] {
+        if {[dict exists $is_new [[$iterm getInst] getName]]} { set hold 0 }
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCE GATE}} {
+            set hold 1
+            break
+        }
+    }
+    if {$hold && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_design -max_utilization $repair_max_utilization -slew_margin $repair_margin -cap_margin $repair_margin
+foreach net $held_nets { $net setDoNotTouch 0 }
+set repair_insts {}
+set resized 0
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new [$inst getName]] || $inst in $new_leaves} continue
+    if {[dict exists $masters [$inst getName]]} {
+        if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
+        incr resized
+    }
+    lappend repair_insts $inst
+}
+foreach inst [concat $repair_insts $new_insts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { touch [$iterm getNet] }
+    }
+}
+legalize [concat $new_insts $repair_insts]
+puts $report "repair: [expr {[llength $repair_insts] - $resized}] buffers added, $resized cells of the start database sized"
+
 progress "routes"
 # routes of every touched net
 set rerouted 0

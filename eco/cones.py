@@ -82,6 +82,14 @@ def split_concat(text):
     return [p for p in parts if p.strip()]
 
 
+def declare(declaration, widths, ports):
+    name = identifier(declaration.group(5))
+    if declaration.group(2):
+        widths[name] = (int(declaration.group(3)), int(declaration.group(4)))
+    if declaration.group(1) == "input":
+        ports.update(bits(name, widths))
+
+
 def read_netlist(path):
     widths = {}
     ports = set()
@@ -91,11 +99,7 @@ def read_netlist(path):
     for line in open(path):
         declaration = DECLARE.match(line)
         if declaration:
-            name = identifier(declaration.group(5))
-            if declaration.group(2):
-                widths[name] = (int(declaration.group(3)), int(declaration.group(4)))
-            if declaration.group(1) == "input":
-                ports.update(bits(name, widths))
+            declare(declaration, widths, ports)
             continue
         cell = CELL.match(line)
         if cell:
@@ -153,11 +157,7 @@ def read_statements(path):
             continue
         declaration = DECLARE.match(statement + ";")
         if declaration:
-            name = identifier(declaration.group(5))
-            if declaration.group(2):
-                widths[name] = (int(declaration.group(3)), int(declaration.group(4)))
-            if declaration.group(1) == "input":
-                ports.update(bits(name, widths))
+            declare(declaration, widths, ports)
             continue
         assign = ASSIGN.match(statement + ";")
         if assign:

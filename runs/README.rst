@@ -31,6 +31,7 @@ slew-repeaters      routing     2      +0.324     0.000       0.381     0       
 release-1.2b        sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, SIGNOFF PASS
 fifo-placement      routing     2      +0.084     0.000       0.349     0         0      not kept, 21.860 mW
 eco-interpolator    routing     2      -          -           -         196       448    stopped, release 1.3 ECO
+eco-interpolator-b  global rt.  2      -5.900     -184.9      -         4         -      ECO by function, not met
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -94,3 +95,9 @@ kept.
 release-1.2b's build. Its row gives the last run: global-route overflow of the
 touched nets and the detailed router's violations after pass 10, where it was
 stopped. Timing was not taken.
+
+``eco-interpolator-b`` is the second series of that ECO, with the cone copy by
+function. Its row gives the committed flow's trial at global route (setup at
+ss in ``func`` on global-route estimates), where overflow is the global
+router's total. An earlier run of the series, without the electrical repair,
+routed with no violations and passed sign-off's equivalence check.

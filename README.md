@@ -38,9 +38,12 @@ database (physical plan, Release 1.3 ECO), with its own sign-off
 configuration, `signoff/hmc_top_eco.toml`. **Release 1.3 is not signed off.**
 The patched RTL passes all twelve bench runs with the interpolator's tests
 folded in, and the model reaches the aligned figures at every fraction tried,
-but the ECO's layout has not yet passed routing (record eco-interpolator), and
-no `make signoff` of release 1.3 has run. `make signoff-1.2` builds and signs
-off release 1.2 alone, and `make signoff` does both.
+and the mutation proofs hold on it (`make eco-proofs`). The ECO's layout
+routes with no violations and passes sign-off's equivalence check, but it
+misses setup by 5.90 ns at global route (record eco-interpolator-b), so no
+`make signoff` of release 1.3 has run. `make signoff-1.2` builds and signs
+off release 1.2 alone, and `make signoff` does both, running release 1.2's
+sign-off beside the ECO's build.
 
 ![routed layout](runs/release-1.2b/layout.png)
 
@@ -84,7 +87,8 @@ The SRAMs have typical timing views only, so paths through them are estimates.
 
 The project needs, on the PATH: `signoff` (the sign-off command, which judges
 every check of the block), Yosys with read_slang, OpenROAD, Verilator, Icarus
-Verilog 13, KLayout and Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
+Verilog 13, KLayout, Python 3 with NumPy, SBY and z3 (the proofs, and the
+ECO's cone match), and the sky130A PDK in `$PDK_ROOT`
 (default `/opt/pdk`) with sky130_fd_sc_hd and sky130_sram_macros.
 
 | Command | What it does |
@@ -149,11 +153,12 @@ Open, and listed in `signoff/pending` or in the design review:
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
-- Release 1.3's ECO is not signed off (`release_1_3_eco`). Its cone copy
-  takes 2,770 cells, most of them because synthesis maps the register
-  read-back mux and the write decode again, and the detailed route of its
-  4,500 nets stood at 448 violations beside the clock hub after ten passes
-  when it was stopped (record eco-interpolator).
+- Release 1.3's ECO is not signed off (`release_1_3_eco`). Its cone copy by
+  function takes 1,205 cells, 36 inverters and 151 flops, routes clean and is
+  proved equivalent, but after the electrical repair the interpolator's sum
+  is 5.90 ns late at global route and the bridge's crossing paths into the
+  OBS_FIR decode 2.40 ns, because the copied cells spread over about 250 by
+  300 um (records eco-interpolator and eco-interpolator-b).
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
