@@ -230,13 +230,14 @@ two databases and compares with the committed file.
 
 The sign-off configuration bounds the ECO by its own goals: at most 3,000
 cells added, 2,000 removed, 600 resized, 600 moved and 6,000 nets routed
-again. The cone copy by function adds 1,205 cells, 36 inverters and 151
-flops before any repair, and the electrical repair about 1,400 buffers at
-global route (run eco-interpolator-b), so with the antenna diodes the first
-bound is close. No run of this ECO has yet met timing. The ECO's routed
-database passes sign-off's equivalence, structure and crossing checks, and its
-setup slack at global route is -5.90 ns on the interpolator's sum and
--2.40 ns on the bridge's crossing paths, because the copied cells lie spread
-over about 250 by 300 um between the control unit and the lane band. The runs,
+again. The cone copy by function adds 1,200 cells, 34 inverters and 178
+flops before any repair, and the electrical repair 1,378 buffers at global
+route (run eco-interpolator-b), so with the antenna diodes the first bound is
+close. No run of this ECO has yet met timing. The routed copy of the patch
+before the product register passed sign-off's equivalence, structure and
+crossing checks. With the register, the setup slack at global route is -4.35 ns on the tap select into the multiplier's gain
+register, -3.81 ns on the interpolator's sum and -1.73 ns on the bridge's
+crossing paths, because the copied cells lie spread over about 250 by 300 um
+between the control unit and the lane band. The runs,
 their figures and the changes that they point to are in the run records
 eco-interpolator and eco-interpolator-b.

@@ -85,7 +85,7 @@ report, review or failing test that asks for it.
 
 Release 1.3 leaves ``rtl/`` and ``tb/`` as frozen and adds the observation
 interpolator as patches (``eco/rtl.patch``, ``eco/tb.patch``) that the build
-applies to copies. The patched RTL synthesizes to 41,108 cells, 856 more.
+applies to copies. The patched RTL synthesizes to 41,194 cells, 942 more.
 
 Number formats
 --------------
@@ -376,19 +376,24 @@ registered halves, for four products per sample, and a sample takes 26 cycles
 at TAPS = 2. The interpolator reuses that multiplier. In the pass of sample n it
 reads the eight observation words of n + 1 from ``u_cap_obs`` in slots 2, 4 ..
 16 (no window registers), issues the I and Q product of each word in slots 5
-to 20 and adds them into two 27-bit sums, which hold v(n + 1) from slot 22. The
+to 20, registers the joined product, and adds it into two 27-bit sums in slots
+7 to 22, which then hold v(n + 1) from slot 23. The
 sums are saturated into the observation register at the start of the pass of
 n + 1, and the four gain products of sample n keep their cycles at the start
 of its pass. At TAPS = 3 the same slots leave 30 of 52 free. The first
-sample's v is formed in the prologue, which adds 18 cycles to the replay, so
-acc_cycles_per_sample goes from 26.02 to 26.04 (the limit is 27).
+sample's v is formed in the prologue, which adds 19 cycles to the replay, so
+acc_cycles_per_sample goes from 26.02 to 26.04 (the limit is 27). The joined
+product is registered because the sum's stage would otherwise hold two carry
+chains, like the error path's, and the ECO cannot place it as compactly as
+release 1.2's flow placed the error path (5.90 ns late at global route, run
+eco-interpolator-b).
 
 Size. Before the RTL the patch was estimated at about 600 cells: 96 register
 flops and their read and write decode (200 cells), the tap select and operand
 muxes (100), two accumulators with their adders, rounding and saturation (250),
-and the read sequence (50). Synthesis of the patched RTL gives 856 cells more
-than release 1.2 (736 without buffers and ties, 151 flops), because the sums
-need a three-operand 27-bit adder (about 220 cells) and the register read-back
+and the read sequence (50). Synthesis of the patched RTL gives 942 cells more
+than release 1.2 (831 without buffers and ties, 178 flops), because the sums
+need a 28-bit product register and a 27-bit adder, and the register read-back
 mux grows by eight words. The ECO copies more than that, since it takes the
 whole fan-in cone of every register whose logic changed (Godavari-HMC physical
 plan, Release 1.3 ECO).

@@ -105,7 +105,7 @@ index 936cadf..ff8350b 100644
        case (register_index)
          REG_ID: register_value = IDENTITY;
 diff --git a/rtl/hmc_gram.sv b/rtl/hmc_gram.sv
-index ce38303..b574594 100644
+index ce38303..a3bebad 100644
 --- a/rtl/hmc_gram.sv
 +++ b/rtl/hmc_gram.sv
 @@ -5,6 +5,7 @@ module hmc_gram #(
@@ -124,7 +124,7 @@ index ce38303..b574594 100644
 +  localparam int FIR_CENTRE = 3;
 +  localparam int FIR_READ = 1;
 +  localparam int FIR_LOAD = FIR_READ + 3;
-+  localparam int FIR_LAST = FIR_LOAD + 2 * FIR_TAPS + 1;
++  localparam int FIR_LAST = FIR_LOAD + 2 * FIR_TAPS + 2;
 +  localparam logic signed [26:0] FIR_HALF = 27'sd512;
  
    logic                  starting;
@@ -148,7 +148,7 @@ index ce38303..b574594 100644
  
    logic [31:0]           basis_data_i;
    logic [31:0]           basis_data_q;
-@@ -66,11 +76,23 @@ module hmc_gram #(
+@@ -66,11 +76,24 @@ module hmc_gram #(
    logic signed [28:0]    sum;
    logic signed [11:0]    error_i;
    logic signed [11:0]    error_q;
@@ -163,6 +163,7 @@ index ce38303..b574594 100644
 +  logic                  fir_add;
 +  logic signed [26:0]    fir_sum_i;
 +  logic signed [26:0]    fir_sum_q;
++  logic signed [27:0]    fir_product;
  
    logic                  passing;
    logic                  first;
@@ -172,7 +173,7 @@ index ce38303..b574594 100644
    logic                  pass_end;
    logic                  finish_issue;
    logic                  finish_product;
-@@ -83,7 +105,12 @@ module hmc_gram #(
+@@ -83,7 +106,12 @@ module hmc_gram #(
    assign prologue_last = starting & basis_read & (basis_address == 9'(TAPS - 1));
    assign more = (sample != 9'(LAST_SAMPLE));
    assign fetch_basis = passing & more & (slot == SLOT_BITS'(SLOTS - 4));
@@ -186,7 +187,7 @@ index ce38303..b574594 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -104,12 +131,9 @@ module hmc_gram #(
+@@ -104,12 +132,9 @@ module hmc_gram #(
          basis_read <= 1'b0;
        end
  
@@ -202,7 +203,7 @@ index ce38303..b574594 100644
        end else begin
          obs_read <= 1'b0;
        end
-@@ -121,7 +145,7 @@ module hmc_gram #(
+@@ -121,7 +146,7 @@ module hmc_gram #(
    assign cap_q_read = basis_read;
    assign cap_q_addr = basis_address;
    assign cap_obs_read = obs_read;
@@ -211,7 +212,7 @@ index ce38303..b574594 100644
  
    // read data is valid only after the falling edge, so nothing sits in front of these registers
    always_ff @(posedge clk) begin
-@@ -170,26 +194,49 @@ module hmc_gram #(
+@@ -170,26 +195,49 @@ module hmc_gram #(
    assign operand[N] = error_i;
    assign operand[N + 1] = error_q;
  
@@ -253,7 +254,7 @@ index ce38303..b574594 100644
 +  assign fir_load = |(every_other(FIR_LOAD) & slot_hot);
 +  assign fir_swap = |(every_other(FIR_LOAD + 1) & slot_hot);
 +  assign fir_clear = slot_hot[FIR_READ];
-+  assign fir_add = |((every_other(FIR_LOAD + 2) | every_other(FIR_LOAD + 3)) & slot_hot);
++  assign fir_add = |((every_other(FIR_LOAD + 3) | every_other(FIR_LOAD + 4)) & slot_hot);
 +
 +  always_ff @(posedge clk) begin
 +    gain <= (step[0] | step[2]) ? obs_gain[31:16] : (fir_issue ? 16'(fir_tap) : obs_gain[15:0]);
@@ -269,19 +270,21 @@ index ce38303..b574594 100644
        observation <= observation_other;
        observation_other <= observation;
      end
-@@ -211,10 +258,21 @@ module hmc_gram #(
+@@ -211,10 +259,23 @@ module hmc_gram #(
      if (step[5]) begin
        error_q <= error_value(sum, window_q[1][11:0]);
      end
 +
 +    // The I and Q products alternate, so the two sums trade places at every add and share
-+    // one adder. The rounding half is their starting value.
++    // one adder. The rounding half is their starting value. The joined product is registered
++    // first, so that the sum's stage holds one carry chain where the error path's holds two.
++    fir_product <= product;
 +    if (fir_clear) begin
 +      fir_sum_i <= FIR_HALF;
 +      fir_sum_q <= FIR_HALF;
 +    end else if (fir_add) begin
 +      fir_sum_i <= fir_sum_q;
-+      fir_sum_q <= fir_sum_i + 27'(product);
++      fir_sum_q <= fir_sum_i + 27'(fir_product);
 +    end
    end
  
@@ -292,7 +295,7 @@ index ce38303..b574594 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -229,22 +287,24 @@ module hmc_gram #(
+@@ -229,22 +290,24 @@ module hmc_gram #(
      end else begin
        if (acc_start) begin
          starting <= 1'b1;
@@ -321,7 +324,7 @@ index ce38303..b574594 100644
        finish_product <= finish_issue;
        acc_done <= finish_product;
      end
-@@ -313,6 +373,17 @@ module hmc_gram #(
+@@ -313,6 +376,17 @@ module hmc_gram #(
      endcase
    endfunction
  
@@ -339,7 +342,7 @@ index ce38303..b574594 100644
    function automatic logic signed [11:0] error_value(input logic signed [28:0] value, input logic signed [11:0] x);
      logic signed [16:0] rounded;
      logic signed [16:0] difference;
-@@ -359,6 +430,16 @@ module hmc_gram #(
+@@ -359,6 +433,16 @@ module hmc_gram #(
      return result;
    endfunction
  

@@ -31,7 +31,7 @@ slew-repeaters      routing     2      +0.324     0.000       0.381     0       
 release-1.2b        sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, SIGNOFF PASS
 fifo-placement      routing     2      +0.084     0.000       0.349     0         0      not kept, 21.860 mW
 eco-interpolator    routing     2      -          -           -         196       448    stopped, release 1.3 ECO
-eco-interpolator-b  global rt.  2      -5.900     -184.9      -         4         -      ECO by function, not met
+eco-interpolator-b  global rt.  2      -4.349     -70.3       -         13        -      ECO by function, not met
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units

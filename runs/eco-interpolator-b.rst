@@ -121,18 +121,38 @@ placed at the mean of its connections and then in the nearest bin with room.
 
 .. image:: eco-interpolator-b/layout.png
 
-What follows:
+The RTL patch now registers the joined product before the interpolator's sum
+and adds one slot later (slots 7 to 22, the prologue one cycle longer), so
+that the sum's stage holds one carry chain. The error path keeps its own sum.
+The ECO configuration's lock, design and bench (``make eco-function``) passed
+on it, 18 of 18 bench items, with acc_cycles_per_sample 26.04 and the
+bit-exact interpolator runs unchanged. Its synthesis gives 41,194 cells, and
+the same flow at global route:
 
-- Register the joined product before the interpolator's sum, one slot later
-  in its schedule (the error path has its own sum and is unchanged), so that
-  the sum's stage holds one carry chain. This changes the RTL patch, and the
-  bench and model runs of the interpolator must pass again.
+.. code-block:: text
+
+   cones: 433 endpoints (178 added registers), 153 changed registers equal to
+   their start cones, 2862 cells in the whole cones, 3198 candidate pairs of
+   which 2532 proven, 1200 cells to copy and 34 inverters, 542 lines reuse
+   nets of the start database
+   repair: 1378 buffers added, 226 cells of the start database sized
+   global route of 3843 nets, 731,910 um, overflow 13
+   worst slack max -4.349, tns max -70.305, worst slack min 0.115
+
+   u_gram.gain[9]$_DFF_P_/D                   14.50  18.85  -4.35 (VIOLATED)
+   u_gram.fir_sum_q[22]$_SDFFE_PP0P_/D        14.51  18.32  -3.81 (VIOLATED)
+   u_ctrl.bridge_read_data[11]$_DFFE_PN0P_/D   9.35  11.08  -1.73 (VIOLATED)
+
+The sum improves by 2.1 ns and the total by 115 ns, and the tap select into
+the multiplier's gain register (OBS_FIR words from the control unit to
+``u_gram``) now binds. What follows:
+
 - Place each cone as a group beside the logic that it joins (the sum beside
   ``u_gram``'s error sum, the OBS_FIR decode beside the bridge registers)
   instead of cell by cell, and keep the bins only where the hub's routing
   needs them.
 - With the repair buffers and the antenna diodes, the added cells come near
-  the goal of 3,000 (1,392 copied cells and flops, about 1,400 buffers and
+  the goal of 3,000 (about 1,400 copied cells and flops, 1,378 buffers and
   about 500 diodes in these trials).
 
 Not run in this series: the timing rounds of ``flow/eco.tcl`` on a repaired

@@ -40,7 +40,7 @@ The patched RTL passes all twelve bench runs with the interpolator's tests
 folded in, and the model reaches the aligned figures at every fraction tried,
 and the mutation proofs hold on it (`make eco-proofs`). The ECO's layout
 routes with no violations and passes sign-off's equivalence check, but it
-misses setup by 5.90 ns at global route (record eco-interpolator-b), so no
+misses setup by 4.35 ns at global route (record eco-interpolator-b), so no
 `make signoff` of release 1.3 has run. `make signoff-1.2` builds and signs
 off release 1.2 alone, and `make signoff` does both, running release 1.2's
 sign-off beside the ECO's build.
@@ -154,11 +154,12 @@ Open, and listed in `signoff/pending` or in the design review:
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
 - Release 1.3's ECO is not signed off (`release_1_3_eco`). Its cone copy by
-  function takes 1,205 cells, 36 inverters and 151 flops, routes clean and is
-  proved equivalent, but after the electrical repair the interpolator's sum
-  is 5.90 ns late at global route and the bridge's crossing paths into the
-  OBS_FIR decode 2.40 ns, because the copied cells spread over about 250 by
-  300 um (records eco-interpolator and eco-interpolator-b).
+  function takes about 1,200 cells, 35 inverters and 178 flops, routes clean
+  and is proved equivalent, but after the electrical repair the tap select
+  into the multiplier's gain register is 4.35 ns late at global route, the
+  interpolator's sum 3.81 ns and the bridge's crossing paths 1.73 ns, because
+  the copied cells spread over about 250 by 300 um (records eco-interpolator
+  and eco-interpolator-b).
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
