@@ -145,7 +145,12 @@ the same flow at global route:
 
 The sum improves by 2.1 ns and the total by 115 ns, and the tap select into
 the multiplier's gain register (OBS_FIR words from the control unit to
-``u_gram``) now binds. What follows:
+``u_gram``) now binds. A further trial registered the selected tap a slot
+ahead as well. Its bench passed (18 of 18), but synthesis mapped the cones
+anew (41,142 cells, 1,186 to copy, 191 added registers), and at global route
+the sum came out 6.468 ns late (TNS -174.6 ns) in a different placement, so
+it was not kept. The slack follows where the copied cells land more than the
+depth of their logic. What follows:
 
 - Place each cone as a group beside the logic that it joins (the sum beside
   ``u_gram``'s error sum, the OBS_FIR decode beside the bridge registers)
