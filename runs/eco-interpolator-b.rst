@@ -121,6 +121,9 @@ placed at the mean of its connections and then in the nearest bin with room.
 
 .. image:: eco-interpolator-b/layout.png
 
+Excerpts of the global-route trial's reports and of the sign-off run are in
+``eco-interpolator-b/reports.txt``.
+
 The RTL patch now registers the joined product before the interpolator's sum
 and adds one slot later (slots 7 to 22, the prologue one cycle longer), so
 that the sum's stage holds one carry chain. The error path keeps its own sum.
