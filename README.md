@@ -111,11 +111,11 @@ ECO's cone match), and the sky130A PDK in `$PDK_ROOT`
 | `make proofs` | the formal proofs that mutants 5, 2 and 91 change no output, the proofs of the properties that the second and third assume (of hmc_ctrl, and of the SOL region with its gate closed), and the tasks that must fail or cover |
 | `make eco-proofs` | the same proofs on release 1.3's patched RTL, with the harnesses patched by `eco/formal.patch` |
 
-`make ci` took 16 minutes (969 s) from a clean clone at 0f1ffaa on 8
+`make ci` took 18 minutes (1,069 s) from a clean clone at 360071d on 8
 threads, with an empty HOME. In run release-1.2b, on 12 threads, synthesis to the tree took 14
 minutes, routing 40 minutes (two antenna rounds), the ECO 9 minutes (none),
 and the sign-off about 30 minutes at `-j 12` (DRC the longest), 7,057 s in
-all. `make proofs` runs the mutation proofs (718 s in one run, outside CI).
+all. `make proofs` runs the mutation proofs (733 s in the last run, outside CI).
 build/ holds every result and is not committed.
 
 ## Status
