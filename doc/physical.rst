@@ -177,16 +177,17 @@ copy in ``build/eco`` as follows.
 4. ``eco/apply.tcl`` works on the routed database. It creates the added flops
    as scan flops under their synthesized names, copies the cones, reconnects
    the changed registers' data inputs and removes every gate that is left
-   without a load, with its antenna diodes. Each new cell starts at the mean
-   place of the cells that it connects to, moved to the nearest 20 um bin
-   that stays under 45% full, and is legalized by detailed placement with
-   every other cell locked, which is then set back to its own status. Placed
-   at their means alone, the cells of the register read-back mux filled the
-   bins beside the control unit to 100%. Each added flop takes the nearest
-   clock leaf of its own region (ACC for the interpolator, free for the
-   register file) that has fewer than 24 sinks within 200 um, and a clkbuf_16
-   leaf on the same branch where none has, and the scan enable of the nearest
-   scan flop. The added flops go into the clk_core scan chain whose flop lies
+   without a load, with its antenna diodes. The new cells are placed by
+   ``global_placement`` at a density of 0.6 with every other cell locked, and
+   legalized by detailed placement the same way, after which every cell
+   takes back its own status, so no cell of the start database moves unless
+   a later repair resizes it. Started at the mean place of their neighbours
+   and spread over 20 um bins instead, the copied cells lay scattered over
+   about 250 by 300 um and setup missed by 4.35 ns at global route. Each
+   added flop takes the nearest clock leaf of its own region (ACC for the
+   interpolator, free for the register file) that has fewer than 24 sinks
+   within 200 um, and a clkbuf_16 leaf on the same branch where none has, and
+   the scan enable of the nearest scan flop. The added flops go into the clk_core scan chain whose flop lies
    nearest to them, after that flop, and the chain file is written again.
    The copied cells come as synthesis mapped them, without the buffering and
    sizing that the placement stages gave release 1.2, so ``repair_design``

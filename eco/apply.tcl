@@ -272,8 +272,7 @@ while {[llength $pending]} {
 }
 puts $report "cells removed [llength $removed_cells]"
 
-progress "first places"
-# first places: the mean of the placed cells on a new cell's nets, relaxed over the new cells
+progress "placement"
 set new_insts [concat $added $new_cells]
 if {$tie_count} {
     foreach inst [$block getInsts] {
@@ -286,100 +285,28 @@ proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set places {}
-foreach pass {1 2 3 4 5 6 7 8} {
-    foreach inst $new_insts {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            if {[llength [$net getITerms]] > 40} continue
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst} continue
-                set other_name [$other_inst getName]
-                if {[dict exists $is_new $other_name]} {
-                    if {![dict exists $places $other_name]} continue
-                    lassign [dict get $places $other_name] x y
-                } else {
-                    lassign [centre $other_inst] x y
-                }
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-        }
-        if {$count} { dict set places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] }
-    }
-}
-# Each new cell goes to the nearest 20 um bin that stays under 45% full with it, counting the
-# cells already there and the macros with their keep-outs as full. Placed at their means alone,
-# the cells of the register read-back mux filled the bins beside the control unit, and at 60%
-# detailed routing there did not converge.
-set bin_size 20000
-set bin_limit 0.45
-set bins {}
-set core [$block getCoreArea]
-proc bin_add {bins_name x y area} {
-    upvar $bins_name bins
-    dict incr bins "$x,$y" $area
+# The new cells are placed by global placement with every other cell LOCKED, so that only they
+# move, and then legalized below. Placed at the mean of their neighbours and spread over bins
+# instead, the cones' cells ended up scattered and setup missed by 4.35 ns at global route.
+# The density counts the locked cells, so 0.6 leaves the added cells room beside the logic
+# they join.
+set eco_place_density 0.6
+foreach inst $new_insts {
+    $inst setPlacementStatus NONE
 }
 foreach inst [$block getInsts] {
     if {[dict exists $is_new [$inst getName]]} continue
-    set box [$inst getBBox]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set margin 10000
-        for {set x [expr {([$box xMin] - $margin) / $bin_size}]} {$x <= ([$box xMax] + $margin) / $bin_size} {incr x} {
-            for {set y [expr {([$box yMin] - $margin) / $bin_size}]} {$y <= ([$box yMax] + $margin) / $bin_size} {incr y} {
-                bin_add bins $x $y [expr {$bin_size * $bin_size}]
-            }
-        }
-        continue
-    }
-    bin_add bins [expr {([$box xMin] + [$box xMax]) / 2 / $bin_size}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}] \
-        [expr {[$box getDX] * [$box getDY]}]
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
 }
-set bin_capacity [expr {$bin_limit * $bin_size * $bin_size}]
-set x_bins [expr {[$core xMax] / $bin_size - 1}]
-set y_bins [expr {[$core yMax] / $bin_size - 1}]
+global_placement -density $eco_place_density -pad_left 1 -pad_right 1
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [dict get $before [$inst getName]]
+    }
+}
+set places {}
 foreach inst $new_insts {
-    if {![dict exists $places [$inst getName]]} { error "no place found for [$inst getName]" }
-    lassign [dict get $places [$inst getName]] x y
-    set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-    set home_x [expr {$x / $bin_size}]
-    set home_y [expr {$y / $bin_size}]
-    set found ""
-    for {set radius 0} {$radius < 40 && $found eq ""} {incr radius} {
-        set best_distance 1e12
-        for {set dx -$radius} {$dx <= $radius} {incr dx} {
-            for {set dy -$radius} {$dy <= $radius} {incr dy} {
-                if {max(abs($dx), abs($dy)) != $radius} continue
-                set bin_x [expr {$home_x + $dx}]
-                set bin_y [expr {$home_y + $dy}]
-                if {$bin_x < 1 || $bin_y < 1 || $bin_x > $x_bins || $bin_y > $y_bins} continue
-                set used [expr {[dict exists $bins "$bin_x,$bin_y"] ? [dict get $bins "$bin_x,$bin_y"] : 0}]
-                if {$used + $area > $bin_capacity} continue
-                set distance [expr {abs($dx) + abs($dy)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set found [list $bin_x $bin_y]
-                }
-            }
-        }
-    }
-    if {$found eq ""} { error "no bin with room near [$inst getName]" }
-    lassign $found bin_x bin_y
-    dict incr bins "$bin_x,$bin_y" $area
-    if {$bin_x != $home_x || $bin_y != $home_y} {
-        set x [expr {$bin_x * $bin_size + $bin_size / 2}]
-        set y [expr {$bin_y * $bin_size + $bin_size / 2}]
-        dict set places [$inst getName] [list $x $y]
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    dict set places [$inst getName] [$inst getLocation]
 }
 
 # legalize the new cells alone
@@ -606,12 +533,12 @@ close $channel
 progress "repair"
 # repair of the new nets
 # The cones come as synthesis mapped them, without the buffering and sizing that the placement
-# stages gave release 1.2, and the bins spread them, so their long nets reached 10 ns of slew
-# and the timing rounds could not mend them. repair_design buffers and sizes them on placement
-# estimates, with every cell of the start database and every net without a new pin held by
-# dont_touch, and the clock, reset and scan enable nets of the new flops held as well. A cell of the
-# start database may be sized up where it drives a new pin, and is then legalized with the new
-# cells, since dont_touch on the cells also stops buffering in front of them (RSZ-3006).
+# stages gave release 1.2, and unrepaired their long nets reached 10 ns of slew, which the timing
+# rounds could not mend. repair_design buffers and sizes them on placement estimates, with every
+# net without a new pin held by dont_touch, and the clock, reset and scan enable nets of the new
+# flops held as well. A cell of the start database may be sized up where it drives a new pin, and
+# is then legalized with the new cells, since dont_touch on the cells also stops buffering in
+# front of them (RSZ-3006).
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
