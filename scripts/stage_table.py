@@ -24,6 +24,8 @@ COUNTS = [
 ]
 # the release 1.3 ECO on release 1.2's database, where it has been built
 ECO_STAGES = [
+    ("1.3 ECO apply", ["eco/backend/eco_apply.log"], None),
+    ("1.3 ECO antenna", ["eco/backend/eco_antenna.log"], None),
     ("1.3 ECO func", ["eco/backend/eco_func.log"], "1.3 ECO func"),
     ("1.3 ECO shift", ["eco/backend/eco_shift.log"], "1.3 ECO shift"),
 ]
