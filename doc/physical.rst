@@ -178,9 +178,9 @@ copy in ``build/eco`` as follows.
    as scan flops under their synthesized names, copies the cones, reconnects
    the changed registers' data inputs and removes every gate that is left
    without a load, with its antenna diodes. The new cells are placed by
-   ``global_placement`` at a density of 0.6 with every other cell locked, and
-   legalized by detailed placement the same way, after which every cell
-   takes back its own status, so no cell of the start database moves unless
+   ``global_placement`` at a density of 0.5, with two sites of padding on each
+   side and every other cell locked, and legalized by detailed placement the
+   same way, after which every cell takes back its own status, so no cell of the start database moves unless
    a later repair resizes it. Started at the mean place of their neighbours
    and spread over 20 um bins instead, the copied cells lay scattered over
    about 250 by 300 um and setup missed by 4.35 ns at global route. Each

@@ -288,9 +288,10 @@ proc centre {inst} {
 # The new cells are placed by global placement with every other cell LOCKED, so that only they
 # move, and then legalized below. Placed at the mean of their neighbours and spread over bins
 # instead, the cones' cells ended up scattered and setup missed by 4.35 ns at global route.
-# The density counts the locked cells, so 0.6 leaves the added cells room beside the logic
-# they join.
-set eco_place_density 0.6
+# The density counts the locked cells. At 0.6 with one site of padding, the register file's
+# coefficient words and their muxes packed 34 new cells into 25 um squares beside the control
+# unit, and detailed routing there still had 84 violations after eleven passes.
+set eco_place_density 0.5
 foreach inst $new_insts {
     $inst setPlacementStatus NONE
 }
@@ -298,7 +299,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $is_new [$inst getName]]} continue
     if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
 }
-global_placement -density $eco_place_density -pad_left 1 -pad_right 1
+global_placement -density $eco_place_density -pad_left 2 -pad_right 2
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus [dict get $before [$inst getName]]
