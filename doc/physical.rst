@@ -180,24 +180,25 @@ copy in ``build/eco`` as follows.
    without a load, with its antenna diodes. The new cells are placed by
    ``global_placement`` at a density of 0.5, with two sites of padding on each
    side and every other cell locked, and legalized by detailed placement the
-   same way, after which every cell takes back its own status, so no cell of the start database moves unless
-   a later repair resizes it. Started at the mean place of their neighbours
-   and spread over 20 um bins instead, the copied cells lay scattered over
-   about 250 by 300 um and setup missed by 4.35 ns at global route. Each
-   added flop takes the nearest clock leaf of its own region (ACC for the
-   interpolator, free for the register file) that has fewer than 24 sinks
-   within 200 um, and a clkbuf_16 leaf on the same branch where none has, and
-   the scan enable of the nearest scan flop. The added flops go into the clk_core scan chain whose flop lies
-   nearest to them, after that flop, and the chain file is written again.
-   The copied cells come as synthesis mapped them, without the buffering and
-   sizing that the placement stages gave release 1.2, so ``repair_design``
-   runs next on placement estimates with the placement stage's margins. Every
-   net without a pin on a new cell, and the clock, reset and scan enable nets
-   of the new flops, are held by dont_touch during the repair, so that it
-   buffers and sizes only the copied logic and the start nets that feed it.
-   The cells of the start database are not held, because dont_touch on a load
-   also stops buffering in front of it (RSZ-3006), and a driver that the
-   repair sizes up is legalized with the new cells.
+   same way, after which every cell takes back its own status, so no cell of
+   the start database moves unless a later repair resizes it. Started at the
+   mean place of their neighbours and spread over 20 um bins instead, the
+   copied cells lay scattered over about 250 by 300 um and setup missed by
+   4.35 ns at global route. Each added flop takes the nearest clock leaf of
+   its own region (ACC for the interpolator, free for the register file) that
+   has fewer than 24 sinks within 200 um, and a clkbuf_16 leaf on the same
+   branch where none has, and the scan enable of the nearest scan flop. The
+   added flops go into the clk_core scan chain whose flop lies nearest to
+   them, after that flop, and the chain file is written again. The copied
+   cells come as synthesis mapped them, without the buffering and sizing that
+   the placement stages gave release 1.2, so ``repair_design`` runs next on
+   placement estimates with the placement stage's margins. Every net without a
+   pin on a new cell, and the clock, reset and scan enable nets of the new
+   flops, are held by dont_touch during the repair, so that it buffers and
+   sizes only the copied logic and the start nets that feed it. The cells of
+   the start database are not held, because dont_touch on a load also stops
+   buffering in front of it (RSZ-3006), and a driver that the repair sizes up
+   is legalized with the new cells.
    Every net whose pins changed loses its wires. Global routing then routes
    the nets without wires and keeps the guides of the others, and detailed
    routing follows, and the database is written (``apply_routed.odb``). The
