@@ -311,10 +311,16 @@ foreach inst $new_insts {
 }
 
 # legalize the new cells alone
+# Each moving cell keeps a site free on either side. Abutting the old cells, a new gate beside a
+# tap-update flop and an old net gaining a repair buffer left 59 violations after eight passes of
+# detailed routing, and rerouting their nets made it 101.
 proc legalize {movable} {
     global block before
     set moving {}
-    foreach inst $movable { dict set moving [$inst getName] 1 }
+    foreach inst $movable {
+        dict set moving [$inst getName] 1
+        dpl::set_padding_inst $inst 1 1
+    }
     foreach inst [$block getInsts] {
         if {[dict exists $moving [$inst getName]]} continue
         if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
@@ -596,38 +602,7 @@ progress "global route of $rerouted nets"
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $out/apply_congestion.rpt
 
 progress "detailed route"
-# Detailed routing stops after 8 passes, and the nets still in a violation lose their wires and
-# are routed again, twice at most. With every pass allowed, a run stayed at 31 violations from
-# the 16th pass on, mostly old nets against new cells and the flops beside them.
-proc violation_nets {report_file} {
-    global block
-    set nets {}
-    set channel [open $report_file]
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source [regexp -all -inline {\S+} $sources] {
-            lassign [split $source :] kind name
-            if {$kind ne "net"} continue
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-        }
-    }
-    close $channel
-    return $nets
-}
-set cleanup 0
-while {1} {
-    detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 4 -droute_end_iter 8 -verbose 1
-    set nets [violation_nets $out/apply_drc.rpt]
-    if {[dict size $nets] == 0 || $cleanup == 2} break
-    incr cleanup
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    progress "detailed route again of [dict size $nets] nets"
-}
-puts $report "nets routed again after detailed routing: $cleanup rounds"
+detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 close $report
 
 write_db $out/apply_routed.odb
