@@ -546,46 +546,65 @@ progress "repair"
 # flops held as well. A cell of the start database may be sized up where it drives a new pin, and
 # is then legalized with the new cells, since dont_touch on the cells also stops buffering in
 # front of them (RSZ-3006).
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set hold 1
-    foreach iterm [$net getITerms] {
-        if {[dict exists $is_new [[$iterm getInst] getName]]} { set hold 0 }
-        if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCE GATE}} {
-            set hold 1
-            break
+proc repair_pass {} {
+    global block is_new before new_leaves repair_max_utilization repair_margin
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set hold 1
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[dict exists $is_new $name] || ![dict exists $before $name]} { set hold 0 }
+            if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCE GATE}} {
+                set hold 1
+                break
+            }
+        }
+        if {$hold && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
         }
     }
-    if {$hold && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-}
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    repair_design -max_utilization $repair_max_utilization -slew_margin $repair_margin -cap_margin $repair_margin
+    foreach net $held_nets { $net setDoNotTouch 0 }
+    set changed {}
+    set added 0
+    foreach inst [$block getInsts] {
+        if {$inst in $new_leaves} continue
+        if {[dict exists $masters [$inst getName]]} {
+            if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
+        } else {
+            incr added
+        }
+        lappend changed $inst
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { touch [$iterm getNet] }
+        }
+    }
+    return [list $added $changed]
 }
 estimate_parasitics -placement
-repair_design -max_utilization $repair_max_utilization -slew_margin $repair_margin -cap_margin $repair_margin
-foreach net $held_nets { $net setDoNotTouch 0 }
+lassign [repair_pass] added changed
 set repair_insts {}
 set resized 0
-foreach inst [$block getInsts] {
-    if {[dict exists $is_new [$inst getName]] || $inst in $new_leaves} continue
-    if {[dict exists $masters [$inst getName]]} {
-        if {[dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} continue
-        incr resized
-    }
+foreach inst $changed {
+    if {[dict exists $is_new [$inst getName]]} continue
     lappend repair_insts $inst
+    if {[dict exists $before [$inst getName]]} { incr resized }
 }
-foreach inst [concat $repair_insts $new_insts] {
+foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { touch [$iterm getNet] }
     }
 }
 legalize [concat $new_insts $repair_insts]
-puts $report "repair: [expr {[llength $repair_insts] - $resized}] buffers added, $resized cells of the start database sized"
+puts $report "repair: $added buffers added, $resized cells of the start database sized"
 
 progress "routes"
 # routes of every touched net
@@ -600,6 +619,28 @@ dict for {name net} $touched {
 puts $report "nets routed again $rerouted, of which $single with one pin"
 progress "global route of $rerouted nets"
 global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $out/apply_congestion.rpt
+
+# second repair on global-route parasitics
+# Placement estimates miss the detours of the routes. After the first repair alone, the extracted
+# routes had pins up to 1.07 ns against 0.75, and where the driver had no larger size (a222oi_1)
+# the timing rounds' repeater made it 1.38 ns.
+progress "repair on global routes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+set touched {}
+lassign [repair_pass] added changed
+set moving {}
+foreach inst $changed {
+    lappend moving $inst
+    if {[dict exists $before [$inst getName]] && ![dict exists $is_new [$inst getName]]} { lappend repair_insts $inst }
+}
+legalize $moving
+dict for {name net} $touched {
+    if {[$block findNet $name] eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts $report "repair on global routes: $added buffers added, [llength $changed] cells sized or added, [dict size $touched] nets routed again"
 
 progress "detailed route"
 detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
