@@ -200,11 +200,21 @@ copy in ``build/eco`` as follows.
    buffering in front of it (RSZ-3006), and a driver that the repair sizes up
    is legalized with the new cells.
    Every net whose pins changed loses its wires. Global routing then routes
-   the nets without wires and keeps the guides of the others, and detailed
-   routing follows, and the database is written (``apply_routed.odb``). The
-   global router takes about two thirds of the route stage's layer
-   adjustments, since the routes that stay already occupy their tracks (the
-   reason is given in the script).
+   the nets without wires and keeps the guides of the others. The global
+   router takes about two thirds of the route stage's layer adjustments,
+   since the routes that stay already occupy their tracks (the reason is
+   given in the script). A second ``repair_design`` then runs on the
+   global-route parasitics with a margin of 30%, between incremental global
+   routes, because placement estimates miss the routes' detours and the
+   timing rounds of ``flow/eco.tcl`` size drivers only: behind an a222oi_1,
+   which has no larger size, their buf_16 repeater raised the slew from 0.76
+   to 1.38 ns. In that pass a net is free when it has a pin on a new cell, a
+   repair buffer or a start cell that the first pass sized, since a larger
+   load can take an old driver over the limit. The moving cells are legalized
+   with a free site on either side, because new gates that abutted old flops
+   left pins without access and detailed routing stalled. Detailed routing
+   stops after 30 passes, and the database is written
+   (``apply_routed.odb``).
    ``eco/antenna.tcl`` then runs the antenna rounds and fill in a session of
    its own. The rounds run on detailed routes only, because where some nets
    have them the repair leaves its own wires from the global routes of the

@@ -34,8 +34,10 @@ proc progress {step} {
 remove_fillers
 
 set before {}
+set start_masters {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getPlacementStatus]
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # registers of the database by their RTL names
@@ -546,15 +548,21 @@ progress "repair"
 # flops held as well. A cell of the start database may be sized up where it drives a new pin, and
 # is then legalized with the new cells, since dont_touch on the cells also stops buffering in
 # front of them (RSZ-3006).
-proc repair_pass {} {
-    global block is_new before new_leaves repair_max_utilization repair_margin
+# A net is held unless it has a pin on a new cell, a repair buffer or a start cell that a repair
+# has sized, since a larger load can take its driver over the slew limit.
+proc repair_pass {margin} {
+    global block is_new start_masters new_leaves repair_max_utilization
     set held_nets {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set hold 1
         foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]
-            if {[dict exists $is_new $name] || ![dict exists $before $name]} { set hold 0 }
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $is_new $name] || ![dict exists $start_masters $name] ||
+                [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+                set hold 0
+            }
             if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCE GATE}} {
                 set hold 1
                 break
@@ -569,7 +577,7 @@ proc repair_pass {} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    repair_design -max_utilization $repair_max_utilization -slew_margin $repair_margin -cap_margin $repair_margin
+    repair_design -max_utilization $repair_max_utilization -slew_margin $margin -cap_margin $margin
     foreach net $held_nets { $net setDoNotTouch 0 }
     set changed {}
     set added 0
@@ -590,7 +598,7 @@ proc repair_pass {} {
     return [list $added $changed]
 }
 estimate_parasitics -placement
-lassign [repair_pass] added changed
+lassign [repair_pass $repair_margin] added changed
 set repair_insts {}
 set resized 0
 foreach inst $changed {
@@ -623,12 +631,13 @@ global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_re
 # second repair on global-route parasitics
 # Placement estimates miss the detours of the routes. After the first repair alone, the extracted
 # routes had pins up to 1.07 ns against 0.75, and where the driver had no larger size (a222oi_1)
-# the timing rounds' repeater made it 1.38 ns.
+# the timing rounds' repeater made it 1.38 ns. The margin of 30% leaves room for the loads that
+# the timing rounds size up, since they size drivers only.
 progress "repair on global routes"
 estimate_parasitics -global_routing
 global_route -start_incremental
 set touched {}
-lassign [repair_pass] added changed
+lassign [repair_pass 30] added changed
 set moving {}
 foreach inst $changed {
     lappend moving $inst
