@@ -590,9 +590,11 @@ proc repair_pass {margin} {
         }
         lappend changed $inst
     }
+    # A sized cell moves when it is legalized, so its clock net is routed again too. Left alone,
+    # five clock leaves were open at the moved flops' clock pins.
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { touch [$iterm getNet] }
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} { touch [$iterm getNet] }
         }
     }
     return [list $added $changed]

@@ -9,13 +9,15 @@ def read(path):
     return cells
 
 
-start = read(sys.argv[1])
-final = read(sys.argv[2])
+# sign-off's frozen table leaves antenna diodes out, so they are not listed
+start = {name: fields for name, fields in read(sys.argv[1]).items() if "__diode_" not in fields[0]}
+final = {name: fields for name, fields in read(sys.argv[2]).items() if "__diode_" not in fields[0]}
 removed = sorted(set(start) - set(final))
-added = sorted(set(final) - set(start))
+# sign-off's frozen placement counts removed and moved cells, and its clock tree the added sinks
+added = sorted(name for name in set(final) - set(start) if len(final[name]) > 4)
 moved = sorted(name for name in set(start) & set(final) if start[name][1:3] + start[name][4:] != final[name][1:3] + final[name][4:])
 print("# written by make eco-except from the start and final databases of the ECO")
-print(f"# {len(added)} added, {len(removed)} removed, {len(moved)} moved or reclocked")
+print(f"# {len(added)} clock sinks added, {len(removed)} cells removed, {len(moved)} moved or reclocked")
 print("[frozen]")
 print("except = [")
 for name in added + removed + moved:

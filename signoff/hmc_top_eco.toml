@@ -13,7 +13,7 @@ gds = "$backend/hmc_top.gds"
 [frozen]
 start = "build/backend/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO copies the fan-in cones of the registers that the interpolator changes or adds, removes the gates that the old cones leave without a load with their antenna diodes, clocks the added flops from leaves of their own regions and stitches them into a scan chain. Antenna repair adds diodes on the rerouted nets, and these take the names that the removed diodes freed, so a few diodes are listed as moved. The timing rounds that follow resize and buffer as in release 1.2. The cells and sinks listed are exactly those that the ECO added, removed or moved, from a comparison of the start and final databases."
+reason = "The ECO copies the fan-in cones of the registers that the interpolator changes or adds, removes the gates that the old cones leave without a load, clocks the added flops from leaves of their own regions and stitches them into a scan chain. Its electrical repair sizes some start cells that drive new pins, and those are legalized again. The timing rounds that follow resize and buffer as in release 1.2. Listed are exactly the cells that the ECO removed or moved and the clock sinks that it added, from a comparison of the start and final databases, without the antenna diodes."
 
 # what the plan expects of the ECO
 [[goal]]
