@@ -1,4 +1,803 @@
-# written by make eco-except from the start and final databases of the ECO; no run of the
-# committed flow has reached a final database yet, so the list is empty
+# written by make eco-except from the start and final databases of the ECO
+# 178 clock sinks added, 483 cells removed, 137 moved or reclocked
 [frozen]
-except = []
+except = [
+    "u_ctrl.obs_fir\\[0\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[10\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[11\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[12\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[13\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[14\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[15\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[16\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[17\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[18\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[19\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[1\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[20\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[21\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[22\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[23\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[24\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[25\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[26\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[27\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[28\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[29\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[2\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[30\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[31\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[32\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[33\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[34\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[35\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[36\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[37\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[38\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[39\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[3\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[40\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[41\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[42\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[43\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[44\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[45\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[46\\]$_DFFE_PN1P_",
+    "u_ctrl.obs_fir\\[47\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[48\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[49\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[4\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[50\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[51\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[52\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[53\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[54\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[55\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[56\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[57\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[58\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[59\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[5\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[60\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[61\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[62\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[63\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[64\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[65\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[66\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[67\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[68\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[69\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[6\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[70\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[71\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[72\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[73\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[74\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[75\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[76\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[77\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[78\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[79\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[7\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[80\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[81\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[82\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[83\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[84\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[85\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[86\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[87\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[88\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[89\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[8\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[90\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[91\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[92\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[93\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[94\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[95\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_fir\\[9\\]$_DFFE_PN0P_",
+    "u_gram.fir_product\\[0\\]$_DFF_P_",
+    "u_gram.fir_product\\[10\\]$_DFF_P_",
+    "u_gram.fir_product\\[11\\]$_DFF_P_",
+    "u_gram.fir_product\\[12\\]$_DFF_P_",
+    "u_gram.fir_product\\[13\\]$_DFF_P_",
+    "u_gram.fir_product\\[14\\]$_DFF_P_",
+    "u_gram.fir_product\\[15\\]$_DFF_P_",
+    "u_gram.fir_product\\[16\\]$_DFF_P_",
+    "u_gram.fir_product\\[17\\]$_DFF_P_",
+    "u_gram.fir_product\\[18\\]$_DFF_P_",
+    "u_gram.fir_product\\[19\\]$_DFF_P_",
+    "u_gram.fir_product\\[1\\]$_DFF_P_",
+    "u_gram.fir_product\\[20\\]$_DFF_P_",
+    "u_gram.fir_product\\[21\\]$_DFF_P_",
+    "u_gram.fir_product\\[22\\]$_DFF_P_",
+    "u_gram.fir_product\\[23\\]$_DFF_P_",
+    "u_gram.fir_product\\[24\\]$_DFF_P_",
+    "u_gram.fir_product\\[25\\]$_DFF_P_",
+    "u_gram.fir_product\\[26\\]$_DFF_P_",
+    "u_gram.fir_product\\[2\\]$_DFF_P_",
+    "u_gram.fir_product\\[3\\]$_DFF_P_",
+    "u_gram.fir_product\\[4\\]$_DFF_P_",
+    "u_gram.fir_product\\[5\\]$_DFF_P_",
+    "u_gram.fir_product\\[6\\]$_DFF_P_",
+    "u_gram.fir_product\\[7\\]$_DFF_P_",
+    "u_gram.fir_product\\[8\\]$_DFF_P_",
+    "u_gram.fir_product\\[9\\]$_DFF_P_",
+    "u_gram.fir_sum_i\\[0\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[10\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[11\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[12\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[13\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[14\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[15\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[16\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[17\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[18\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[19\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[1\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[20\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[21\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[22\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[23\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[24\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[25\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[26\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[2\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[3\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[4\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[5\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[6\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[7\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[8\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_i\\[9\\]$_SDFFE_PP1P_",
+    "u_gram.fir_sum_q\\[0\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[10\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[11\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[12\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[13\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[14\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[15\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[16\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[17\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[18\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[19\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[1\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[20\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[21\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[22\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[23\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[24\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[25\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[26\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[2\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[3\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[4\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[5\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[6\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[7\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[8\\]$_SDFFE_PP0P_",
+    "u_gram.fir_sum_q\\[9\\]$_SDFFE_PP1P_",
+    "u_gram.obs_address\\[9\\]$_DFFE_PN0P_",
+    "_57779_",
+    "_57780_",
+    "_57783_",
+    "_57784_",
+    "_57785_",
+    "_57786_",
+    "_57787_",
+    "_57788_",
+    "_57789_",
+    "_57790_",
+    "_57791_",
+    "_57792_",
+    "_57793_",
+    "_57794_",
+    "_57795_",
+    "_57796_",
+    "_57797_",
+    "_57798_",
+    "_57799_",
+    "_57800_",
+    "_57801_",
+    "_57802_",
+    "_57803_",
+    "_57804_",
+    "_57805_",
+    "_57806_",
+    "_57807_",
+    "_57808_",
+    "_57809_",
+    "_57810_",
+    "_57811_",
+    "_57813_",
+    "_57815_",
+    "_57816_",
+    "_57817_",
+    "_57818_",
+    "_57819_",
+    "_57820_",
+    "_57821_",
+    "_57822_",
+    "_57823_",
+    "_57824_",
+    "_57825_",
+    "_57826_",
+    "_57827_",
+    "_57828_",
+    "_59784_",
+    "_59859_",
+    "_59861_",
+    "_59882_",
+    "_59889_",
+    "_59904_",
+    "_59906_",
+    "_59914_",
+    "_59916_",
+    "_59923_",
+    "_59925_",
+    "_59932_",
+    "_59934_",
+    "_59943_",
+    "_59945_",
+    "_59954_",
+    "_59956_",
+    "_59964_",
+    "_59966_",
+    "_59973_",
+    "_59976_",
+    "_59983_",
+    "_59984_",
+    "_59987_",
+    "_59989_",
+    "_59990_",
+    "_59991_",
+    "_59999_",
+    "_60002_",
+    "_60003_",
+    "_60010_",
+    "_60013_",
+    "_60014_",
+    "_60022_",
+    "_60023_",
+    "_60024_",
+    "_60025_",
+    "_60026_",
+    "_60033_",
+    "_60036_",
+    "_60037_",
+    "_60047_",
+    "_60051_",
+    "_60054_",
+    "_60055_",
+    "_60056_",
+    "_60063_",
+    "_60065_",
+    "_60066_",
+    "_60067_",
+    "_60111_",
+    "_60119_",
+    "_60120_",
+    "_60160_",
+    "_60161_",
+    "_60162_",
+    "_60163_",
+    "_60166_",
+    "_60167_",
+    "_60168_",
+    "_60169_",
+    "_60170_",
+    "_60171_",
+    "_60172_",
+    "_60173_",
+    "_60174_",
+    "_60213_",
+    "_60215_",
+    "_60238_",
+    "_60239_",
+    "_60240_",
+    "_60241_",
+    "_60248_",
+    "_60260_",
+    "_60261_",
+    "_60271_",
+    "_60272_",
+    "_60273_",
+    "_60274_",
+    "_60275_",
+    "_60280_",
+    "_60281_",
+    "_60287_",
+    "_60297_",
+    "_60305_",
+    "_60306_",
+    "_60309_",
+    "_60310_",
+    "_60312_",
+    "_60313_",
+    "_60314_",
+    "_60316_",
+    "_60317_",
+    "_60318_",
+    "_60323_",
+    "_60324_",
+    "_60328_",
+    "_60338_",
+    "_60345_",
+    "_60346_",
+    "_60348_",
+    "_60350_",
+    "_60351_",
+    "_60352_",
+    "_60353_",
+    "_60354_",
+    "_60355_",
+    "_60360_",
+    "_60361_",
+    "_60374_",
+    "_60375_",
+    "_60382_",
+    "_60383_",
+    "_60384_",
+    "_60385_",
+    "_60386_",
+    "_60387_",
+    "_60388_",
+    "_60395_",
+    "_60418_",
+    "_60419_",
+    "_60420_",
+    "_60425_",
+    "_60426_",
+    "_60427_",
+    "_60428_",
+    "_60434_",
+    "_60445_",
+    "_60452_",
+    "_60453_",
+    "_60454_",
+    "_60461_",
+    "_60468_",
+    "_60469_",
+    "_60479_",
+    "_60480_",
+    "_60481_",
+    "_60488_",
+    "_60501_",
+    "_60502_",
+    "_60503_",
+    "_60505_",
+    "_60506_",
+    "_60507_",
+    "_60509_",
+    "_60510_",
+    "_60511_",
+    "_60512_",
+    "_60519_",
+    "_60529_",
+    "_60539_",
+    "_60540_",
+    "_60541_",
+    "_60542_",
+    "_60543_",
+    "_60545_",
+    "_60546_",
+    "_60547_",
+    "_60560_",
+    "_60561_",
+    "_60568_",
+    "_60569_",
+    "_60570_",
+    "_60577_",
+    "_60601_",
+    "_60602_",
+    "_60603_",
+    "_60605_",
+    "_60606_",
+    "_60607_",
+    "_60608_",
+    "_60612_",
+    "_60622_",
+    "_60629_",
+    "_60630_",
+    "_60631_",
+    "_60638_",
+    "_60648_",
+    "_60652_",
+    "_60659_",
+    "_60660_",
+    "_60683_",
+    "_60686_",
+    "_60687_",
+    "_60688_",
+    "_60690_",
+    "_60691_",
+    "_60692_",
+    "_60693_",
+    "_60694_",
+    "_60701_",
+    "_60736_",
+    "_60737_",
+    "_60744_",
+    "_60745_",
+    "_60747_",
+    "_60748_",
+    "_60752_",
+    "_60753_",
+    "_60754_",
+    "_60761_",
+    "_60768_",
+    "_60781_",
+    "_60782_",
+    "_60783_",
+    "_60802_",
+    "_60803_",
+    "_60804_",
+    "_60812_",
+    "_60813_",
+    "_60814_",
+    "_60821_",
+    "_63412_",
+    "_63413_",
+    "_63414_",
+    "_63415_",
+    "_63416_",
+    "_63417_",
+    "_63418_",
+    "_63419_",
+    "_63420_",
+    "_63421_",
+    "_63423_",
+    "_63424_",
+    "_63425_",
+    "_63426_",
+    "_63427_",
+    "_63428_",
+    "_63429_",
+    "_63430_",
+    "_63431_",
+    "_63432_",
+    "_63433_",
+    "_63434_",
+    "_63436_",
+    "_63437_",
+    "_63438_",
+    "_63439_",
+    "_63440_",
+    "_63441_",
+    "_63444_",
+    "_63446_",
+    "_63447_",
+    "_63448_",
+    "_63449_",
+    "_64208_",
+    "_64210_",
+    "_64211_",
+    "_64212_",
+    "_64213_",
+    "_64214_",
+    "_64217_",
+    "_64218_",
+    "_64220_",
+    "_64221_",
+    "_64222_",
+    "_64223_",
+    "_64224_",
+    "_64225_",
+    "_64227_",
+    "_64228_",
+    "_64229_",
+    "_64230_",
+    "_64231_",
+    "_64232_",
+    "_64233_",
+    "_64234_",
+    "_64235_",
+    "_64236_",
+    "_64237_",
+    "_64238_",
+    "_64239_",
+    "_64240_",
+    "_64241_",
+    "_64242_",
+    "_64243_",
+    "_64244_",
+    "_64245_",
+    "_64246_",
+    "_64247_",
+    "_64248_",
+    "_64249_",
+    "_64250_",
+    "_64251_",
+    "_64252_",
+    "_64253_",
+    "_64254_",
+    "_64255_",
+    "_64256_",
+    "_64257_",
+    "_64258_",
+    "_64259_",
+    "_64260_",
+    "_64261_",
+    "_64262_",
+    "_64263_",
+    "_64264_",
+    "_64265_",
+    "_64266_",
+    "_64267_",
+    "_64268_",
+    "_64269_",
+    "_64270_",
+    "_64271_",
+    "_64272_",
+    "_64273_",
+    "_64274_",
+    "_64275_",
+    "_64276_",
+    "_64277_",
+    "_64282_",
+    "_64288_",
+    "_64289_",
+    "_64290_",
+    "_64291_",
+    "_64292_",
+    "_64293_",
+    "_64294_",
+    "_64296_",
+    "_64297_",
+    "_64298_",
+    "_64299_",
+    "_64300_",
+    "_64301_",
+    "_64302_",
+    "_64303_",
+    "_64304_",
+    "_64305_",
+    "_64306_",
+    "_64307_",
+    "_64308_",
+    "_64309_",
+    "_64310_",
+    "_64311_",
+    "_70077_",
+    "_70078_",
+    "_70087_",
+    "_70088_",
+    "_70089_",
+    "_70090_",
+    "_70091_",
+    "_70092_",
+    "_70093_",
+    "_70094_",
+    "_70095_",
+    "_70107_",
+    "_70110_",
+    "_70111_",
+    "_70112_",
+    "_70113_",
+    "_70114_",
+    "_70115_",
+    "_70116_",
+    "_70117_",
+    "_70649_",
+    "_70650_",
+    "_70651_",
+    "_70652_",
+    "_70654_",
+    "_70661_",
+    "eco_repeater_1",
+    "eco_repeater_2",
+    "eco_repeater_3",
+    "place10094",
+    "place10119",
+    "place10124",
+    "place10178",
+    "place10179",
+    "place10180",
+    "place10437",
+    "place10800",
+    "place12648",
+    "place12658",
+    "place7923",
+    "place7924",
+    "place7925",
+    "place8047",
+    "place8048",
+    "place8049",
+    "place8050",
+    "place8051",
+    "place8170",
+    "place8171",
+    "place8172",
+    "place8174",
+    "place8175",
+    "place8177",
+    "place8178",
+    "place8179",
+    "place8181",
+    "place8182",
+    "place8183",
+    "place8184",
+    "place8339",
+    "place8340",
+    "place8344",
+    "place8345",
+    "place8347",
+    "place8348",
+    "place8349",
+    "place8350",
+    "place8351",
+    "place8353",
+    "place8354",
+    "place8355",
+    "place8553",
+    "place8558",
+    "place8560",
+    "place8561",
+    "place8562",
+    "place8808",
+    "place8811",
+    "place8813",
+    "place8815",
+    "place8817",
+    "place8818",
+    "place8819",
+    "place8821",
+    "place8822",
+    "place9065",
+    "place9066",
+    "place9067",
+    "place9380",
+    "place9403",
+    "place9406",
+    "place9410",
+    "place9417",
+    "place9420",
+    "place9430",
+    "place9444",
+    "place9799",
+    "wire14408",
+    "wire14422",
+    "wire14423",
+    "wire14432",
+    "wire14433",
+    "wire16497",
+    "_58129_",
+    "_58158_",
+    "_58159_",
+    "_58190_",
+    "_58414_",
+    "_58812_",
+    "_59768_",
+    "_59778_",
+    "_59785_",
+    "_59791_",
+    "_59803_",
+    "_59819_",
+    "_59856_",
+    "_59985_",
+    "_60165_",
+    "_60247_",
+    "_60253_",
+    "_60259_",
+    "_60264_",
+    "_60267_",
+    "_60300_",
+    "_60304_",
+    "_60331_",
+    "_60334_",
+    "_60344_",
+    "_60378_",
+    "_60381_",
+    "_60437_",
+    "_60451_",
+    "_60472_",
+    "_60487_",
+    "_60500_",
+    "_60535_",
+    "_60538_",
+    "_60553_",
+    "_60559_",
+    "_60625_",
+    "_60628_",
+    "_60651_",
+    "_60684_",
+    "_60731_",
+    "_60743_",
+    "_60767_",
+    "_60774_",
+    "_60780_",
+    "_62130_",
+    "_62135_",
+    "_63760_",
+    "_63813_",
+    "_63818_",
+    "_63819_",
+    "_63820_",
+    "_63822_",
+    "_63823_",
+    "_63941_",
+    "_63966_",
+    "_63974_",
+    "_63978_",
+    "_64279_",
+    "_64281_",
+    "_70491_",
+    "_70494_",
+    "_70506_",
+    "_70513_",
+    "clock_delay16304",
+    "eco_repeater_0",
+    "place10097",
+    "place10150",
+    "place10151",
+    "place10153",
+    "place10160",
+    "place10161",
+    "place10162",
+    "place10165",
+    "place10168",
+    "place10169",
+    "place10171",
+    "place10175",
+    "place10732",
+    "place10734",
+    "place10840",
+    "place10844",
+    "place10848",
+    "place10866",
+    "place12455",
+    "place12461",
+    "place12639",
+    "place12642",
+    "place12656",
+    "place12940",
+    "place12948",
+    "place12956",
+    "place12961",
+    "place13071",
+    "place13801",
+    "place13803",
+    "place13832",
+    "place13833",
+    "place14102",
+    "place14105",
+    "place14161",
+    "place14173",
+    "place8360",
+    "place8555",
+    "place9026",
+    "place9061",
+    "place9069",
+    "place9070",
+    "place9463",
+    "place9770",
+    "place9815",
+    "place9819",
+    "u_ahb.bridge_address\\[5\\]$_DFFE_PP_",
+    "u_ahb.bridge_write_data\\[0\\]$_DFFE_PP_",
+    "u_ahb.bridge_write_data\\[11\\]$_DFFE_PP_",
+    "u_ahb.bridge_write_data\\[3\\]$_DFFE_PP_",
+    "u_ahb.bridge_write_data\\[6\\]$_DFFE_PP_",
+    "u_ahb.bridge_write_data\\[8\\]$_DFFE_PP_",
+    "u_ahb.bridge_write_data\\[9\\]$_DFFE_PP_",
+    "u_ctrl.bank_word\\[45\\]$_DFF_P_",
+    "u_ctrl.bridge_read_data\\[10\\]$_DFFE_PN0P_",
+    "u_ctrl.bridge_read_data\\[9\\]$_DFFE_PN0P_",
+    "u_ctrl.cap_word\\[13\\]$_DFF_P_",
+    "u_ctrl.diag_load\\[12\\]$_DFFE_PN0P_",
+    "u_ctrl.diag_load\\[13\\]$_DFFE_PN0P_",
+    "u_ctrl.diag_load\\[14\\]$_DFFE_PN0P_",
+    "u_ctrl.diag_load\\[15\\]$_DFFE_PN0P_",
+    "u_ctrl.diag_load\\[17\\]$_DFFE_PN0P_",
+    "u_ctrl.diag_load\\[20\\]$_DFFE_PN0P_",
+    "u_ctrl.diag_load\\[9\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_gain\\[0\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_gain\\[1\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_gain\\[4\\]$_DFFE_PN0P_",
+    "u_gram.observation\\[2\\]$_DFFE_PP_",
+    "u_gram.passing$_DFFE_PN0P_",
+    "u_gram.sample\\[0\\]$_DFFE_PN0P_",
+    "u_gram.sample\\[4\\]$_DFFE_PN0P_",
+]
