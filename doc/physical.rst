@@ -235,21 +235,18 @@ copy in ``build/eco`` as follows.
 The ECO's layout stages run on 8 threads whatever the build uses, so that
 their cells and routes repeat exactly. ``signoff/hmc_top_eco.toml`` signs the
 result off with the same locked limits, the patched RTL and testbench, and a
-[frozen] table against release 1.2's final database. The cells and clock sinks
-that the ECO added, removed or moved are listed in
-``signoff/hmc_top_eco.except.toml``, which ``make eco-except`` writes from the
-two databases and compares with the committed file.
+[frozen] table against release 1.2's final database. The cells that the ECO
+removed or moved and the clock sinks that it added are listed in
+``signoff/hmc_top_eco.except.toml``. ``make eco-except`` writes the list from
+the two databases and compares it with the committed file. Antenna diodes are
+not listed, since that table leaves them out.
 
 The sign-off configuration bounds the ECO by its own goals: at most 3,000
 cells added, 2,000 removed, 600 resized, 600 moved and 6,000 nets routed
-again. The cone copy by function adds 1,200 cells, 34 inverters and 178
-flops before any repair, and the electrical repair 1,378 buffers at global
-route (run eco-interpolator-b), so with the antenna diodes the first bound is
-close. No run of this ECO has yet met timing. The routed copy of the patch
-before the product register passed sign-off's equivalence, structure and
-crossing checks. With the register, the setup slack at global route is -4.35 ns on the tap select into the multiplier's gain
-register, -3.81 ns on the interpolator's sum and -1.73 ns on the bridge's
-crossing paths, because the copied cells lie spread over about 250 by 300 um
-between the control unit and the lane band. The runs,
-their figures and the changes that they point to are in the run records
-eco-interpolator and eco-interpolator-b.
+again. In run eco-interpolator-c the cone copy added 1,234 cells and 178
+flops, the two repairs 257 buffers and the antenna stage 30 diodes, 490 cells
+were removed, and 2,364 nets were routed again, with 993 of them routed a
+second time after the repair on global routes. The timing rounds left setup
+at +0.324 ns and hold at +0.384 ns in func at ss, and hold at +0.005 ns at ff
+in shift. The runs, their figures and the changes that they point to are in
+the run records eco-interpolator, eco-interpolator-b and eco-interpolator-c.

@@ -32,6 +32,7 @@ release-1.2b        sign-off    2      +0.324     0.000       0.381     0       
 fifo-placement      routing     2      +0.084     0.000       0.349     0         0      not kept, 21.860 mW
 eco-interpolator    routing     2      -          -           -         196       448    stopped, release 1.3 ECO
 eco-interpolator-b  global rt.  2      -4.349     -70.3       -         13        -      ECO by function, not met
+eco-interpolator-c  ECO         2      +0.324     0.000       0.384     0         0      ECO met, release run to come
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -101,3 +102,8 @@ function. Its row gives the committed flow's trial at global route (setup at
 ss in ``func`` on global-route estimates), where overflow is the global
 router's total. An earlier run of the series, without the electrical repair,
 routed with no violations and passed sign-off's equivalence check.
+
+``eco-interpolator-c`` is the third series. Its row gives the fourth run of
+the committed flow after the timing rounds of ``flow/eco.tcl`` (setup and
+hold in ``func`` at ss on the extracted routes), where overflow is the global
+router's and DRC the detailed router's count.

@@ -38,12 +38,14 @@ database (physical plan, Release 1.3 ECO), with its own sign-off
 configuration, `signoff/hmc_top_eco.toml`. **Release 1.3 is not signed off.**
 The patched RTL passes all twelve bench runs with the interpolator's tests
 folded in, and the model reaches the aligned figures at every fraction tried,
-and the mutation proofs hold on it (`make eco-proofs`). The ECO's layout
-routes with no violations and passes sign-off's equivalence check, but it
-misses setup by 4.35 ns at global route (record eco-interpolator-b), so no
-`make signoff` of release 1.3 has run. `make signoff-1.2` builds and signs
-off release 1.2 alone, and `make signoff` does both, running release 1.2's
-sign-off beside the ECO's build.
+and the mutation proofs hold on it (`make eco-proofs`). The ECO places its
+copied cells by global placement with every cell of release 1.2 locked,
+routes with no violations and meets setup and hold after the timing rounds
+(+0.324 and +0.384 ns in func at ss, record eco-interpolator-c), and
+sign-off's antenna, electrical, slack and frozen checks pass on it. The one
+`make signoff` from a clean checkout that makes it a release has not run.
+`make signoff-1.2` builds and signs off release 1.2 alone, and `make signoff`
+does both, running release 1.2's sign-off beside the ECO's build.
 
 ![routed layout](runs/release-1.2b/layout.png)
 
@@ -153,13 +155,10 @@ Open, and listed in `signoff/pending` or in the design review:
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
-- Release 1.3's ECO is not signed off (`release_1_3_eco`). Its cone copy by
-  function takes about 1,200 cells, 35 inverters and 178 flops, routes clean
-  and is proved equivalent, but after the electrical repair the tap select
-  into the multiplier's gain register is 4.35 ns late at global route, the
-  interpolator's sum 3.81 ns and the bridge's crossing paths 1.73 ns, because
-  the copied cells spread over about 250 by 300 um (records eco-interpolator
-  and eco-interpolator-b).
+- Release 1.3's ECO is not signed off (`release_1_3_eco`). The flow of run
+  eco-interpolator-c builds a layout that meets timing and passes sign-off's
+  antenna, electrical, slack and frozen checks, but the release run from a
+  clean checkout, with `--release` and `--record`, is still to come.
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
