@@ -201,3 +201,29 @@ the ECO added in magenta: the coefficient words and their muxes beside the
 control unit, and the interpolator's product and sum in the lane band.
 ``eco-interpolator-c/reports.txt`` holds the reports of the stages and
 ``make stage-table``.
+
+The same run measured the ECO's own figures, all within the configuration's
+goals: 1,680 cells added (at most 3,000), 483 removed (2,000), 164 resized
+(600), 137 moved (600) and 3,974 nets routed again (6,000). Its goals item
+stopped with an error only because that selection of checks measures no
+bench or area figure. Sign-off's slack per mode and corner, against run
+release-1.2b:
+
+==========================  ============  ==================
+Slack (ns)                  release-1.2b  eco-interpolator-c
+==========================  ============  ==================
+setup, func, ss             +0.324        +0.324
+setup, func, tt             +3.436        +3.440
+setup, func, ff             +4.305        +4.307
+setup, shift, ss            +15.070       +15.097
+hold, func, ss              +0.381        +0.385
+hold, func, tt              +0.179        +0.181
+hold, func, ff              +0.102        +0.103
+hold, shift, ss             +0.400        +0.355
+hold, shift, tt             +0.182        +0.149
+hold, shift, ff             +0.100        +0.045
+==========================  ============  ==================
+
+Setup at ss in func is unchanged at +0.324 ns. Hold in shift at ff falls from
++0.100 to +0.045 ns, and the shift round placed seven hold buffers (``make
+stage-table``); which path sets that figure was not read.
