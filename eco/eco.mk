@@ -141,7 +141,7 @@ eco-project-checks: $(ECO_VIEWS)/SHA256SUMS $(ECO_SOURCE)/files.txt
 	for corner in $(CLOCK_CORNERS); do \
 	    check=clock-report-$$corner; run_check $$check env CLOCK_DB=$(ECO_FINAL_DB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl; \
 	done; \
-	check=utilization; run_check $$check env UTILIZATION_DB=$(ECO_FINAL_DB) UTILIZATION_NETLIST=$(ECO_NETLIST) $(OPENROAD) scripts/utilization.tcl; \
+	check=utilization; run_check $$check env UTILIZATION_DB=$(ECO_FINAL_DB) UTILIZATION_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/utilization.tcl; \
 	check=scan-flush; run_check $$check env NETLIST=$(ECO_VIEWS)/$(TOP).v SCAN_FLUSH_DIR=build/checks/eco/scan_flush python3 scripts/scan_flush.py; \
 	check=four-state-rtl; run_check $$check $(ECO_CHECK_ENV) FOUR_STATE_DIR=build/checks/eco/four_state python3 scripts/four_state.py rtl; \
 	check=four-state-netlist; run_check $$check env FOUR_STATE_DIR=build/checks/eco/four_state python3 scripts/four_state.py netlist $(ECO_VIEWS)/$(TOP).v; \
