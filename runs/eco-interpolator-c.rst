@@ -243,9 +243,16 @@ spread of region means (0.20 ns)  0.066 ns         0.083 ns
 insertion and skew, tt            1.778, 0.192 ns  1.793, 0.208 ns
 insertion and skew, ff            1.166, 0.121 ns  1.184, 0.139 ns
 routed utilization                49.10%           49.44%
+idle over workload power (15%)    11.71%           13.29%
+standard-cell power, idle         2.580 mW         2.980 mW
+standard-cell power, workload     22.034 mW        22.434 mW
 scan flush                        8 chains, 4,491  8 chains, 4,669
 four-state, netlist               pass             pass
 ================================  ===============  ==================
+
+The idle power rises by 0.40 mW, about what the 96 coefficient flops on the
+free branch and their leaf add, since they are clocked in idle. The power by
+region was not compared with release-1.2b's.
 
 Two checks failed on their first run. The utilization check compared the
 patched synthesis with the area that release 1.2's floorplan recorded, and
