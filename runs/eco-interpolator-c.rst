@@ -250,9 +250,10 @@ scan flush                        8 chains, 4,491  8 chains, 4,669
 four-state, netlist               pass             pass
 ================================  ===============  ==================
 
-The idle power rises by 0.40 mW, about what the 96 coefficient flops on the
-free branch and their leaf add, since they are clocked in idle. The power by
-region was not compared with release-1.2b's.
+The idle power rises by 0.40 mW, all of it on the free branch (1.349 to
+1.749 mW in idle, by the check's power by region), which clocks the 96 new
+coefficient flops in idle too. The workload power of every other region is
+unchanged.
 
 Two checks failed on their first run. The utilization check compared the
 patched synthesis with the area that release 1.2's floorplan recorded, and
