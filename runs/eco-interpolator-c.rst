@@ -248,6 +248,7 @@ standard-cell power, idle         2.580 mW         2.980 mW
 standard-cell power, workload     22.034 mW        22.434 mW
 scan flush                        8 chains, 4,491  8 chains, 4,669
 four-state, netlist               pass             pass
+latency, RTL and netlist          8 cycles         8 cycles
 ================================  ===============  ==================
 
 The idle power rises by 0.40 mW, all of it on the free branch (1.349 to
