@@ -264,3 +264,29 @@ four-state check on the patched RTL cannot run: Icarus Verilog 13 stops on
 the packed array parameter that holds the coefficient words' reset value in
 the patched hmc_ctrl (``sorry: packed array parameters are not supported
 yet``). It stands in ``signoff/pending`` as ``four_state_rtl_eco``.
+
+Full sign-off
+-------------
+
+``signoff run signoff/hmc_top_eco.toml -j 12`` on the fourth run (a dev run
+on the build, not the release run) took 1,845 s, DRC the longest:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 286 s
+   FAIL  clocks       11 of 13 items passed, 307 s
+           fail slew/func/tt_025C_1v80: 151.73 ps (at most 150), u_ctrl.obs_fir[83]$_DFFE_PN0P_/CLK; 24 of 4669 pins over
+           fail slew/shift/tt_025C_1v80: 151.73 ps (at most 150), u_ctrl.obs_fir[83]$_DFFE_PN0P_/CLK; 24 of 4669 pins over
+   PASS  lvs          11 of 11 items passed, 1026 s
+   PASS  drc          3 of 3 items passed, 1845 s
+   PASS  goals        10 of 10 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hmc_top_eco: run once with --record, and commit it
+   SIGNOFF FAIL hmc_top_eco (not signed off): 29 passed; failed: clocks, record; not applicable: rebuilt, levels, faults
+
+The added flops take the nearest leaf of their region with fewer than 24
+sinks within 200 um, so a free-branch leaf can reach 24 sinks, and its clock
+pins then reach 151.73 ps at tt. The next run needs a lower sink count before
+an added flop joins a leaf, or a new leaf buffer. The record item needs the
+release run's ``--record``. Not run here: the release run of release 1.3 from
+a clean checkout.

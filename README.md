@@ -41,8 +41,10 @@ folded in, and the model reaches the aligned figures at every fraction tried,
 and the mutation proofs hold on it (`make eco-proofs`). The ECO places its
 copied cells by global placement with every cell of release 1.2 locked,
 routes with no violations and meets setup and hold after the timing rounds
-(+0.324 and +0.384 ns in func at ss, record eco-interpolator-c), and
-sign-off's antenna, electrical, slack and frozen checks pass on it. The one
+(+0.324 and +0.384 ns in func at ss, record eco-interpolator-c). Its full
+sign-off passed 29 checks, DRC, LVS, frozen and goals among them, and failed
+`clocks`: 24 of 4,669 clock pins are over the 150 ps slew limit at tt, at
+most 151.73 ps, on leaves that the added coefficient flops joined. The one
 `make signoff` from a clean checkout that makes it a release has not run.
 `make signoff-1.2` builds and signs off release 1.2 alone, and `make signoff`
 does both, running release 1.2's sign-off beside the ECO's build.
@@ -156,9 +158,11 @@ Open, and listed in `signoff/pending` or in the design review:
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
 - Release 1.3's ECO is not signed off (`release_1_3_eco`). The flow of run
-  eco-interpolator-c builds a layout that meets timing and passes sign-off's
-  antenna, electrical, slack and frozen checks, but the release run from a
-  clean checkout, with `--release` and `--record`, is still to come.
+  eco-interpolator-c builds a layout that meets timing and passes 29 of
+  sign-off's checks, but 24 clock pins are up to 1.73 ps over the 150 ps
+  slew limit at tt, and the release run from a clean checkout, with
+  `--release` and `--record`, is still to come. The four-state check cannot
+  run on the patched RTL in Icarus (`four_state_rtl_eco`).
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
