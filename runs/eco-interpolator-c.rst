@@ -284,9 +284,10 @@ on the build, not the release run) took 1,845 s, DRC the longest:
            error run: runs/signoff.csv has no row for hmc_top_eco: run once with --record, and commit it
    SIGNOFF FAIL hmc_top_eco (not signed off): 29 passed; failed: clocks, record; not applicable: rebuilt, levels, faults
 
-The added flops take the nearest leaf of their region with fewer than 24
-sinks within 200 um, so a free-branch leaf can reach 24 sinks, and its clock
-pins then reach 151.73 ps at tt. The next run needs a lower sink count before
+The worst pin is an added coefficient flop on the free branch. The added
+flops take the nearest leaf of their region with fewer than 24 sinks within
+200 um, so a leaf can reach 24 sinks; the load of this one was not read. The
+next run needs a lower sink count before
 an added flop joins a leaf, or a new leaf buffer. The record item needs the
 release run's ``--record``. Not run here: the release run of release 1.3 from
 a clean checkout.

@@ -44,7 +44,7 @@ routes with no violations and meets setup and hold after the timing rounds
 (+0.324 and +0.384 ns in func at ss, record eco-interpolator-c). Its full
 sign-off passed 29 checks, DRC, LVS, frozen and goals among them, and failed
 `clocks`: 24 of 4,669 clock pins are over the 150 ps slew limit at tt, at
-most 151.73 ps, on leaves that the added coefficient flops joined. The one
+most 151.73 ps, the worst at an added coefficient flop. The one
 `make signoff` from a clean checkout that makes it a release has not run.
 `make signoff-1.2` builds and signs off release 1.2 alone, and `make signoff`
 does both, running release 1.2's sign-off beside the ECO's build.
