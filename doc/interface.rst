@@ -33,7 +33,7 @@ Transmit output, clk_core, east edge
 ===================  ===  =====  ===============================================
 Port                 Dir  Width  Description
 ===================  ===  =====  ===============================================
-tx_out_valid         out  1      tx_in_valid of the slot, 8 cycles later
+tx_out_valid         out  1      high for a sample accepted 8 cycles earlier
 tx_out_i, tx_out_q   out  12     corrected sample, Q0.11, zero without valid
 ===================  ===  =====  ===============================================
 
