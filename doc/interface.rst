@@ -192,7 +192,7 @@ Bit     Name        Type   Set by
 4       SAT         W1C    a saturating addition in accumulation
 5       SOLVE_FAIL  W1C    a solve abort (pivot, overflow or SAT)
 6       CAP_FAIL    W1C    a failed capture
-7       TX_OPEN     RO     the TX gate is open (state not CLOSED)
+7       TX_OPEN     RO     the TX state is not CLOSED
 10:8    PHASE       RO     0 idle, 1 capture, 2 accumulation, 3 solve,
                            4 update (from the first solution word)
 20:16   FILL        RO     FIFO fill at the first pop of the last capture,
