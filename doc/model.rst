@@ -295,15 +295,18 @@ outside the taps' reach, so the image stays near -44 dBc.
 Constant envelope and pivot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The table is for TAPS = 2, where N = 12 and the abs(x)^2 x regressors are
+columns 8 to 11.
+
 =====================  =========  ===================  =====================
 Capture                DIAG_LOAD  Smallest pivot       Outcome
                                   ratio (2^-16 units)
 =====================  =========  ===================  =====================
-constant envelope      0          1.43 at column 12    pivot abort, taps stay
+constant envelope      0          1.44 at column 8     pivot abort, taps stay
 single tone (bin 37)   0          0.01 from column 2   pivot abort, taps stay
-multitone              0          11123 at column 16   completed
-constant envelope      1024       35.2 at column 12    completed, taps move
-                                                       up to 11
+multitone              0          11238 at column 10   completed
+constant envelope      1024       35.2 at column 8     completed, taps move
+                                                       up to 10
 =====================  =========  ===================  =====================
 
 A single complex tone fails at column 2, earlier than the constant-envelope
