@@ -183,49 +183,58 @@ est_fd_sat_gram.hex   1024        8       banks after ACC_ONLY with those taps
 ====================  ==========  ======  ========================================
 
 The parameters are T_s = 300, D = 48, OBS_GAIN = 0xE787_22F3, STEP = 1,
-PIVOT_MIN = 16 and TAPS = 2. DIAG_LOAD is 1024 in ``est_params.hex`` and 0
-in ``est_ce_params.hex``.
+PIVOT_MIN = 16 and TAPS = 2. DIAG_LOAD is 1024 in ``est_params.hex`` and
+``est_fd_params.hex`` and 0 in ``est_ce_params.hex``. ``est_fd_params.hex``
+holds the OBS_GAIN of the procedure, 0xE78A_22FB.
 
-Transmit            
-~~~~~~~~~~~~~~~~    
+Transmit vectors
+~~~~~~~~~~~~~~~~
 
-After               cumulators are written from ``tx_taps.hex`` and loaded with
-CTRL.TAP_LOAD.       stimulus is then driven one line per cycle with the TX gate
-open                dy high, and the slots before the first line and after the
-last                line with valid low carries junk on the data bus, which the
-block                The output for a line is in the output register 8 cycles
-after               accepted. The taps include +127 from saturation (0x7FFF,
-0x7F80)             t it (0x7F7F), -128 (0x8000, 0x807F), -127 (0x8080) and the
-rounding            080 (1), 0xFE80 (-1) and 0xFF7F (-1). Every tap is nonzero.
-The                  isolated impulses, full-scale corners, uniform noise, a
-gapped              multitone and small values. 291 of the 1827 valid outputs
-sit                 and 8 output components fall exactly on a rounding boundary.
+After reset the accumulators are written from ``tx_taps.hex`` and loaded with
+CTRL.TAP_LOAD. The stimulus is then driven one line per cycle with the TX gate
+open and tx_in_ready high, and the slots before the first line and after the
+last are empty. A line with valid low carries junk on the data bus, which the
+block must ignore. The output for a line is in the output register 8 cycles
+after the line is accepted. The taps include +127 from saturation (0x7FFF,
+0x7F80) and without it (0x7F7F), -128 (0x8000, 0x807F), -127 (0x8080) and the
+rounding cases 0x0080 (1), 0xFE80 (-1) and 0xFF7F (-1). Every tap is nonzero.
+The stimulus holds isolated impulses, full-scale corners, uniform noise, a
+gapped stretch, a multitone and small values. 355 of the 1827 valid outputs
+sit at full scale and 6 output components fall exactly on a rounding boundary.
 
-Estimation          
-~~~~~~~~~~~~~~~~~~  
+Estimation vectors
+~~~~~~~~~~~~~~~~~~
 
-The                  Slot k of the transmit stream carries line k mod 512 of
-``est_x.hex``       every slot is valid. clk_obs runs at the clk_core rate, and
-observation         t k, driven at clk_obs cycle k with the same start as slot 0,
-carries              512 of ``est_obs.hex``. Line k of ``est_obs.hex`` is the
-observation         nsmit slot k - D in the steady state.
+The taps are zero. Slot k of the transmit stream carries line k mod 512 of
+``est_x.hex`` and every slot is valid. clk_obs runs at the clk_core rate, and
+observation element k, driven at clk_obs cycle k with the same start as slot 0,
+carries line k mod 512 of ``est_obs.hex``. Line k of ``est_obs.hex`` is the
+observation of transmit slot k - D in the steady state.
 
-The                 ts hold for a trigger at any slot T with T mod 512 = T_s,
-when                apture word j is element T + j + D. ALIGN depends on the
-FIFO                from a calibration run at any trigger, by locating the words
-of                  t_obs.hex``. A run with CTRL.ACC_ONLY is then compared with
-``est_gram.hex``    nd a full run with ``est_solved.hex``, ``est_acc.hex`` and
-``est_taps.hex``.   STATUS.SAT and STATUS.SOLVE_FAIL stay clear.
+The expected results hold for a trigger at any slot T with T mod 512 = T_s,
+when observation capture word j is element T + j + D. ALIGN depends on the
+FIFO and is found from a calibration run at any trigger, by locating the words
+of CAP_OBS in ``est_obs.hex``. A run with CTRL.ACC_ONLY is then compared with
+``est_gram.hex`` and a full run with ``est_solved.hex``, ``est_acc.hex`` and
+``est_taps.hex``. STATUS.SAT and STATUS.SOLVE_FAIL stay clear.
 
-The                 ope files are used the same way. The full run ends with
-STATUS.SOLVE_FAIL   and DONE set and SAT clear, and the accumulators and taps stay
-zero.               st fails at column 8, the first abs(x)^2 x regressor
-(column             general).
+The constant-envelope files are used the same way. The full run ends with
+STATUS.SOLVE_FAIL and DONE set and SAT clear, and the accumulators and taps stay
+zero. The pivot test fails at column 8, the first abs(x)^2 x regressor
+(column 4 TAPS in general).
 
-The est_fd files are used as the estimation files, with est_x.hex as the
-transmit stream, est_fd_obs.hex as the observation and OBS_GAIN and OBS_FIR
-written from est_fd_params.hex and est_fd_fir.hex before the runs. The
-saturating taps give a saturated interpolated word on 366 of the 512 words.
+The ``est_fd`` files are for the observation interpolator of release 1.3. They
+are used as the estimation files, with ``est_x.hex`` as the transmit stream and
+``est_fd_obs.hex``, the observation half a slot late, in place of
+``est_obs.hex``. OBS_GAIN and OBS_FIR are written from ``est_fd_params.hex``
+and ``est_fd_fir.hex`` before the calibration run. The captures are compared
+with ``est_cap_i.hex``, ``est_cap_q.hex`` and ``est_fd_obs.hex``, the run with
+CTRL.ACC_ONLY with ``est_fd_gram.hex``, and the full run with
+``est_fd_solved.hex``, ``est_fd_acc.hex`` and ``est_fd_taps.hex``. A further
+run with CTRL.ACC_ONLY and OBS_FIR from ``est_fd_sat_fir.hex`` saturates the
+interpolated word on 366 of the 512 words and is compared with
+``est_fd_sat_gram.hex``. STATUS.SAT and STATUS.SOLVE_FAIL stay clear in every
+run.
 
 Convergence run
 ~~~~~~~~~~~~~~~
