@@ -195,7 +195,8 @@ closed.
 State      Gate    Ready     Leaves to
 =========  ======  ========  ====================================================
 OPEN       open    1         CLOSING when rx_slot is high
-CLOSING    open    0         OPEN when rx_slot is low. CLOSED after 8 + TAPS
+CLOSING    open    0         OPEN when rx_slot is low, also in the cycle in
+                             which the drain count ends. CLOSED after 8 + TAPS
                              cycles in CLOSING with no sample accepted
 CLOSED     closed  0         OPENING when rx_slot is low
 OPENING    open    0         OPEN after one cycle
