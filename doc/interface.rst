@@ -240,7 +240,7 @@ Write of ALIGN, STEP, DIAG_LOAD, OBS_GAIN,    ERROR, register unchanged. A run u
 OBS_FIR, PIVOT_MIN, TAP_ACC, or of CTRL with  values of its start
 TAP_CLEAR or TAP_LOAD set, while BUSY
 Write of CTRL.ARM, TX_OPEN, ACC_ONLY while    takes effect. A running run is not stopped
-BUSY
+BUSY                                          and keeps the ACC_ONLY of its start
 Memory read while BUSY                        ERROR
 Memory read issued to the macro before the    completes with the old data, before the first
 trigger is taken                              capture write
