@@ -251,6 +251,10 @@ Trigger port and CTRL.TRIGGER in one cycle    one trigger
 CTRL write of ARM and TRIGGER together        the trigger is missed, because the
                                               conditions are taken at the edge
                                               that registers the trigger
+CTRL write of TAP_LOAD and TAP_CLEAR          the rounded accumulators are loaded into the
+                                              taps at the next edge, which also clears the
+                                              accumulators, and zero taps are loaded one
+                                              edge later
 Tap load while the TX gate is CLOSED          gate opens for the load cycle, state stays
 Tap load and a TAP read-back in one cycle     the read returns the old or the new tap,
                                               either. Order is free
