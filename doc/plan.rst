@@ -448,7 +448,7 @@ set, the run ends after accumulation and the banks keep G and c.
 The solve aborts, with
 STATUS.SOLVE_FAIL set and the taps untouched, on a pivot below PIVOT_MIN of its
 loaded diagonal, on any quotient overflow, or when STATUS.SAT was set in this
-run.
+run. After an abort the bank contents are free.
 
 Tap update
 ~~~~~~~~~~
