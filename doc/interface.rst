@@ -107,7 +107,8 @@ AHB transfers
 Only ahb_hsel high with NONSEQ or SEQ and ahb_hready high starts a transfer.
 IDLE and BUSY get a zero-wait OKAY. A transfer with ahb_hsize other than 2 gets
 ERROR. An ERROR is the AHB-Lite two-cycle response: ahb_hreadyout low with
-ahb_hresp high, then both high.
+ahb_hresp high, then both high. ahb_hreadyout is high outside the slave's own
+data phases.
 
 Register accesses are carried into clk_core by a request and acknowledge
 handshake, so they take wait states (about four hclk cycles). Reads of the
