@@ -135,7 +135,8 @@ Register map
 ------------
 
 Addresses are byte addresses. Every register is 32 bits. A reserved bit reads
-zero. Writes to a read-only register or to an unmapped address get ERROR.
+zero. Writes to a read-only register, and reads and writes of an unmapped
+address, get ERROR.
 
 =======  ===========  ======  =========================================
 Address  Name         Access  Reset
