@@ -269,6 +269,12 @@ pointer, which primes the FIFO. Popping starts once the fill
 popped every cycle until the end of capture. The fill seen at the first pop is
 the primed level and is kept in STATUS.FILL.
 
+With clk_obs at the clk_core rate, a word popped at a fill of F was written at
+a clk_obs edge between F + 1 and F + 2 clk_core cycles before the edge that
+pops it. The first pop has F = FILL, and in a capture that does not slip F
+stays within one word of FILL, so every captured word was written between
+FILL and FILL + 3 cycles before its pop.
+
 The write pointer goes back to zero on rst_obs_n, and its synchronizer can show
 the jump an edge before the reset synchronizer shows the reset. A level above
 16 cannot come from writes alone, so it is never popped or kept, and it fails
