@@ -221,7 +221,9 @@ OBS_FIR[k]     11:0     observation interpolator tap k, Q1.10, on observation
                         word n + k - 3. Sign-extended on read, bits 31:12 of a
                         write are ignored
 IRQ_ENABLE     6:1      enables for STATUS bits 6:1
-IRQ_STATUS     6:1      STATUS bits 6:1 AND IRQ_ENABLE; ahb_irq is their OR
+IRQ_STATUS     6:1      STATUS bits 6:1 AND IRQ_ENABLE. ahb_irq is their OR and
+                        follows a change at the second hclk edge after the
+                        next clk_core edge
 MISSED         15:0     count of missed triggers, saturating. A write clears it
 TAP[t]         7:0      active tap t, sign-extended to 32 bits
 TAP_ACC[t]     15:0     tap accumulator t, sign-extended on read. A write sets
