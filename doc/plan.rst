@@ -505,6 +505,8 @@ rst_core_n    16 clk_core  every clk_core register to its reset value: taps and
               cycles       accumulators zero, registers at their defaults, engine
                            idle, tx_in_ready low, outputs zero. The AHB bridge
                            answers ERROR for every access that needs clk_core.
+                           The SRAM macros are not cleared, and their contents
+                           after the reset are free.
 rst_obs_n     16 clk_obs   FIFO write pointer and write enable cleared. A capture
               cycles       in progress fails (STATUS.CAP_FAIL)
 rst_ahb_n     16 hclk      AHB slave idle, ahb_hreadyout high and ahb_hresp OKAY
