@@ -223,12 +223,12 @@ is high from the trigger to the end of the update or of an aborted run.
 Trigger
 ~~~~~~~
 
-A trigger is the registered tx_in_trigger or a write of CTRL.TRIGGER. It is
-taken when the engine is idle, CTRL.ARM is set and the TX state is OPEN.
-Otherwise it is counted in MISSED and sets STATUS.MISSED. Taking a trigger
-clears CTRL.ARM, so each run needs a new arm. The edge at which the trigger is
-registered (the port register, or the register write) is edge T. The run starts
-at T + 1.
+A trigger is the registered tx_in_trigger or a write of CTRL.TRIGGER. The edge
+at which the trigger is registered (the port register, or the register write)
+is edge T. The trigger is taken when the engine is idle, CTRL.ARM is set and
+the TX state is OPEN, and the run starts at T + 1. Otherwise it is counted in
+MISSED and sets STATUS.MISSED at edge T + 1. Taking a trigger clears CTRL.ARM,
+so each run needs a new arm.
 
 Capture
 ~~~~~~~
