@@ -255,6 +255,11 @@ Trigger port and CTRL.TRIGGER in one cycle    one trigger
 CTRL write of ARM and TRIGGER together        the trigger is missed, because the
                                               conditions are taken at the edge
                                               that registers the trigger
+Taken trigger and a CTRL write                ARM is cleared at edge T + 1 (specification,
+                                              Trigger) unless a CTRL write takes effect at
+                                              that edge, whose ARM bit then stands. A write
+                                              of ARM and TRIGGER whose trigger is taken
+                                              therefore leaves ARM clear
 CTRL write of TAP_LOAD and TAP_CLEAR          the rounded accumulators are loaded into the
                                               taps at the next edge, which also clears the
                                               accumulators, and zero taps are loaded one
