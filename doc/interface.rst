@@ -271,6 +271,7 @@ Tap read-back while the TX gate is closed     returns the held tap. The taps cha
                                               by a load
 STATUS W1C write and a setting event in one   bit stays set
 cycle
+MISSED write and missed trigger in one cycle  MISSED is 1
 rst_core_n alone in mid-traffic               tx_in_ready low, outputs zero, AHB accesses
                                               to clk_core ERROR, a capture stops, taps
                                               zero. FIFO write side keeps its pointer
