@@ -234,7 +234,7 @@ def main():
     history = converge(x, tx_model, params, 6, project=False)
     print_rounds("half-slot observation delay, reset values, no projection", history, ideal_taps(2))
 
-    tx_model, params = reference(3, 1)
+    tx_model, params = reference(2, 1)
     for diag_load in (0, DIAG_LOAD):
         params.diag_load = diag_load
         pivot_case("constant envelope", signals.constant_envelope(), tx_model, params)
