@@ -268,6 +268,41 @@ paths at the slow corner, the clock leaves' load and skew, hold at the fast
 corner, scan chain lengths, power or IR drop. The ECO's sign-off run measures
 those (run record eco-interpolator).
 
+The core reset in the AHB slave
+-------------------------------
+
+Release 1.2's slave cleared its view of rst_core_n at once and read it as data
+in its state machine. rst_core_n was worked at each hclk cycle of a register
+read and a register write, from the address phase to the cycle after the
+response, with each flop of the slave free to take its value from before or
+after the edge at which the fall is first seen, as a flop in its setup window
+can. The cases below are fixed in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 30 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W7
+     - serious
+     - rst_core_n falling 0.1 ns before an hclk edge in a write's wait states set the state to ERROR_FIRST while the bridge request kept 1. The write answered ERROR was done after the reset, and the next read waited for an acknowledge that never fell, with HREADYOUT low until rst_ahb_n
+     - rst_core_n reaches hclk through a plain two-flop synchronizer, and the request is a register of the state (high in WAIT only)
+     - ``make eco-ahb-core-reset``, which fails on release 1.2 (180 of 1,496 trials)
+   * - W8
+     - serious
+     - rst_core_n clears the acknowledge, error and read data of the clk_core side at once. With only a synchronizer on the reset, a read whose acknowledge had been seen completed OKAY with cleared data, and a refused access with OKAY
+     - An acknowledged access completes only after core_ready stays high for three more hclk edges, and gets ERROR otherwise
+     - ``make eco-ahb-core-reset``, which fails with no settle edges (270 of 1,496 trials) and with two (22)
+   * - W9
+     - minor
+     - A synchronizer cleared by rst_ahb_n showed the core in reset for two edges after every AHB reset, so the transfer at the third edge after the release got ERROR
+     - The synchronizer has no reset and follows rst_core_n through an AHB reset
+     - ``reset``: a read and a write ending at each of the first three edges after rst_ahb_n rises
+
 Mutation survivors
 ------------------
 

@@ -84,8 +84,9 @@ cells, which is 45.93% of the fixed core with the macros. A later change to the 
 report, review or failing test that asks for it.
 
 Release 1.3 leaves ``rtl/`` and ``tb/`` as frozen and adds the observation
-interpolator as patches (``eco/rtl.patch``, ``eco/tb.patch``) that the build
-applies to copies. The patched RTL synthesizes to 41,194 cells, 942 more.
+interpolator and the AHB slave's synchronized view of rst_core_n as patches
+(``eco/rtl.patch``, ``eco/tb.patch``) that the build applies to copies. The
+patched RTL synthesizes to 41,141 cells, 889 more.
 
 Number formats
 --------------
@@ -525,8 +526,13 @@ asserted together, in any order and at any time.
 
 Nothing is accepted while the logic behind a port is in reset: tx_in_ready is
 low during rst_core_n and until the fourth clk_core edge after its release, and the AHB slave
-answers ERROR for clk_core resources while rst_core_n (as seen through its
-synchronizer in hclk) is asserted.
+answers ERROR for clk_core resources while rst_core_n, as seen through a
+two-flop synchronizer in hclk, is asserted. rst_core_n clears the response of
+the bridge's clk_core side at once, which the slave sees two hclk edges late,
+so from release 1.3 the slave completes an acknowledged access only after
+three more edges without the core reset (Godavari-HMC interface, AHB
+transfers). The synchronizer has no reset, so the slave knows the core's reset
+state at the release of rst_ahb_n.
 
 
 Modes

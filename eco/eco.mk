@@ -132,6 +132,12 @@ eco-except: $(ECO_FINAL_DB)
 eco-function: $(ECO_SOURCE)/files.txt
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
 
+# the AHB slave against rst_core_n falling in each cycle of a transfer, on the patched RTL
+# Release 1.2's slave fails it, since its state machine reads the core reset unsynchronized.
+.PHONY: eco-ahb-core-reset
+eco-ahb-core-reset: $(ECO_SOURCE)/files.txt
+	$(ECO_CHECK_ENV) AHB_CORE_RESET_DIR=build/checks/eco/ahb_core_reset python3 scripts/ahb_core_reset.py
+
 # the project's checks on the ECO'd layout and the patched RTL
 ECO_CHECK_ENV := env RTL_FILES="$(ECO_RTL_FILES)"
 eco-project-checks: $(ECO_VIEWS)/SHA256SUMS $(ECO_SOURCE)/files.txt
@@ -148,6 +154,7 @@ eco-project-checks: $(ECO_VIEWS)/SHA256SUMS $(ECO_SOURCE)/files.txt
 	check=power-ratio; run_check $$check env POWER_DB=$(ECO_FINAL_DB) POWER_NETLIST=$(ECO_VIEWS)/$(TOP).v POWER_DIR=build/checks/eco/power_ratio scripts/power_ratio.sh; \
 	check=latency-rtl; run_check $$check $(ECO_CHECK_ENV) LATENCY_DIR=build/checks/eco/latency python3 scripts/latency.py rtl; \
 	check=latency-netlist; run_check $$check env LATENCY_DIR=build/checks/eco/latency python3 scripts/latency.py netlist $(ECO_VIEWS)/$(TOP).v; \
+	check=ahb-core-reset; run_check $$check $(ECO_CHECK_ENV) AHB_CORE_RESET_DIR=build/checks/eco/ahb_core_reset python3 scripts/ahb_core_reset.py; \
 	if [ -n "$$failed" ]; then echo "ECO project checks failed:$$failed" >&2; exit 1; fi; \
 	echo "ECO project checks passed"
 

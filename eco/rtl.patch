@@ -1,5 +1,123 @@
+diff --git a/rtl/hmc_ahb.sv b/rtl/hmc_ahb.sv
+index 93fff91..dd43d88 100644
+--- a/rtl/hmc_ahb.sv
++++ b/rtl/hmc_ahb.sv
+@@ -1,7 +1,6 @@
+ module hmc_ahb (
+   input  logic        clk,
+   input  logic        rst_n,
+-  input  logic        test_mode,
+   input  logic        rst_core_n,
+   input  logic        hsel,
+   input  logic [15:0] haddr,
+@@ -32,7 +31,10 @@ module hmc_ahb (
+     REQUEST,
+     WAIT,
+     ERROR_FIRST,
+-    ERROR_LAST
++    ERROR_LAST,
++    SETTLE1,
++    SETTLE2,
++    SETTLE3
+   } state_t;
+ 
+   state_t state;
+@@ -44,14 +46,17 @@ module hmc_ahb (
+   logic   transfer;
+   logic   legal;
+   logic   address_phase;
+-  logic   request_next;
+ 
+-  // core reset as seen in hclk, asserted at once
+-  hmc_reset_sync u_core_reset_sync (
+-    .clk       (clk),
+-    .rst_in_n  (rst_core_n),
+-    .test_mode (test_mode),
+-    .rst_out_n (core_ready)
++  // The core reset is only data in hclk, so it passes a plain two-flop synchronizer and every
++  // flop below sees it at the same edge. The synchronizer has no reset of its own and follows
++  // rst_core_n through an AHB reset, so that the slave knows the core's state at the release.
++  hmc_sync #(
++    .WIDTH (1)
++  ) u_core_reset_sync (
++    .clk   (clk),
++    .rst_n (1'b1),
++    .d     (rst_core_n),
++    .q     (core_ready)
+   );
+ 
+   hmc_sync #(
+@@ -79,7 +84,6 @@ module hmc_ahb (
+ 
+   always_comb begin
+     state_next = state;
+-    request_next = bridge_request;
+     case (state)
+       IDLE, ERROR_LAST: begin
+         if (!transfer) begin
+@@ -88,7 +92,6 @@ module hmc_ahb (
+           state_next = ERROR_FIRST;
+         end else if (!hwrite && !acknowledge_seen) begin
+           state_next = WAIT;
+-          request_next = 1'b1;
+         end else begin
+           state_next = REQUEST;
+         end
+@@ -98,19 +101,39 @@ module hmc_ahb (
+           state_next = ERROR_FIRST;
+         end else if (!acknowledge_seen) begin
+           state_next = WAIT;
+-          request_next = 1'b1;
+         end
+       end
+       WAIT: begin
+         if (!core_ready) begin
+           state_next = ERROR_FIRST;
+-          request_next = 1'b0;
+         end else if (acknowledge_seen && bridge_error) begin
+           state_next = ERROR_FIRST;
+-          request_next = 1'b0;
+         end else if (acknowledge_seen) begin
++          state_next = SETTLE1;
++        end
++      end
++      // rst_core_n clears the core side's response at once, and the synchronizer shows it two
++      // edges late. An acknowledged access therefore completes only when core_ready stays high
++      // for three more edges, and gets ERROR otherwise.
++      SETTLE1: begin
++        if (core_ready) begin
++          state_next = SETTLE2;
++        end else begin
++          state_next = ERROR_FIRST;
++        end
++      end
++      SETTLE2: begin
++        if (core_ready) begin
++          state_next = SETTLE3;
++        end else begin
++          state_next = ERROR_FIRST;
++        end
++      end
++      SETTLE3: begin
++        if (core_ready) begin
+           state_next = IDLE;
+-          request_next = 1'b0;
++        end else begin
++          state_next = ERROR_FIRST;
+         end
+       end
+       ERROR_FIRST: begin
+@@ -142,7 +165,7 @@ module hmc_ahb (
+       bridge_request <= 1'b0;
+     end else begin
+       state <= state_taken;
+-      bridge_request <= request_next;
++      bridge_request <= (state_taken == WAIT);
+       if (state == WAIT && acknowledge_seen && !bridge_write) begin
+         hrdata <= bridge_read_data;
+       end
 diff --git a/rtl/hmc_ctrl.sv b/rtl/hmc_ctrl.sv
-index 936cadf..ff8350b 100644
+index 936cadf..33367f1 100644
 --- a/rtl/hmc_ctrl.sv
 +++ b/rtl/hmc_ctrl.sv
 @@ -52,6 +52,7 @@ module hmc_ctrl #(
@@ -14,7 +132,7 @@ index 936cadf..ff8350b 100644
    localparam int DRAIN = 8 + TAPS;
    localparam int DRAIN_BITS = $clog2(DRAIN + 1);
    localparam logic [31:0] IDENTITY = 32'h484D_4301;
-+  localparam logic [7:0][11:0] OBS_FIR_RESET = {12'd0, 12'd0, 12'd0, 12'd0, 12'h400, 12'd0, 12'd0, 12'd0};
++  localparam logic [95:0] OBS_FIR_RESET = {12'd0, 12'd0, 12'd0, 12'd0, 12'h400, 12'd0, 12'd0, 12'd0};
  
    // register word addresses
    localparam logic [3:0] REG_ID = 4'd0;
@@ -360,7 +478,7 @@ index ce38303..a3bebad 100644
    function automatic logic [SLOTS-1:0] schedule_slots(input int lane, input int p, input bit column);
      logic [SLOTS-1:0] slots;
 diff --git a/rtl/hmc_top.sv b/rtl/hmc_top.sv
-index 2c74234..91fae04 100644
+index 2c74234..1b9d5f7 100644
 --- a/rtl/hmc_top.sv
 +++ b/rtl/hmc_top.sv
 @@ -110,6 +110,7 @@ module hmc_top #(
@@ -387,3 +505,11 @@ index 2c74234..91fae04 100644
      .pivot_min             (pivot_min),
      .select_capture        (select_capture),
      .select_accumulate     (select_accumulate),
+@@ -592,7 +595,6 @@ module hmc_top #(
+   hmc_ahb u_ahb (
+     .clk                (ahb_clk),
+     .rst_n              (ahb_rst_n),
+-    .test_mode          (test_mode),
+     .rst_core_n         (rst_core_n),
+     .hsel               (ahb_hsel),
+     .haddr              (ahb_haddr),

@@ -1,5 +1,5 @@
 diff --git a/tb/hmc_tb.sv b/tb/hmc_tb.sv
-index 4ab9f7a..0362f9c 100644
+index 4ab9f7a..23a2115 100644
 --- a/tb/hmc_tb.sv
 +++ b/tb/hmc_tb.sv
 @@ -14,6 +14,7 @@ module hmc_tb;
@@ -18,7 +18,23 @@ index 4ab9f7a..0362f9c 100644
    localparam logic [15:0] REG_TAP = 16'h0100;
    localparam logic [15:0] REG_TAP_ACC = 16'h0200;
    localparam logic [15:0] MEM_CAP_I = 16'h4000;
-@@ -267,6 +269,7 @@ module hmc_tb;
+@@ -237,6 +239,7 @@ module hmc_tb;
+   int          x_end_core [XMAX];
+   int          x_edge [XMAX];
+   bit          x_core_reset [XMAX];
++  int          x_core_edges [XMAX];
+   int          x_count = 0;
+   bit          ahb_lock = 1'b0;
+   bit          ahb_request = 1'b0;
+@@ -244,6 +247,7 @@ module hmc_tb;
+   real         last_hclk_edge = 0.0;
+   int          ahb_up_edges = 0;
+   int          ahb_low_edges = 0;
++  int          core_low_edges = 0;
+ 
+   // transmit stimulus
+   logic [25:0] play [$];
+@@ -267,6 +271,7 @@ module hmc_tb;
    logic [31:0] got_cap_q [512];
    logic [31:0] got_cap_obs [512];
    longint      got_entry [NE];
@@ -26,7 +42,7 @@ index 4ab9f7a..0362f9c 100644
  
    // run timing
    int          run_end_low;
-@@ -311,6 +314,13 @@ module hmc_tb;
+@@ -311,6 +316,13 @@ module hmc_tb;
                                        16'(32'h200 + 4 * NT), 16'h02FC, 16'h3000, 16'h7000, 16'hFFFC};
    int          idle_index [5] = '{0, 1, 3, 5, 7};
  
@@ -40,7 +56,15 @@ index 4ab9f7a..0362f9c 100644
    // core reset at the end of an accumulation
    bit          trigger_hold = 1'b0;
  
-@@ -1150,6 +1160,33 @@ module hmc_tb;
+@@ -864,6 +876,7 @@ module hmc_tb;
+           if (a < x_count) begin
+             d = a;
+             x_core_reset[d] = !rst_core_n;
++            x_core_edges[d] = core_low_edges;
+             x_edge[d] = ahb_up_edges;
+             a++;
+             other_left = x_sel[d] ? 0 : x_other_waits[d];
+@@ -1150,6 +1163,33 @@ module hmc_tb;
        ref_entry[m] = sat(sum, 32);
      endfunction
  
@@ -74,7 +98,7 @@ index 4ab9f7a..0362f9c 100644
      static function void ref_accumulate(logic [31:0] gain);
        longint r [NR];
        longint gain_i;
-@@ -1167,8 +1204,8 @@ module hmc_tb;
+@@ -1167,8 +1207,8 @@ module hmc_tb;
        for (int n = TAPS - 2; n <= 510; n++) begin
          for (int x = 0; x < NR; x++)
            r[x] = regressor(n, x);
@@ -85,7 +109,72 @@ index 4ab9f7a..0362f9c 100644
          err_i = sat(rnd(gain_i * obs_re - gain_q * obs_im, 13) - sext(ref_cap_i[n], 12), 12);
          err_q = sat(rnd(gain_i * obs_im + gain_q * obs_re, 13) - sext(ref_cap_q[n], 12), 12);
          m = 0;
-@@ -2862,18 +2899,39 @@ module hmc_tb;
+@@ -1907,12 +1947,17 @@ module hmc_tb;
+       check(okay_after_error == 0, "bank read sweep: OKAY for a read closer to the trigger than one that got ERROR");
+ 
+       // port trigger and CTRL.TRIGGER in one cycle
++      // The register write reaches clk_core with up to two cycles of jitter from the hclk phase,
++      // so the sweep is repeated with the write shifted by a part of an hclk cycle until the two
++      // triggers meet.
+       same_cycle_seen = 0;
++      for (int pass = 0; pass < 4 && same_cycle_seen == 0; pass++)
+       for (int offset = -2; offset <= 14; offset++) begin
+         clear_status();
+         wr(REG_MISSED, 32'h0);
+         arm();
+         core_wait(4);
++        #(pass * 7.0);
+         base = core_cycle + 6;
+         fork
+           begin
+@@ -2371,6 +2416,16 @@ module hmc_tb;
+       check_taps(what);
+     endtask
+ 
++    // The slave sees rst_core_n through a two-flop synchronizer, so the ERROR comes at once only
++    // when rst_core_n was low at the two hclk edges before the address phase ended.
++    static function void check_core_reset_error(int n, string what);
++      int allowed;
++      allowed = x_core_edges[n] >= 3 ? 1 : 3;
++      check(x_err[n] && x_waits[n] <= allowed,
++            $sformatf("access %0d %s, %0d hclk edges into the reset: response %0b after %0d wait states, expected ERROR after at most %0d",
++                      n, what, x_core_edges[n], x_err[n], x_waits[n], allowed));
++    endfunction
++
+     // an access in the first hclk cycle after a reset ends: ERROR, or OKAY with the right data.
+     // Up to the second hclk edge after rst_ahb_n rises it must be ERROR.
+     static task first_access_after(logic [15:0] address, logic [31:0] expected, string what);
+@@ -2778,8 +2833,10 @@ module hmc_tb;
+                 $sformatf("ALIGN read in flight at rst_core_n: response %0b data %08x", x_err[0], x_rdata[0]));
+         end
+         begin
++          // longer than the minimum, so that the accesses below start inside the reset behind
++          // the two in flight
+           hclk_wait(rand_range(0, 3));
+-          pulse_core_reset(16);
++          pulse_core_reset(40);
+         end
+         begin
+           wait (!rst_core_n);
+@@ -2791,7 +2848,7 @@ module hmc_tb;
+           ahb_exec();
+           for (int n = 0; n < 3; n++)
+             if (x_core_reset[n])
+-              check(x_err[n] && x_waits[n] == 1, $sformatf("access %0d during rst_core_n: response %0b after %0d wait states, expected ERROR at once", n, x_err[n], x_waits[n]));
++              check_core_reset_error(n, "during rst_core_n");
+           check(x_core_reset[0], "no access issued during rst_core_n");
+         end
+       join
+@@ -2802,7 +2859,7 @@ module hmc_tb;
+       check_run_align(64, "capture after rst_core_n uses the reset ALIGN");
+ 
+       // rst_core_n in each cycle of a register write and read
+-      for (offset = 0; offset < 10; offset++) begin
++      for (offset = 0; offset < 20; offset++) begin
+         wr(REG_ALIGN, 32'(100 + offset));
+         fork
+           begin
+@@ -2862,18 +2919,39 @@ module hmc_tb;
      endtask
  
  
@@ -128,7 +217,7 @@ index 4ab9f7a..0362f9c 100644
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -3490,6 +3548,545 @@ module hmc_tb;
+@@ -3490,6 +3568,544 @@ module hmc_tb;
        core_wait(12);
      endtask
  
@@ -637,8 +726,7 @@ index 4ab9f7a..0362f9c 100644
 +            ahb_exec();
 +            for (int n = 0; n < 4; n++)
 +              if (x_core_reset[n])
-+                check(x_err[n] && x_waits[n] == 1, $sformatf("access %0d during rst_core_n in the replay: response %0b after %0d wait states, expected ERROR at once",
-+                                                             n, x_err[n], x_waits[n]));
++                check_core_reset_error(n, "during rst_core_n in the replay");
 +            check(x_core_reset[0] && x_core_reset[1], "rst_core_n in the replay: OBS_FIR accesses not issued during the reset");
 +            if (!x_err[1])
 +              expected[0] = 32'h123;
@@ -674,7 +762,15 @@ index 4ab9f7a..0362f9c 100644
    endclass
  
    // clocks, with outputs sampled in the time step of each rising edge before the edge is applied
-@@ -3586,8 +4183,10 @@ module hmc_tb;
+@@ -3556,6 +4172,7 @@ module hmc_tb;
+       s_rst_ahb = rst_ahb_n;
+       ahb_up_edges = rst_ahb_n ? ahb_up_edges + 1 : 0;
+       ahb_low_edges = rst_ahb_n ? 0 : ahb_low_edges + 1;
++      core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
+       hclk = 1'b1;
+       last_hclk_edge = $realtime;
+       Bench::hclk_edge();
+@@ -3586,8 +4203,10 @@ module hmc_tb;
  
    initial begin
      wait (bench_started);

@@ -5,7 +5,7 @@ MODEL_OUT := build/model/vectors
 
 .PHONY: ci function early model
 
-ci: model function eco-function ci-place early check-floorplan
+ci: model function eco-function eco-ahb-core-reset ci-place early check-floorplan
 
 # bench, coverage and mutants on the RTL
 function:

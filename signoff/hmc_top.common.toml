@@ -115,7 +115,7 @@ reason = "Two-flop synchronizers: the AHB bridge's request and acknowledge, the 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_core_n", "rst_obs_n", "rst_ahb_n"]
+from = ["rst_obs_n", "rst_ahb_n"]
 reason = "Each reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain."
 
 [[crossing]]

@@ -9,3 +9,10 @@ backend = "build/backend"
 synth = "build/flow/synth/hmc_top.v"
 odb = "$backend/final.odb"
 gds = "$backend/hmc_top.gds"
+
+# the core reset, func mode
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "Asserted asynchronously and released through the clk_core reset synchronizer. In hclk it also clears the AHB slave's view of the core reset at once, and the slave's state machine reads that view as data, so a fall inside an hclk setup window can set the state and the bridge request apart. Release 1.3 takes rst_core_n into hclk through a data synchronizer instead."

@@ -15,6 +15,20 @@ start = "build/backend/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "The ECO copies the fan-in cones of the registers that the interpolator changes or adds, removes the gates that the old cones leave without a load, clocks the added flops from leaves of their own regions and stitches them into a scan chain. Its electrical repair sizes some start cells that drive new pins, and those are legalized again. The timing rounds that follow resize and buffer as in release 1.2. Listed are exactly the cells that the ECO removed or moved and the clock sinks that it added, from a comparison of the start and final databases, without the antenna diodes."
 
+# the core reset, func mode
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_ahb.u_core_reset_sync.stage1*"]
+reason = "The AHB slave takes rst_core_n as data through a plain two-flop synchronizer without a reset, and answers with ERROR every access that the core reset can have met, up to the third hclk edge after its acknowledge."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "Asserted asynchronously and released through the clk_core reset synchronizer. It clears no flop of another domain."
+
 # what the plan expects of the ECO
 [[goal]]
 figure = "cells_added"
