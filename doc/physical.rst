@@ -142,8 +142,9 @@ Release 1.3 ECO
 ---------------
 
 Release 1.3 is release 1.2's final routed database with the observation
-interpolator (Godavari-HMC specification, Observation interpolator) added by
-ECO. The frozen design is not touched. ``make`` still builds release 1.2 from
+interpolator (Godavari-HMC specification, Observation interpolator) and the
+AHB slave's synchronized view of rst_core_n (Godavari-HMC interface, AHB
+transfers) added by ECO. The frozen design is not touched. ``make`` still builds release 1.2 from
 ``rtl/``, ``tb/``, ``constraints/`` and ``flow/``, and the change is applied to a
 copy in ``build/eco`` as follows.
 
@@ -185,9 +186,15 @@ copy in ``build/eco`` as follows.
    mean place of their neighbours and spread over 20 um bins instead, the
    copied cells lay scattered over about 250 by 300 um and setup missed by
    4.35 ns at global route. Each added flop takes the nearest clock leaf of
-   its own region (ACC for the interpolator, free for the register file) that
-   has fewer than 24 sinks within 200 um, and a clkbuf_16 leaf on the same
-   branch where none has, and the scan enable of the nearest scan flop. The
+   its own region (ACC for the interpolator, free for the register file)
+   within 200 um that has fewer sinks than the largest leaf that the tree
+   stage built in that region, and a clkbuf_16 leaf on the same branch where
+   none has room, and the scan enable of the nearest scan flop. Leaves that
+   took up to 24 sinks whatever their region put the free branch's clock pins
+   at 151.73 ps at tt, where the tree stage's leaves have 15. A changed flop
+   that loses a pin (the AHB slave's core-reset synchronizer, which no longer
+   has a reset) cannot swap its master, so it is made again under its name
+   and place and its nets are routed again. The
    added flops go into the clk_core scan chain whose flop lies nearest to
    them, after that flop, and the chain file is written again. The copied
    cells come as synthesis mapped them, without the buffering and sizing that

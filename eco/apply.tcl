@@ -166,6 +166,40 @@ set groups {}
 foreach line $cone_lines {
     if {[lindex $line 0] eq "group"} { dict set groups [lindex $line 1] [lindex $line 2] }
 }
+# A flop that loses a pin, such as a synchronizer that no longer has a reset, cannot swap its
+# master, so it is made again under its name and place with the nets of the pins that both keep.
+# Those nets are routed again, since their old wires end at pins that no longer exist, and the
+# net of a pin that it loses is swept like the nets of the old cones.
+proc replace_master {inst master} {
+    global block old_nets
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orientation [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [[$iterm getMTerm] getName] $net
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orientation
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+    dict for {pin net} $nets {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            lappend old_nets $net
+            touch $net
+            continue
+        }
+        $iterm connect $net
+        touch $net
+    }
+    return $inst
+}
+
 set old_nets {}
 set changed 0
 foreach line $cone_lines {
@@ -179,7 +213,10 @@ foreach line $cone_lines {
             set family [regsub {_[0-9]+$} [[scan_master $master] getName] {}]
             if {$kind eq "changed" && [regsub {_[0-9]+$} $current {}] ne $family} {
                 puts $report "master of $name: $current to [[scan_master $master] getName]"
-                $inst swapMaster [scan_master $master]
+                if {![$inst swapMaster [scan_master $master]]} {
+                    set inst [replace_master $inst [scan_master $master]]
+                    dict set registers $name $inst
+                }
             }
             foreach {pin ref} $connections {
                 set iterm [$inst findITerm $pin]
@@ -315,23 +352,29 @@ foreach inst $new_insts {
 # legalize the new cells alone
 # Each moving cell keeps a site free on either side. Abutting the old cells, a new gate beside a
 # tap-update flop and an old net gaining a repair buffer left 59 violations after eight passes of
-# detailed routing, and rerouting their nets made it 101.
+# detailed routing, and rerouting their nets made it 101. Every cell that a call locks gets its
+# own status back, new cells too: left locked after the new clock leaves were legalized, the
+# cells that the repair then sized kept their places, and 114 of them overlapped a neighbour.
 proc legalize {movable} {
-    global block before
+    global block
     set moving {}
     foreach inst $movable {
         dict set moving [$inst getName] 1
         dpl::set_padding_inst $inst 1 1
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
+    set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $moving [$inst getName]]} continue
-        if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+            lappend locked [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
     }
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus [dict get $before [$inst getName]]
-        }
+    foreach item $locked {
+        lassign $item inst status
+        $inst setPlacementStatus $status
     }
 }
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
@@ -373,16 +416,26 @@ foreach item $group_pins {
 puts $report "reset pins taken from the nearest register: [llength $group_pins]"
 
 # clocks of the added registers
-# Each takes the nearest leaf of its region with fewer than 24 sinks within 200 um. Where none
-# has room, a clkbuf_16 leaf is added on the input net of the nearest leaf, so it takes that
-# leaf's latency.
-set leaf_size 24
+# Each takes the nearest leaf of its region within 200 um that has fewer sinks than the largest
+# leaf that the tree stage built there. Where none has room, a clkbuf_16 leaf is added on the
+# input net of the nearest leaf, so it takes that leaf's latency. With room up to 24 sinks in
+# every region, the free branch's leaves of 15 took 24 and their clock pins reached 151.73 ps
+# at tt.
 set leaf_span 200000
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set new_leaves {}
 set leaves {}
+set leaf_size {}
 foreach leaf [$block getInsts] {
-    if {[regexp {^clk_([a-z]+)_leaf_[0-9a-z_]+$} [$leaf getName] -> leaf_region]} { dict lappend leaves $leaf_region $leaf }
+    if {![regexp {^clk_([a-z]+)_leaf_[0-9a-z_]+$} [$leaf getName] -> leaf_region]} continue
+    dict lappend leaves $leaf_region $leaf
+    set sinks [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}]
+    if {![dict exists $leaf_size $leaf_region] || $sinks > [dict get $leaf_size $leaf_region]} {
+        dict set leaf_size $leaf_region $sinks
+    }
+}
+dict for {leaf_region size} $leaf_size {
+    puts $report "largest leaf of $leaf_region: $size sinks"
 }
 foreach line $cone_lines {
     if {[lindex $line 0] ne "register" || [lindex $line 1] ne "added"} continue
@@ -403,7 +456,7 @@ foreach line $cone_lines {
             set nearest_distance $distance
         }
         set sinks [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}]
-        if {$sinks < $leaf_size && $distance < $best_distance} {
+        if {$sinks < [dict get $leaf_size $region] && $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
@@ -652,6 +705,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 puts $report "repair on global routes: $added buffers added, [llength $changed] cells sized or added, [dict size $touched] nets routed again"
+
+write_db $out/apply_placed.odb
 
 progress "detailed route"
 detailed_route -output_drc $out/apply_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
