@@ -188,10 +188,16 @@ copy in ``build/eco`` as follows.
    4.35 ns at global route. Each added flop takes the nearest clock leaf of
    its own region (ACC for the interpolator, free for the register file)
    within 200 um that has fewer sinks than the largest leaf that the tree
-   stage built in that region, and a clkbuf_16 leaf on the same branch where
-   none has room, and the scan enable of the nearest scan flop. Leaves that
-   took up to 24 sinks whatever their region put the free branch's clock pins
-   at 151.73 ps at tt, where the tree stage's leaves have 15. A changed flop
+   stage built in that region, and the scan enable of the nearest scan flop.
+   Where no leaf has room, a clkbuf_16 leaf is added on the branch net of the
+   nearest leaf. It takes the flops within 60 um of its first one and then
+   moves to their centre. Leaves that took up to 24 sinks whatever their
+   region put the free branch's clock pins at 151.73 ps at tt, where the tree
+   stage's leaves have 15, and added leaves that gathered flops within
+   200 um reached 183.07 ps. The added leaves are not balanced against the
+   old ones, and in release 1.3 the ACC and free regions spread beyond their
+   0.30 ns share (run eco-core-reset). An input port feeds the copied logic
+   through its own input buffer. A changed flop
    that loses a pin (the AHB slave's core-reset synchronizer, which no longer
    has a reset) cannot swap its master, so it is made again under its name
    and place and its nets are routed again. The

@@ -123,7 +123,7 @@ proc net_of {ref} {
         port {
             set bterm [$block findBTerm [string range $ref 5 end]]
             if {$bterm eq "NULL"} { error "port of $ref is not in the database" }
-            return [$bterm getNet]
+            return [port_net [$bterm getNet]]
         }
         inst {
             set parts [split [string range $ref 5 end] :]
@@ -140,6 +140,21 @@ proc net_of {ref} {
         }
     }
     error "unknown reference $ref"
+}
+
+# An input port feeds new logic through its own input buffer, as it feeds the flow's logic.
+# Taken from the port's net, five AHB inputs met gates with no buffer between.
+proc port_net {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return $net }
+    set buffer [[lindex $loads 0] getInst]
+    if {![regexp {__(clk)?buf_[0-9]+$} [[$buffer getMaster] getName]]} { return $net }
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL"} { return $net }
+    return $output
 }
 
 progress "cone cells"
@@ -420,8 +435,11 @@ puts $report "reset pins taken from the nearest register: [llength $group_pins]"
 # leaf that the tree stage built there. Where none has room, a clkbuf_16 leaf is added on the
 # input net of the nearest leaf, so it takes that leaf's latency. With room up to 24 sinks in
 # every region, the free branch's leaves of 15 took 24 and their clock pins reached 151.73 ps
-# at tt.
+# at tt. An added leaf takes flops within 60 um of its first and then moves to their centre:
+# gathered within 200 um of its first flop, a leaf of 15 sinks spread over 180 by 150 um and
+# reached 183.07 ps.
 set leaf_span 200000
+set new_leaf_span 60000
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set new_leaves {}
 set leaves {}
@@ -456,12 +474,13 @@ foreach line $cone_lines {
             set nearest_distance $distance
         }
         set sinks [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}]
-        if {$sinks < [dict get $leaf_size $region] && $distance < $best_distance} {
+        set span [expr {$leaf in $new_leaves ? $new_leaf_span : $leaf_span}]
+        if {$sinks < [dict get $leaf_size $region] && $distance < $span && $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
     }
-    if {$best eq "" || $best_distance > $leaf_span} {
+    if {$best eq ""} {
         set best [odb::dbInst_create $block $leaf_master clk_${region}_leaf_eco_[llength $new_leaves]]
         odb::dbNet_create $block clk_${region}_leaf_eco_[llength $new_leaves]
         [$best findITerm A] connect [[$nearest findITerm A] getNet]
@@ -474,6 +493,20 @@ foreach line $cone_lines {
     }
     [$inst findITerm CLK] connect [[$best findITerm X] getNet]
     touch [[$best findITerm X] getNet]
+}
+foreach leaf $new_leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] eq $leaf} continue
+        lassign [centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    set box [$leaf getBBox]
+    $leaf setLocation [expr {round($sum_x / $sinks - [$box getDX] / 2.0)}] [expr {round($sum_y / $sinks - [$box getDY] / 2.0)}]
 }
 if {[llength $new_leaves]} {
     legalize $new_leaves

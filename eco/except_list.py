@@ -1,3 +1,4 @@
+import re
 import sys
 
 
@@ -15,11 +16,14 @@ final = {name: fields for name, fields in read(sys.argv[2]).items() if "__diode_
 removed = sorted(set(start) - set(final))
 # sign-off's frozen placement counts removed and moved cells, and its clock tree the added sinks
 added = sorted(name for name in set(final) - set(start) if len(final[name]) > 4)
+# and the clock leaves that the ECO added
+leaves = sorted(name for name in set(final) - set(start) if re.fullmatch(r"clk_[a-z]+_leaf_eco_[0-9]+", name))
 moved = sorted(name for name in set(start) & set(final) if start[name][1:3] + start[name][4:] != final[name][1:3] + final[name][4:])
 print("# written by make eco-except from the start and final databases of the ECO")
-print(f"# {len(added)} clock sinks added, {len(removed)} cells removed, {len(moved)} moved or reclocked")
+print(f"# {len(added)} clock sinks and {len(leaves)} clock leaves added, {len(removed)} cells removed, "
+      f"{len(moved)} moved or reclocked")
 print("[frozen]")
 print("except = [")
-for name in added + removed + moved:
+for name in added + leaves + removed + moved:
     print('    "' + name.replace("\\", "\\\\") + '",')
 print("]")

@@ -33,6 +33,7 @@ fifo-placement      routing     2      +0.084     0.000       0.349     0       
 eco-interpolator    routing     2      -          -           -         196       448    stopped, release 1.3 ECO
 eco-interpolator-b  global rt.  2      -4.349     -70.3       -         13        -      ECO by function, not met
 eco-interpolator-c  ECO         2      +0.324     0.000       0.384     0         0      ECO met, release run to come
+eco-core-reset      ECO         2      +0.324     0.000       0.376     0         0      49.45% routed, AHB reset ECO
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -107,3 +108,7 @@ routed with no violations and passed sign-off's equivalence check.
 the committed flow after the timing rounds of ``flow/eco.tcl`` (setup and
 hold in ``func`` at ss on the extracted routes), where overflow is the global
 router's and DRC the detailed router's count.
+
+``eco-core-reset`` is the series that adds the AHB slave's core-reset crossing
+to the ECO. Its row gives the eighth run after the timing rounds, as for
+``eco-interpolator-c``.

@@ -1,5 +1,5 @@
 # written by make eco-except from the start and final databases of the ECO
-# 178 clock sinks added, 483 cells removed, 137 moved or reclocked
+# 178 clock sinks and 14 clock leaves added, 495 cells removed, 120 moved or reclocked
 [frozen]
 except = [
     "u_ctrl.obs_fir\\[0\\]$_DFFE_PN0P_",
@@ -180,8 +180,38 @@ except = [
     "u_gram.fir_sum_q\\[8\\]$_SDFFE_PP0P_",
     "u_gram.fir_sum_q\\[9\\]$_SDFFE_PP1P_",
     "u_gram.obs_address\\[9\\]$_DFFE_PN0P_",
+    "clk_acc_leaf_eco_13",
+    "clk_free_leaf_eco_0",
+    "clk_free_leaf_eco_1",
+    "clk_free_leaf_eco_10",
+    "clk_free_leaf_eco_11",
+    "clk_free_leaf_eco_12",
+    "clk_free_leaf_eco_2",
+    "clk_free_leaf_eco_3",
+    "clk_free_leaf_eco_4",
+    "clk_free_leaf_eco_5",
+    "clk_free_leaf_eco_6",
+    "clk_free_leaf_eco_7",
+    "clk_free_leaf_eco_8",
+    "clk_free_leaf_eco_9",
+    "_54312_",
+    "_54315_",
+    "_54316_",
+    "_54317_",
+    "_54318_",
+    "_54321_",
+    "_54323_",
+    "_54324_",
+    "_54326_",
+    "_54327_",
+    "_54328_",
+    "_54329_",
+    "_54330_",
+    "_54331_",
+    "_54333_",
+    "_54334_",
+    "_54335_",
     "_57779_",
-    "_57780_",
     "_57783_",
     "_57784_",
     "_57785_",
@@ -257,6 +287,8 @@ except = [
     "_60002_",
     "_60003_",
     "_60010_",
+    "_60011_",
+    "_60012_",
     "_60013_",
     "_60014_",
     "_60022_",
@@ -277,16 +309,13 @@ except = [
     "_60066_",
     "_60067_",
     "_60111_",
+    "_60112_",
     "_60119_",
     "_60120_",
     "_60160_",
     "_60161_",
     "_60162_",
     "_60163_",
-    "_60166_",
-    "_60167_",
-    "_60168_",
-    "_60169_",
     "_60170_",
     "_60171_",
     "_60172_",
@@ -299,6 +328,10 @@ except = [
     "_60240_",
     "_60241_",
     "_60248_",
+    "_60249_",
+    "_60250_",
+    "_60252_",
+    "_60253_",
     "_60260_",
     "_60261_",
     "_60271_",
@@ -363,10 +396,6 @@ except = [
     "_60479_",
     "_60480_",
     "_60481_",
-    "_60488_",
-    "_60501_",
-    "_60502_",
-    "_60503_",
     "_60505_",
     "_60506_",
     "_60507_",
@@ -379,11 +408,6 @@ except = [
     "_60539_",
     "_60540_",
     "_60541_",
-    "_60542_",
-    "_60543_",
-    "_60545_",
-    "_60546_",
-    "_60547_",
     "_60560_",
     "_60561_",
     "_60568_",
@@ -417,20 +441,14 @@ except = [
     "_60693_",
     "_60694_",
     "_60701_",
-    "_60736_",
-    "_60737_",
-    "_60744_",
-    "_60745_",
     "_60747_",
     "_60748_",
+    "_60750_",
+    "_60751_",
     "_60752_",
     "_60753_",
     "_60754_",
     "_60761_",
-    "_60768_",
-    "_60781_",
-    "_60782_",
-    "_60783_",
     "_60802_",
     "_60803_",
     "_60804_",
@@ -562,6 +580,9 @@ except = [
     "_64311_",
     "_70077_",
     "_70078_",
+    "_70081_",
+    "_70082_",
+    "_70086_",
     "_70087_",
     "_70088_",
     "_70089_",
@@ -580,25 +601,38 @@ except = [
     "_70115_",
     "_70116_",
     "_70117_",
+    "_70136_",
+    "_70137_",
+    "_70138_",
+    "_70139_",
+    "_70140_",
+    "_70141_",
+    "_70142_",
+    "_70646_",
+    "_70647_",
     "_70649_",
     "_70650_",
     "_70651_",
     "_70652_",
     "_70654_",
     "_70661_",
+    "_70696_",
     "eco_repeater_1",
     "eco_repeater_2",
     "eco_repeater_3",
     "place10094",
     "place10119",
-    "place10124",
-    "place10178",
     "place10179",
     "place10180",
     "place10437",
     "place10800",
-    "place12648",
+    "place10900",
     "place12658",
+    "place12960",
+    "place13868",
+    "place13869",
+    "place13870",
+    "place13871",
     "place7923",
     "place7924",
     "place7925",
@@ -608,24 +642,18 @@ except = [
     "place8050",
     "place8051",
     "place8170",
-    "place8171",
-    "place8172",
     "place8174",
     "place8175",
     "place8177",
-    "place8178",
     "place8179",
     "place8181",
     "place8182",
     "place8183",
     "place8184",
-    "place8339",
-    "place8340",
     "place8344",
     "place8345",
     "place8347",
     "place8348",
-    "place8349",
     "place8350",
     "place8351",
     "place8353",
@@ -653,83 +681,69 @@ except = [
     "place9406",
     "place9410",
     "place9417",
-    "place9420",
+    "place9427",
     "place9430",
     "place9444",
-    "place9799",
     "wire14408",
     "wire14422",
     "wire14423",
     "wire14432",
     "wire14433",
-    "wire16497",
-    "_58129_",
     "_58158_",
     "_58159_",
-    "_58190_",
-    "_58414_",
+    "_58172_",
+    "_58195_",
+    "_58510_",
     "_58812_",
     "_59768_",
     "_59778_",
+    "_59781_",
     "_59785_",
     "_59791_",
     "_59803_",
     "_59819_",
     "_59856_",
     "_59985_",
-    "_60165_",
-    "_60247_",
-    "_60253_",
-    "_60259_",
+    "_60251_",
     "_60264_",
+    "_60266_",
     "_60267_",
+    "_60295_",
     "_60300_",
-    "_60304_",
     "_60331_",
     "_60334_",
+    "_60339_",
+    "_60340_",
     "_60344_",
+    "_60373_",
     "_60378_",
     "_60381_",
     "_60437_",
     "_60451_",
     "_60472_",
-    "_60487_",
-    "_60500_",
+    "_60532_",
     "_60535_",
     "_60538_",
     "_60553_",
     "_60559_",
     "_60625_",
-    "_60628_",
+    "_60644_",
     "_60651_",
     "_60684_",
-    "_60731_",
-    "_60743_",
-    "_60767_",
-    "_60774_",
-    "_60780_",
-    "_62130_",
-    "_62135_",
-    "_63760_",
+    "_60811_",
+    "_63796_",
     "_63813_",
-    "_63818_",
     "_63819_",
-    "_63820_",
     "_63822_",
-    "_63823_",
+    "_63925_",
     "_63941_",
     "_63966_",
     "_63974_",
     "_63978_",
-    "_64279_",
-    "_64281_",
-    "_70491_",
-    "_70494_",
-    "_70506_",
-    "_70513_",
-    "clock_delay16304",
+    "_70504_",
     "eco_repeater_0",
-    "place10097",
+    "input21",
+    "place10127",
     "place10150",
     "place10151",
     "place10153",
@@ -737,42 +751,36 @@ except = [
     "place10161",
     "place10162",
     "place10165",
-    "place10168",
-    "place10169",
     "place10171",
-    "place10175",
-    "place10732",
-    "place10734",
+    "place10178",
     "place10840",
     "place10844",
     "place10848",
     "place10866",
+    "place12453",
     "place12455",
     "place12461",
-    "place12639",
     "place12642",
     "place12656",
     "place12940",
-    "place12948",
+    "place12954",
     "place12956",
     "place12961",
-    "place13071",
+    "place12981",
+    "place13042",
+    "place13793",
+    "place13794",
     "place13801",
-    "place13803",
+    "place13816",
+    "place13831",
     "place13832",
-    "place13833",
     "place14102",
     "place14105",
-    "place14161",
-    "place14173",
     "place8360",
     "place8555",
-    "place9026",
-    "place9061",
     "place9069",
     "place9070",
     "place9463",
-    "place9770",
     "place9815",
     "place9819",
     "u_ahb.bridge_address\\[5\\]$_DFFE_PP_",
@@ -782,22 +790,23 @@ except = [
     "u_ahb.bridge_write_data\\[6\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[8\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[9\\]$_DFFE_PP_",
-    "u_ctrl.bank_word\\[45\\]$_DFF_P_",
+    "u_ahb.state\\[0\\]$_DFF_PN0_",
+    "u_ahb.u_acknowledge_sync.stage2$_DFF_PN0_",
+    "u_capture.fifo_fill\\[1\\]$_DFFE_PN0P_",
     "u_ctrl.bridge_read_data\\[10\\]$_DFFE_PN0P_",
     "u_ctrl.bridge_read_data\\[9\\]$_DFFE_PN0P_",
-    "u_ctrl.cap_word\\[13\\]$_DFF_P_",
     "u_ctrl.diag_load\\[12\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[13\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[14\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[15\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[17\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[20\\]$_DFFE_PN0P_",
-    "u_ctrl.diag_load\\[9\\]$_DFFE_PN0P_",
-    "u_ctrl.obs_gain\\[0\\]$_DFFE_PN0P_",
-    "u_ctrl.obs_gain\\[1\\]$_DFFE_PN0P_",
-    "u_ctrl.obs_gain\\[4\\]$_DFFE_PN0P_",
-    "u_gram.observation\\[2\\]$_DFFE_PP_",
+    "u_ctrl.missed_count\\[2\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_gain\\[10\\]$_DFFE_PN0P_",
+    "u_ctrl.phase_update$_DFF_PN0_",
+    "u_gram.observation\\[10\\]$_DFFE_PP_",
     "u_gram.passing$_DFFE_PN0P_",
     "u_gram.sample\\[0\\]$_DFFE_PN0P_",
-    "u_gram.sample\\[4\\]$_DFFE_PN0P_",
+    "u_gram.sample\\[8\\]$_DFFE_PN0P_",
+    "wire14338",
 ]

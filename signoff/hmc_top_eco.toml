@@ -13,7 +13,7 @@ gds = "$backend/hmc_top.gds"
 [frozen]
 start = "build/backend/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO copies the fan-in cones of the registers that the interpolator changes or adds, removes the gates that the old cones leave without a load, clocks the added flops from leaves of their own regions and stitches them into a scan chain. Its electrical repair sizes some start cells that drive new pins, and those are legalized again. The timing rounds that follow resize and buffer as in release 1.2. Listed are exactly the cells that the ECO removed or moved and the clock sinks that it added, from a comparison of the start and final databases, without the antenna diodes."
+reason = "The ECO copies the fan-in cones of the registers that the interpolator changes or adds, removes the gates that the old cones leave without a load, clocks the added flops from leaves of their own regions, adding a leaf on the same branch where those are full, and stitches them into a scan chain. Its electrical repair sizes some start cells that drive new pins, and those are legalized again. The timing rounds that follow resize and buffer as in release 1.2. Listed are exactly the cells that the ECO removed or moved and the clock sinks that it added, from a comparison of the start and final databases, without the antenna diodes."
 
 # the core reset, func mode
 [[crossing]]

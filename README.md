@@ -22,8 +22,14 @@ release-1.2b, one `make signoff` from a clean checkout of 8799915 beside the
 specification's locked limits, in one process on 12 threads, which gave
 **SIGNOFF PASS** (29 checks, and 30 with `--release`) and passed every project
 check (record runs/release-1.2b.rst). Its power cut is 3.9% where 10% was
-sought, and stands in `signoff/pending`. Commits after 8799915 change records
-and documents only.
+sought, and stands in `signoff/pending`. Commits after 8799915 leave its RTL,
+bench, constraints and flow as they are. Its sign-off configuration has since
+taken the locked limits' planned cell count of 38,000 (40,252 synthesized
+cells pass `size`) and names what its AHB slave does with rst_core_n. That
+slave reads the core reset unsynchronized, so a core reset inside an hclk
+setup window can leave a refused write to be done after the reset and the
+next access waiting until rst_ahb_n (design review, W7 and W8). Release 1.3
+mends it.
 
 Release 1.1 was signed off before it (run release-1.1, record
 runs/release-1.1.rst). A clean checkout of 4d355b5 and `make signoff` there
@@ -31,23 +37,26 @@ rebuild release 1.1 with the same tools.
 
 Release 1.3 is release 1.2 plus an ECO that adds an 8-tap interpolator on the
 observation words ahead of OBS_GAIN (specification, Observation interpolator),
-so that firmware can align the observation to a fraction of a slot. The frozen
-RTL, bench, constraints and flow scripts are unchanged. The change is a patch
-in `eco/` that `make` applies to a copy and places into release 1.2's routed
-database (physical plan, Release 1.3 ECO), with its own sign-off
-configuration, `signoff/hmc_top_eco.toml`. **Release 1.3 is not signed off.**
-The patched RTL passes all twelve bench runs with the interpolator's tests
-folded in, and the model reaches the aligned figures at every fraction tried,
-and the mutation proofs hold on it (`make eco-proofs`). The ECO places its
-copied cells by global placement with every cell of release 1.2 locked,
-routes with no violations and meets setup and hold after the timing rounds
-(+0.324 and +0.384 ns in func at ss, record eco-interpolator-c). Its full
-sign-off passed 29 checks, DRC, LVS, frozen and goals among them, and failed
-`clocks`: 24 of 4,669 clock pins are over the 150 ps slew limit at tt, at
-most 151.73 ps, the worst at an added coefficient flop. The one
-`make signoff` from a clean checkout that makes it a release has not run.
-`make signoff-1.2` builds and signs off release 1.2 alone, and `make signoff`
-does both, running release 1.2's sign-off beside the ECO's build.
+so that firmware can align the observation to a fraction of a slot, and that
+takes rst_core_n into the AHB slave through a data synchronizer (interface
+manual, AHB transfers). The frozen RTL, bench, constraints and flow scripts
+are unchanged. The change is a patch in `eco/` that `make` applies to a copy
+and places into release 1.2's routed database (physical plan, Release 1.3
+ECO), with its own sign-off configuration, `signoff/hmc_top_eco.toml`. The
+patched RTL passes all twelve bench runs, the AHB core-reset check (`make
+eco-ahb-core-reset`) and the mutation proofs (`make eco-proofs`), and the model
+reaches the aligned figures at every fraction tried. The ECO's layout of run
+eco-core-reset routes with no violations, meets setup and hold (+0.324 and
++0.376 ns in func at ss after the timing rounds) and gave **SIGNOFF PASS**
+(30 checks) in a full sign-off of the development build, and every project
+check passed on it. **Release 1.3 is not signed off as a release**: the one
+`make signoff` from a clean checkout, with `--release` on both
+configurations, has not run. Its clk_core skew is 0.551 ns at ss, within the
+0.6 ns target, and ACC and free spread beyond the specification's 0.30 ns
+share inside a region (0.497 and 0.345 ns), at the clock leaves that the ECO
+added or extended. `make signoff-1.2` builds and signs off release 1.2 alone,
+and `make signoff` does both, running release 1.2's sign-off beside the ECO's
+build.
 
 ![routed layout](runs/release-1.2b/layout.png)
 
@@ -57,33 +66,36 @@ with a line from each to its loads.*
 
 ## Targets and measured results
 
-Figures from runs release-1.2b and release-1.1 (12 threads, sign-off with
-`-j 12`). Both were signed off.
+Figures from run release-1.2b, signed off as a release, and from run
+eco-core-reset, release 1.3's ECO on a development build, which gave SIGNOFF
+PASS but has not had its release run (12 threads for release 1.2's stages, 8
+for the ECO's, sign-off with `-j 12`). Release 1.1's figures are in its
+record.
 
-| Target | Limit | release-1.2b | release-1.1 | Check |
+| Target | Limit | release-1.2b | eco-core-reset (1.3) | Check |
 |---|---|---|---|---|
 | Transmit throughput | 1 cycle per sample | 1.000 | 1.000 | bench `workload` |
-| Port-to-port latency, RTL and final netlist, every sample | at most 8 cycles, no spread | 8 to 8, RTL and netlist | 8 to 8 | bench `workload`, `make latency` |
-| Accumulation | at most 27 cycles per sample | 26.02 | 26.02 | bench `estimate` |
-| Cells (synthesis, buffers and ties left out) | about 38,000 | 37,679 | 37,679 | sign-off `size` |
-| Starting utilization | 46% | 45.93% (49.10% routed) | 45.93% (49.47% routed) | `make utilization` |
-| Setup, routed, 5% OCV | met | +0.324 ns at ss, +3.436 tt, +4.305 ff; shift +15.070 | +0.743, +3.467, +4.333; shift +15.076 | sign-off `slack` |
-| Hold, routed, 5% OCV | met | +0.102 ns worst in func (ff); shift +0.100 (ff) | +0.108; shift +0.053 | sign-off `slack` |
-| clk_core insertion delay, all sinks, ss, late derate, routed | 3.5 ns at most | 3.225 ns | 3.221 ns | `make clock-report-routed` |
-| clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.334 ns (worst region ACC 0.276, means within 0.066) | 0.420 ns (means within 0.226) | `make clock-report-routed` |
-| clk_core insertion delay and skew, tt and ff | reported | tt 1.778 and 0.192 ns, ff 1.166 and 0.121 | tt 1.740 and 0.202, ff 1.143 and 0.128 | `make clock-report-corners` |
-| Idle over sustained-transmit standard-cell power | 15% at most | 11.71% (2.580 of 22.034 mW) | 11.47% (2.629 of 22.926 mW) | `make power-ratio` |
-| Sustained-transmit standard-cell power | 10% below 22.926 mW | 22.034 mW, 3.9% below, **missed** | 22.926 mW | `make power-ratio` |
-| Routed standard-cell area, taps and fill left out | below 481,871 um^2 | 466,455 um^2 | 481,871 um^2 | `make utilization` |
+| Port-to-port latency, RTL and final netlist, every sample | at most 8 cycles, no spread | 8 to 8, RTL and netlist | 8 to 8, RTL and netlist | bench `workload`, `make latency` |
+| Accumulation | at most 27 cycles per sample | 26.02 | 26.05 | bench `estimate` |
+| Cells (synthesis, buffers and ties left out) | about 38,000 | 37,679 | 41,134 with buffers and ties | sign-off `size` |
+| Starting utilization | 46% | 45.93% (49.10% routed) | 45.93% (49.45% routed) | `make utilization` |
+| Setup, routed, 5% OCV | met | +0.324 ns at ss, +3.436 tt, +4.305 ff; shift +15.070 | +0.324 ns at ss, +3.439 tt, +4.307 ff; shift +15.086 | sign-off `slack` |
+| Hold, routed, 5% OCV | met | +0.102 ns worst in func (ff); shift +0.100 (ff) | +0.103 ns worst in func (ff); shift +0.067 (ff) | sign-off `slack` |
+| clk_core insertion delay, all sinks, ss, late derate, routed | 3.5 ns at most | 3.225 ns | 3.441 ns | `make clock-report-routed` |
+| clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.334 ns (worst region ACC 0.276, means within 0.066) | 0.551 ns (ACC 0.497 and free 0.345 over their 0.30 share, means within 0.090) | `make clock-report-routed` |
+| clk_core insertion delay and skew, tt and ff | reported | tt 1.778 and 0.192 ns, ff 1.166 and 0.121 | tt 1.899 and 0.317 ns, ff 1.251 and 0.208 | `make clock-report-corners` |
+| Idle over sustained-transmit standard-cell power | 15% at most | 11.71% (2.580 of 22.034 mW) | 14.01% (3.171 of 22.624 mW) | `make power-ratio` |
+| Sustained-transmit standard-cell power | 10% below 22.926 mW | 22.034 mW, 3.9% below, **missed** | 22.624 mW, 1.3% below, **missed** | `make power-ratio` |
+| Routed standard-cell area, taps and fill left out | below 481,871 um^2 | 466,455 um^2 | not taken | `make utilization` |
 | Static IR drop per rail | 3% at most | 0.20% (3.5 mV) | 0.20% (3.6 mV) | sign-off `ir` |
-| Slew, capacitance and fanout | Liberty and 0.75 ns | met, 19 of 19 items | met, 19 of 19 | sign-off `electrical` |
-| Clock-pin slew at tt | 150 ps | met, 13 of 13 items | met | sign-off `clocks` |
+| Slew, capacitance and fanout | Liberty and 0.75 ns | met, 19 of 19 items | met, 19 of 19 items | sign-off `electrical` |
+| Clock-pin slew at tt | 150 ps | met, 13 of 13 items | met, 13 of 13 items (129.09 ps) | sign-off `clocks` |
 | DRC and LVS | clean | clean, clean | clean, clean | sign-off `drc`, `lvs` |
 | Final netlist against the RTL | equivalent | equivalent | equivalent | sign-off `rtl`, `equiv` |
-| Scan shift through every chain | every chain | 8 of 8 chains, 4,491 flops | same | `make scan-flush` |
-| Control outputs known after reset (four-state) | no unknown | none unknown, RTL and netlist | same | `make four-state` |
-| Line and branch coverage | 90% | 99.2% and 98.3% | same | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | same | sign-off `mutants` |
+| Scan shift through every chain | every chain | 8 of 8 chains, 4,491 flops | 8 of 8 chains, 4,669 flops | `make scan-flush` |
+| Control outputs known after reset (four-state) | no unknown | none unknown, RTL and netlist | none unknown, RTL and netlist | `make four-state` |
+| Line and branch coverage | 90% | 99.2% and 98.3% | 99.1% and 98.2% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 
 The SRAMs have typical timing views only, so paths through them are estimates.
 
@@ -97,7 +109,7 @@ ECO's cone match), and the sky130A PDK in `$PDK_ROOT`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the same lock, design and bench checks of the release 1.3 ECO configuration, the flow through global placement with its constraint and layout checks, `signoff run --early` on the placed database and the floorplan rules |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the same lock, design and bench checks of the release 1.3 ECO configuration, the AHB core-reset check on release 1.3's RTL, the flow through global placement with its constraint and layout checks, `signoff run --early` on the placed database and the floorplan rules |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make scan`, `make cts`, `make route`, `make eco`, `make gds` | the back end: scan chains, clock trunk and trees, routing, timing repair on the routed database, GDS |
 | `make views` | the hand-off views in `build/backend/views`: netlist, abstract LEF, Liberty and SPEF for ss, tt and ff, and the SDC of each mode, which is read against the view netlist and must match every object and name no local path |
@@ -105,6 +117,7 @@ ECO's cone match), and the sky130A PDK in `$PDK_ROOT`
 | `make signoff-1.2` | the same for release 1.2 alone |
 | `make eco-final`, `make eco-gds`, `make eco-views` | the release 1.3 ECO in `build/eco`: patched copy, synthesis, changed registers and their cones, cone copy with placement, clocks, scan and routing, the timing rounds, GDS and views |
 | `make eco-function` | sign-off's lock, design and bench checks of the ECO configuration on the patched RTL and bench (part of `make ci`) |
+| `make eco-ahb-core-reset` | rst_core_n falling in each hclk cycle of a register read and write, with each flop of the AHB slave free at the first edge after the fall, on release 1.3's RTL (part of `make ci`; release 1.2's slave fails it) |
 | `make eco-except`, `make eco-project-checks` | the ECO's added, removed and moved cells against the committed list, and the project's checks on the ECO's layout |
 | `make clock-report`, `make clock-report-routed` | clk_core insertion delay and skew per region after the tree and on the final layout, against 3.5 and 0.6 ns |
 | `make clock-report-corners` | the same report on the final layout at tt and ff, each corner in its own session, without limits |
@@ -157,12 +170,13 @@ Open, and listed in `signoff/pending` or in the design review:
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
-- Release 1.3's ECO is not signed off (`release_1_3_eco`). The flow of run
-  eco-interpolator-c builds a layout that meets timing and passes 29 of
-  sign-off's checks, but 24 clock pins are up to 1.73 ps over the 150 ps
-  slew limit at tt, and the release run from a clean checkout, with
-  `--release` and `--record`, is still to come. The four-state check cannot
-  run on the patched RTL in Icarus (`four_state_rtl_eco`).
+- Release 1.3 is not signed off as a release (`release_1_3_eco`). The flow
+  of run eco-core-reset passed sign-off and every project check on the
+  development build, and the release run from a clean checkout, with
+  `--release` on both configurations, is still to come. The ECO's clock
+  leaves put ACC at 0.497 ns and free at 0.345 ns of spread at ss, over the
+  specification's 0.30 ns share inside a region, within the 0.6 ns skew
+  target (`eco_region_skew`).
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
@@ -188,4 +202,6 @@ Open, and listed in `signoff/pending` or in the design review:
 - doc/design_review.rst: the review's cases and what covers them
 - scripts/scan_flush.rst, scripts/four_state.rst, scripts/power_ratio.rst,
   scripts/latency.rst: the project's own checks on the final netlist
+- scripts/ahb_core_reset.rst: the AHB slave against rst_core_n in each cycle
+  of a transfer
 - runs/: the run table and the records of runs that decided something
