@@ -183,8 +183,9 @@ sign-off's clock-pin slew, and failed the clock report: insertion 3.778 ns and
 skew 0.886 ns at ss, ACC 0.831 ns, with ``u_gram.product_high[7]`` latest. A
 new leaf hangs on the branch net of the nearest leaf, and nine of them on ACC's
 branches delayed every leaf of those branches. The flow went back to the
-eighth run's rule, and a tenth run of it rebuilt the eighth run's database
-(same except list, same timing reports).
+eighth run's rule, and a tenth run of it rebuilt the eighth run's database:
+the same except list, and reports of ``eco/apply.tcl``, the antenna stage and
+both timing rounds equal byte for byte.
 
 Not done here
 -------------
