@@ -34,6 +34,7 @@ eco-interpolator    routing     2      -          -           -         196     
 eco-interpolator-b  global rt.  2      -4.349     -70.3       -         13        -      ECO by function, not met
 eco-interpolator-c  ECO         2      +0.324     0.000       0.384     0         0      ECO met, release run to come
 eco-core-reset      ECO         2      +0.324     0.000       0.376     0         0      49.45% routed, AHB reset ECO
+release-1.3         sign-off    2      +0.324     0.000       0.376     0         0      49.45% routed, release 1.3
 ==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -112,3 +113,7 @@ router's and DRC the detailed router's count.
 ``eco-core-reset`` is the series that adds the AHB slave's core-reset crossing
 to the ECO. Its row gives the eighth run after the timing rounds, as for
 ``eco-interpolator-c``.
+
+``release-1.3`` is the release run of release 1.3, from a clean checkout in one
+``make signoff``, with ``--release`` on both configurations after it. Its
+figures equal run eco-core-reset's.

@@ -3,7 +3,7 @@ eco-core-reset
 
 The release 1.3 ECO with the AHB slave's core-reset crossing added to the
 interpolator (Godavari-HMC interface, AHB transfers), run on a new build of
-release 1.2 made on this machine with ``make gds views THREADS=12`` (2,286 s
+release 1.2 made on this machine with ``make gds views THREADS=12`` (2,213 s
 in all, route 1,306 s). That build gave release-1.2b's figures: setup
 +0.324 ns and hold +0.381 ns in func at ss, setup +15.070 ns and hold
 +0.102 ns in shift, from ``flow/eco.tcl``. The ECO's layout stages ran on 8
@@ -116,7 +116,8 @@ violations after 14 passes, and one antenna round added 44 diodes.
 ``flow/eco.tcl`` reported setup +0.324 ns and hold +0.376 ns in func at ss
 after its round, and hold +0.067 ns at ff in shift after the shift round.
 ``signoff run signoff/hmc_top_eco.toml -j 12 --record`` on it, a run on the
-development build and not a release run:
+development build (run release-1.3 then signed the same database off as a
+release):
 
 .. code-block:: text
 
@@ -190,8 +191,6 @@ both timing rounds equal byte for byte.
 Not done here
 -------------
 
-- The single ``make signoff`` from a clean checkout that makes release 1.3 a
-  release, with ``--release`` on both configurations.
 - Balancing the added leaves against the old ones (a leaf of the ECO is a
   clkbuf_16 on an existing branch with whatever load it gathers), which the
   region shares would need.

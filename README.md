@@ -16,7 +16,7 @@ at commit 2035590: 40,252 cells (37,679 without buffers and ties) and
 331,598 um^2 of standard cells, 45.93% of the core of 2,377.28 x 1,784.32 um
 that was fixed at the first freeze (specification, RTL freeze).
 
-Release 1.2 is the signed-off release. It recovers area and part of the power
+Release 1.2 is signed off and is the base of release 1.3. It recovers area and part of the power
 that release 1.1 spent on its own estimates. Its figures come from run
 release-1.2b, one `make signoff` from a clean checkout of 8799915 beside the
 specification's locked limits, in one process on 12 threads, which gave
@@ -45,16 +45,16 @@ and places into release 1.2's routed database (physical plan, Release 1.3
 ECO), with its own sign-off configuration, `signoff/hmc_top_eco.toml`. The
 patched RTL passes all twelve bench runs, the AHB core-reset check (`make
 eco-ahb-core-reset`) and the mutation proofs (`make eco-proofs`), and the model
-reaches the aligned figures at every fraction tried. The ECO's layout of run
-eco-core-reset routes with no violations, meets setup and hold (+0.324 and
-+0.376 ns in func at ss after the timing rounds) and gave **SIGNOFF PASS**
-(30 checks) in a full sign-off of the development build, and every project
-check passed on it. **Release 1.3 is not signed off as a release**: the one
-`make signoff` from a clean checkout, with `--release` on both
-configurations, has not run. Its clk_core skew is 0.551 ns at ss, within the
-0.6 ns target, and ACC and free spread beyond the specification's 0.30 ns
+reaches the aligned figures at every fraction tried. **Release 1.3 is signed
+off**: run release-1.3, one `make signoff` from a clean checkout of c1ef98b in
+one process on 12 threads, gave SIGNOFF PASS for release 1.2 (28 checks) and
+for the ECO'd block (30 checks), passed every project check of both, and
+`--release` then gave SIGNOFF PASS with 30 checks for release 1.2 and 31 for
+release 1.3 (record runs/release-1.3.rst). The ECO routes with no violations and meets setup and hold (+0.324 and
++0.067 ns, run eco-core-reset). Its clk_core skew is 0.551 ns at ss, within
+the 0.6 ns target, and ACC and free spread beyond the specification's 0.30 ns
 share inside a region (0.497 and 0.345 ns), at the clock leaves that the ECO
-added or extended. `make signoff-1.2` builds and signs off release 1.2 alone,
+added or extended (`signoff/pending`). `make signoff-1.2` builds and signs off release 1.2 alone,
 and `make signoff` does both, running release 1.2's sign-off beside the ECO's
 build.
 
@@ -66,11 +66,10 @@ with a line from each to its loads.*
 
 ## Targets and measured results
 
-Figures from run release-1.2b, signed off as a release, and from run
-eco-core-reset, release 1.3's ECO on a development build, which gave SIGNOFF
-PASS but has not had its release run (12 threads for release 1.2's stages, 8
-for the ECO's, sign-off with `-j 12`). Release 1.1's figures are in its
-record.
+Figures from run release-1.2b and from run eco-core-reset, release 1.3's ECO,
+whose figures run release-1.3 reproduced (12 threads for release 1.2's stages,
+8 for the ECO's, sign-off with `-j 12`). Both releases are signed off.
+Release 1.1's figures are in its record.
 
 | Target | Limit | release-1.2b | eco-core-reset (1.3) | Check |
 |---|---|---|---|---|
@@ -170,13 +169,10 @@ Open, and listed in `signoff/pending` or in the design review:
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
-- Release 1.3 is not signed off as a release (`release_1_3_eco`). The flow
-  of run eco-core-reset passed sign-off and every project check on the
-  development build, and the release run from a clean checkout, with
-  `--release` on both configurations, is still to come. The ECO's clock
-  leaves put ACC at 0.497 ns and free at 0.345 ns of spread at ss, over the
-  specification's 0.30 ns share inside a region, within the 0.6 ns skew
-  target (`eco_region_skew`).
+- The ECO's clock leaves put ACC at 0.497 ns and free at 0.345 ns of spread
+  at ss, over the specification's 0.30 ns share inside a region, within the
+  0.6 ns skew target (`eco_region_skew`). The added leaves are not balanced
+  against the old ones.
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
