@@ -111,9 +111,12 @@ ahb_hresp high, then both high. ahb_hreadyout is high outside the slave's own
 data phases.
 
 Register accesses are carried into clk_core by a request and acknowledge
-handshake, so they take wait states, about seven for a register read and eight
-for a write at the nominal clock rates (four and five in release 1.2). Reads of the
-captures and banks take a few more. The register file has one copy, in
+handshake, so they take wait states. At the nominal clock rates a register read
+takes four or five wait states, depending on the phase of hclk against clk_core
+and on how the synchronizers resolve, a write five or six, and a read of the
+captures or banks six or seven. A transfer whose address phase ends within
+three hclk cycles of the previous transfer's end can take up to four more,
+while the previous acknowledge falls. The register file has one copy, in
 clk_core, and every read returns the clk_core value.
 
 The slave sees rst_core_n through a two-flop synchronizer in hclk. A transfer
@@ -121,13 +124,15 @@ that needs clk_core gets the two-cycle ERROR response at once, with no OKAY
 wait state, when rst_core_n was already low at the two hclk edges before its
 address phase ended. One that meets the assertion later gets ERROR after its
 wait states, from the third hclk edge after rst_core_n falls (the fourth if
-the synchronizer's first flop resolves late). An acknowledged access completes
-only if rst_core_n stays high until the third hclk edge after the acknowledge
-is seen, and gets ERROR otherwise. An access answered ERROR has no effect once
-the core reset has ended, since that reset clears every register that it can
-have written. In release 1.2 the slave reads the core reset unsynchronized and
-answers ERROR after one wait state. A transfer whose address is not word
-aligned gets ERROR.
+the synchronizer's first flop resolves late), unless the core has already
+acknowledged it. rst_core_n clears the acknowledge but not the response
+behind it (the error flag and the read data), so an access that the core
+performed before the fall can still complete with the core's answer: OKAY
+with its data, or ERROR where the core refused it. An access answered ERROR
+has no effect once the core reset has ended, since that reset clears every
+register that it can have written. In release 1.2 the slave reads the core
+reset unsynchronized and answers ERROR after one wait state. A transfer whose
+address is not word aligned gets ERROR.
 
 The slave performs transfers from the third hclk edge after rst_ahb_n rises,
 because its reset is released through a two-flop synchronizer. A transfer whose

@@ -1,5 +1,5 @@
 diff --git a/rtl/hmc_ahb.sv b/rtl/hmc_ahb.sv
-index 93fff91..dd43d88 100644
+index 93fff91..638e257 100644
 --- a/rtl/hmc_ahb.sv
 +++ b/rtl/hmc_ahb.sv
 @@ -1,7 +1,6 @@
@@ -10,19 +10,7 @@ index 93fff91..dd43d88 100644
    input  logic        rst_core_n,
    input  logic        hsel,
    input  logic [15:0] haddr,
-@@ -32,7 +31,10 @@ module hmc_ahb (
-     REQUEST,
-     WAIT,
-     ERROR_FIRST,
--    ERROR_LAST
-+    ERROR_LAST,
-+    SETTLE1,
-+    SETTLE2,
-+    SETTLE3
-   } state_t;
- 
-   state_t state;
-@@ -44,14 +46,17 @@ module hmc_ahb (
+@@ -44,14 +43,17 @@ module hmc_ahb (
    logic   transfer;
    logic   legal;
    logic   address_phase;
@@ -47,7 +35,7 @@ index 93fff91..dd43d88 100644
    );
  
    hmc_sync #(
-@@ -79,7 +84,6 @@ module hmc_ahb (
+@@ -79,7 +81,6 @@ module hmc_ahb (
  
    always_comb begin
      state_next = state;
@@ -55,7 +43,7 @@ index 93fff91..dd43d88 100644
      case (state)
        IDLE, ERROR_LAST: begin
          if (!transfer) begin
-@@ -88,7 +92,6 @@ module hmc_ahb (
+@@ -88,7 +89,6 @@ module hmc_ahb (
            state_next = ERROR_FIRST;
          end else if (!hwrite && !acknowledge_seen) begin
            state_next = WAIT;
@@ -63,7 +51,7 @@ index 93fff91..dd43d88 100644
          end else begin
            state_next = REQUEST;
          end
-@@ -98,19 +101,39 @@ module hmc_ahb (
+@@ -98,19 +98,15 @@ module hmc_ahb (
            state_next = ERROR_FIRST;
          end else if (!acknowledge_seen) begin
            state_next = WAIT;
@@ -78,36 +66,12 @@ index 93fff91..dd43d88 100644
            state_next = ERROR_FIRST;
 -          request_next = 1'b0;
          end else if (acknowledge_seen) begin
-+          state_next = SETTLE1;
-+        end
-+      end
-+      // rst_core_n clears the core side's response at once, and the synchronizer shows it two
-+      // edges late. An acknowledged access therefore completes only when core_ready stays high
-+      // for three more edges, and gets ERROR otherwise.
-+      SETTLE1: begin
-+        if (core_ready) begin
-+          state_next = SETTLE2;
-+        end else begin
-+          state_next = ERROR_FIRST;
-+        end
-+      end
-+      SETTLE2: begin
-+        if (core_ready) begin
-+          state_next = SETTLE3;
-+        end else begin
-+          state_next = ERROR_FIRST;
-+        end
-+      end
-+      SETTLE3: begin
-+        if (core_ready) begin
            state_next = IDLE;
 -          request_next = 1'b0;
-+        end else begin
-+          state_next = ERROR_FIRST;
          end
        end
        ERROR_FIRST: begin
-@@ -142,7 +165,7 @@ module hmc_ahb (
+@@ -142,7 +138,7 @@ module hmc_ahb (
        bridge_request <= 1'b0;
      end else begin
        state <= state_taken;
@@ -117,7 +81,7 @@ index 93fff91..dd43d88 100644
          hrdata <= bridge_read_data;
        end
 diff --git a/rtl/hmc_ctrl.sv b/rtl/hmc_ctrl.sv
-index 936cadf..33367f1 100644
+index 936cadf..1399ffc 100644
 --- a/rtl/hmc_ctrl.sv
 +++ b/rtl/hmc_ctrl.sv
 @@ -52,6 +52,7 @@ module hmc_ctrl #(
@@ -136,7 +100,16 @@ index 936cadf..33367f1 100644
  
    // register word addresses
    localparam logic [3:0] REG_ID = 4'd0;
-@@ -156,10 +158,12 @@ module hmc_ctrl #(
+@@ -148,6 +150,8 @@ module hmc_ctrl #(
+ 
+   // bridge, core side
+   logic        request_seen;
++  logic        response_held;
++  logic        acknowledge_next;
+   logic        access;
+   logic        access_write;
+   logic        access_read;
+@@ -156,10 +160,12 @@ module hmc_ctrl #(
    logic        is_register;
    logic        is_tap;
    logic        is_tap_acc;
@@ -149,7 +122,7 @@ index 936cadf..33367f1 100644
    logic        protected_write;
    logic        write_error;
    logic        read_error;
-@@ -168,6 +172,7 @@ module hmc_ctrl #(
+@@ -168,6 +174,7 @@ module hmc_ctrl #(
    logic [31:0] register_value;
    logic [7:0]  tap_value;
    logic [15:0] tap_acc_value;
@@ -157,7 +130,15 @@ index 936cadf..33367f1 100644
    logic        write_ctrl;
    logic        write_status;
    logic        write_missed;
-@@ -257,9 +262,11 @@ module hmc_ctrl #(
+@@ -250,16 +257,18 @@ module hmc_ctrl #(
+   assign word = bridge_address;
+   assign write_data = bridge_write_data;
+   assign read_busy = |read_stage;
+-  assign access = request_seen & ~bridge_acknowledge & ~read_busy;
++  assign access = request_seen & ~response_held & ~read_busy;
+   assign access_write = access & bridge_write;
+   assign access_read = access & ~bridge_write;
+ 
    // address decode
    assign register_index = word[3:0];
    assign tap_index = word[5:0];
@@ -169,7 +150,7 @@ index 936cadf..33367f1 100644
    assign is_capture = (word[13:11] == 3'b010) & (word[10:9] != 2'b11);
    assign is_bank = (word[13:10] == 4'b0110);
  
-@@ -291,7 +298,7 @@ module hmc_ctrl #(
+@@ -291,7 +300,7 @@ module hmc_ctrl #(
            write_error = 1'b1;
          end
        endcase
@@ -178,7 +159,7 @@ index 936cadf..33367f1 100644
        write_error = 1'b0;
        protected_write = 1'b1;
      end
-@@ -308,7 +315,7 @@ module hmc_ctrl #(
+@@ -308,7 +317,7 @@ module hmc_ctrl #(
    assign command_load = write_ctrl & write_data[5];
  
    // read checks, engine first for the memories
@@ -187,7 +168,7 @@ index 936cadf..33367f1 100644
                        ((is_capture | is_bank) & engine_busy);
    assign memory_read = access_read & (is_capture | is_bank) & ~engine_busy;
  
-@@ -394,6 +401,7 @@ module hmc_ctrl #(
+@@ -394,6 +403,7 @@ module hmc_ctrl #(
        step <= 3'd1;
        diag_load <= '0;
        obs_gain <= 32'h0000_2000;
@@ -195,7 +176,7 @@ index 936cadf..33367f1 100644
        pivot_min <= 16'd16;
        irq_enable <= '0;
      end else begin
-@@ -415,6 +423,9 @@ module hmc_ctrl #(
+@@ -415,6 +425,9 @@ module hmc_ctrl #(
            default: ;
          endcase
        end
@@ -205,7 +186,7 @@ index 936cadf..33367f1 100644
      end
    end
  
-@@ -546,6 +557,7 @@ module hmc_ctrl #(
+@@ -546,6 +559,7 @@ module hmc_ctrl #(
    // register read
    assign tap_value = taps[8 * tap_index +: 8];
    assign tap_acc_value = tap_acc[16 * tap_index +: 16];
@@ -213,7 +194,7 @@ index 936cadf..33367f1 100644
  
    always_comb begin
      register_value = '0;
-@@ -553,6 +565,8 @@ module hmc_ctrl #(
+@@ -553,6 +567,8 @@ module hmc_ctrl #(
        register_value = {{24{tap_value[7]}}, tap_value};
      end else if (is_tap_acc) begin
        register_value = {{16{tap_acc_value[15]}}, tap_acc_value};
@@ -222,6 +203,50 @@ index 936cadf..33367f1 100644
      end else begin
        case (register_index)
          REG_ID: register_value = IDENTITY;
+@@ -572,23 +588,35 @@ module hmc_ctrl #(
+   end
+ 
+   // response, held while the acknowledge is up
++  always_comb begin
++    if (response_held) begin
++      acknowledge_next = request_seen;
++    end else begin
++      acknowledge_next = read_stage[2] | access_write | (access_read & ~memory_read);
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       bridge_acknowledge <= 1'b0;
+-      bridge_error <= 1'b0;
+-      bridge_read_data <= '0;
++      response_held <= 1'b1;
+     end else begin
+-      if (bridge_acknowledge) begin
+-        bridge_acknowledge <= request_seen;
+-      end else if (read_stage[2]) begin
+-        bridge_acknowledge <= 1'b1;
++      bridge_acknowledge <= acknowledge_next;
++      response_held <= acknowledge_next;
++    end
++  end
++
++  // hclk takes the error and read data without a synchronizer once it sees the acknowledge, so
++  // rst_core_n must not change them. They have no reset, and their load waits for response_held,
++  // which the reset sets, so that a falling reset moves every term of the load toward holding.
++  always_ff @(posedge clk) begin
++    if (!response_held) begin
++      if (read_stage[2]) begin
+         bridge_error <= 1'b0;
+         bridge_read_data <= memory_value;
+       end else if (access_write) begin
+-        bridge_acknowledge <= 1'b1;
+         bridge_error <= write_error;
+       end else if (access_read & ~memory_read) begin
+-        bridge_acknowledge <= 1'b1;
+         bridge_error <= read_error;
+         bridge_read_data <= register_value;
+       end
 diff --git a/rtl/hmc_gram.sv b/rtl/hmc_gram.sv
 index ce38303..a3bebad 100644
 --- a/rtl/hmc_gram.sv
