@@ -16,6 +16,9 @@ FLOP_TYPES = {"$dff", "$adff", "$dffe", "$adffe", "$sdff", "$sdffe", "$sdffce", 
 # inputs that come from rst_core_n or from the core side, held in the shadow from before the fall
 HELD_INPUTS = ["rst_core_n", "bridge_acknowledge", "bridge_error", "bridge_read_data", "core_irq"]
 
+# in the order of the bench's KIND_NAMES
+KINDS = ["read", "write", "unmapped read", "ID write", "capture read while BUSY", "ALIGN write while BUSY"]
+
 
 def slave_structure(sources, work):
     netlist = work / "slave.json"
@@ -158,12 +161,16 @@ def main():
 
     errors = []
     trials = []
+    counts = {}
     summary = None
     for line in log.read_text(errors="replace").splitlines():
         if line.startswith("error: "):
             errors.append(line[len("error: "):])
-        elif match := re.fullmatch(r"trial ([01]) (\d+) (\d+) (\d+) ([01]) ([01]) (\d+)", line):
+        elif match := re.fullmatch(r"trial (\d) (\d+) (\d+) (\d+) ([01]) ([01]) (\d+)", line):
             trials.append([int(value) for value in match.groups()])
+        elif match := re.fullmatch(r"count (\d) (\d+) (\d+)", line):
+            kind, count, failed = (int(value) for value in match.groups())
+            counts[kind] = (count, failed)
         elif match := re.fullmatch(r"summary (\d+) (\d+)", line):
             summary = [int(value) for value in match.groups()]
         elif line.startswith("- ") or not line.strip():
@@ -175,11 +182,22 @@ def main():
     count, failures = summary
     if count != len(trials) or count == 0:
         raise CannotRun(f"{len(trials)} trial lines for {count} trials, see {log}")
+    for kind in range(len(KINDS)):
+        lines = [trial for trial in trials if trial[0] == kind]
+        expected = (len(lines), sum(1 for trial in lines if trial[6] > 0))
+        if counts.get(kind) != expected or expected[0] == 0:
+            raise CannotRun(f"the count of {KINDS[kind]} trials {counts.get(kind)} differs from its trial lines "
+                            f"{expected}, see {log}")
+    if any(trial[0] >= len(KINDS) for trial in trials) or set(counts) != set(range(len(KINDS))):
+        raise CannotRun(f"an access kind the check does not know, see {log}")
+    print("trials per access kind: " + ", ".join(f"{KINDS[kind]} {counts[kind][0]} ({counts[kind][1]} failed)"
+                                                 for kind in range(len(KINDS))))
     mixed = sum(1 for trial in trials if trial[3] > 0)
     errored = sum(trial[4] for trial in trials)
     flop_bits = sum(width for name, width in flops)
-    if failures or errors:
-        print(f"ahb-core-reset FAIL: {failures} of {count} trials failed, the first: {errors[0] if errors else '?'} "
+    failed = sum(1 for trial in trials if trial[6] > 0)
+    if failures or errors or failed:
+        print(f"ahb-core-reset FAIL: {failed} of {count} trials failed, the first: {errors[0] if errors else '?'} "
               f"(see {log})")
         return 1
     print(f"ahb-core-reset PASS: {count} trials, {mixed} with old values taken, {errored} accesses answered ERROR, "

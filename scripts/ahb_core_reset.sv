@@ -10,11 +10,33 @@ module ahb_core_reset;
   localparam int LAST_CYCLE = 16;
   localparam int RANDOM_MIXES = 12;
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CTRL = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
   localparam logic [15:0] ADDRESS_ALIGN = 16'h000C;
+  localparam logic [15:0] ADDRESS_UNMAPPED = 16'h002C;
+  localparam logic [15:0] ADDRESS_CAPTURE = 16'h4000;
   localparam logic [31:0] IDENTITY = 32'h484D_4301;
   localparam logic [31:0] ALIGN_RESET = 32'd64;
   localparam logic [31:0] ALIGN_BEFORE = 32'h3A5;
   localparam logic [31:0] ALIGN_WRITTEN = 32'h15A;
+  localparam logic [31:0] CTRL_ARM = 32'h01;
+  localparam logic [31:0] CTRL_TRIGGER = 32'h02;
+
+  // access kinds
+  localparam int KIND_READ = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KINDS = 6;
+  localparam string KIND_NAMES [KINDS] = '{"read", "write", "unmapped read", "ID write", "capture read while BUSY",
+                                          "ALIGN write while BUSY"};
+  localparam bit KIND_WRITES [KINDS] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+  localparam logic [15:0] KIND_ADDRESSES [KINDS] = '{ADDRESS_ALIGN, ADDRESS_ALIGN, ADDRESS_UNMAPPED, ADDRESS_ID,
+                                                     ADDRESS_CAPTURE, ADDRESS_ALIGN};
+  localparam bit KIND_REFUSED [KINDS] = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1};
+  localparam bit KIND_BUSY [KINDS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+
+  // The slave registers a first ERROR cycle no sooner than the third edge after rst_core_n falls,
+  // so a transfer ends ERROR no sooner than 4 edges after the first edge after the fall.
+  localparam int ERROR_EDGES = 4;
 
   logic        clk_core = 1'b0;
   logic        clk_obs = 1'b0;
@@ -22,6 +44,7 @@ module ahb_core_reset;
   logic        rst_core_n = 1'b1;
   logic        rst_obs_n = 1'b1;
   logic        rst_ahb_n = 1'b1;
+  logic        rx_slot = 1'b1;
 
   logic        ahb_hsel = 1'b0;
   logic [15:0] ahb_haddr = '0;
@@ -42,7 +65,7 @@ module ahb_core_reset;
     .tx_in_i       (12'd0),
     .tx_in_q       (12'd0),
     .tx_in_trigger (1'b0),
-    .tx_in_rx_slot (1'b1),
+    .tx_in_rx_slot (rx_slot),
     .tx_out_valid  (),
     .tx_out_i      (),
     .tx_out_q      (),
@@ -96,10 +119,26 @@ module ahb_core_reset;
 
   always @(posedge dut.u_ahb.clk) edges++;
 
+  int failures = 0;
+  int kind_trials [KINDS] = '{default: 0};
+  int kind_failures [KINDS] = '{default: 0};
+  string current;
+
+  task automatic fail(input string text);
+    failures++;
+    $display("error: %s", text);
+  endtask
+
   // one transfer, from the address phase at the next slave edge to the end of its data phase
   task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
-                          output bit done, output bit error, output logic [31:0] read_data);
+                          output bit done, output bit error, output logic [31:0] read_data,
+                          output int last_edge);
     int waits;
+    string access;
+    if (write)
+      access = $sformatf("write of %h", address);
+    else
+      access = $sformatf("read of %h", address);
     @(negedge dut.u_ahb.clk);
     ahb_hsel = 1'b1;
     ahb_haddr = address;
@@ -116,10 +155,13 @@ module ahb_core_reset;
     done = 1'b0;
     forever begin
       @(posedge dut.u_ahb.clk);
+      if (error && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+        fail($sformatf("%s: %s: ERROR first cycle followed by hreadyout %b, hresp %b", current, access,
+                       ahb_hreadyout, ahb_hresp));
       if (ahb_hreadyout === 1'b1) begin
         done = 1'b1;
         if (ahb_hresp === 1'b1 && !error)
-          $display("error: ERROR response to %h without its first cycle", address);
+          fail($sformatf("%s: %s: ERROR response without its first cycle", current, access));
         error = ahb_hresp === 1'b1;
         read_data = ahb_hrdata;
         break;
@@ -130,6 +172,7 @@ module ahb_core_reset;
         break;
     end
     @(negedge dut.u_ahb.clk);
+    last_edge = edges;
     data_phase = 1'b0;
   endtask
 
@@ -142,16 +185,10 @@ module ahb_core_reset;
     repeat (8) @(posedge hclk);
   endtask
 
-  int failures = 0;
-
-  task automatic fail(input string text);
-    failures++;
-    $display("error: %s", text);
-  endtask
-
   // rst_core_n falls just before edge A + cycle of an access whose address phase ends at edge A
-  task automatic trial(input bit write, input int cycle, input int mix);
+  task automatic trial(input int kind, input int cycle, input int mix);
     string what;
+    bit write;
     bit done;
     bit error;
     bit next_done;
@@ -159,31 +196,53 @@ module ahb_core_reset;
     bit ok;
     bit align_error;
     bit id_error;
+    bit status_error;
     logic [31:0] data;
     logic [31:0] next_data;
     logic [31:0] id_data;
     logic [31:0] align;
+    logic [31:0] status;
     int first_edge;
+    int fall_edge;
+    int last_edge;
+    int next_last_edge;
+    int other_edge;
     int taken;
     int failures_before;
-    string kind;
-    if (write)
-      kind = "write";
-    else
-      kind = "read";
-    what = $sformatf("%s, rst_core_n in cycle %0d, mix %0d", kind, cycle, mix);
+    write = KIND_WRITES[kind];
+    what = $sformatf("%s, rst_core_n in cycle %0d, mix %0d", KIND_NAMES[kind], cycle, mix);
+    current = what;
     failures_before = failures;
 
-    transfer(1'b1, ADDRESS_ALIGN, ALIGN_BEFORE, done, error, data);
+    // A trigger is taken only in the TX state OPEN, which CTRL.TX_OPEN does not give, so rx_slot
+    // is lowered for the busy kinds and the gate opens while ALIGN is written.
+    rx_slot = !KIND_BUSY[kind];
+    transfer(1'b1, ADDRESS_ALIGN, ALIGN_BEFORE, done, error, data, other_edge);
     if (!done || error)
       fail($sformatf("%s: ALIGN could not be set before the trial", what));
+
+    // arm, then trigger with ARM still set, since a write of both from idle misses the trigger
+    if (KIND_BUSY[kind]) begin
+      transfer(1'b1, ADDRESS_CTRL, CTRL_ARM, done, error, data, other_edge);
+      if (!done || error)
+        fail($sformatf("%s: CTRL could not be armed before the trial", what));
+      transfer(1'b1, ADDRESS_CTRL, CTRL_ARM | CTRL_TRIGGER, done, error, data, other_edge);
+      if (!done || error)
+        fail($sformatf("%s: CTRL.TRIGGER could not be written before the trial", what));
+      transfer(1'b0, ADDRESS_STATUS, 32'h0, ok, status_error, status, other_edge);
+      if (!ok || status_error || status[0] !== 1'b1)
+        fail($sformatf("%s: the engine is not BUSY before the trial: done %b, ERROR %b, STATUS %h", what, ok,
+                       status_error, status));
+    end
+
     repeat (4) @(posedge dut.u_ahb.clk);
     #0.001;
     first_edge = edges + 1;
+    fall_edge = first_edge + cycle;
     fork
       begin
-        transfer(write, ADDRESS_ALIGN, ALIGN_WRITTEN, done, error, data);
-        transfer(1'b0, ADDRESS_ID, 32'h0, next_done, next_error, next_data);
+        transfer(write, KIND_ADDRESSES[kind], ALIGN_WRITTEN, done, error, data, last_edge);
+        transfer(1'b0, ADDRESS_ID, 32'h0, next_done, next_error, next_data, next_last_edge);
       end
       begin
         wait (edges == first_edge + cycle - 1);
@@ -204,27 +263,37 @@ module ahb_core_reset;
     // the access: ERROR and no effect, or OKAY and the right data
     if (!done)
       fail($sformatf("%s: no response after %0d wait states", what, TIMEOUT));
-    if (!write && done && !error && data != ALIGN_BEFORE && data != ALIGN_RESET)
+    if (KIND_REFUSED[kind] && done && !error)
+      fail($sformatf("%s: the refused access ended OKAY at edge %0d", what, last_edge - first_edge));
+    if (kind == KIND_READ && done && !error && data != ALIGN_BEFORE && data != ALIGN_RESET)
       fail($sformatf("%s: read OKAY with %h", what, data));
+    if (!KIND_REFUSED[kind] && done && error && last_edge < fall_edge + ERROR_EDGES)
+      fail($sformatf("%s: ERROR ended at edge %0d, and a fall before edge %0d gives it from edge %0d on", what,
+                     last_edge - first_edge, cycle, cycle + ERROR_EDGES));
     if (!next_done)
       fail($sformatf("%s: the next access had no response after %0d wait states", what, TIMEOUT));
     if (next_done && !next_error && next_data != IDENTITY)
       fail($sformatf("%s: the next access read ID OKAY with %h", what, next_data));
+    if (next_done && next_error && next_last_edge < fall_edge + ERROR_EDGES)
+      fail($sformatf("%s: the next access ended ERROR at edge %0d, and a fall before edge %0d gives it from edge %0d on",
+                     what, next_last_edge - first_edge, cycle, cycle + ERROR_EDGES));
 
     // after the reset every access completes
     repeat (8) @(posedge dut.u_ahb.clk);
-    transfer(1'b0, ADDRESS_ALIGN, 32'h0, ok, align_error, align);
+    transfer(1'b0, ADDRESS_ALIGN, 32'h0, ok, align_error, align, other_edge);
     if (!ok || align_error)
       fail($sformatf("%s: ALIGN read after the reset: done %b, ERROR %b", what, ok, align_error));
-    else if (!(align == ALIGN_RESET || (write && done && !error && align == ALIGN_WRITTEN)))
+    else if (!(align == ALIGN_RESET || (kind == KIND_WRITE && done && !error && align == ALIGN_WRITTEN)))
       fail($sformatf("%s: ALIGN reads %h after the reset, access %s", what, align, error ? "ERROR" : "OKAY"));
-    transfer(1'b0, ADDRESS_ID, 32'h0, ok, id_error, id_data);
+    transfer(1'b0, ADDRESS_ID, 32'h0, ok, id_error, id_data, other_edge);
     if (!ok || id_error || id_data != IDENTITY)
       fail($sformatf("%s: ID read after the reset: done %b, ERROR %b, data %h", what, ok, id_error, id_data));
-    $display("trial %0d %0d %0d %0d %0d %0d %0d", write, cycle, mix, taken, done && error,
+    $display("trial %0d %0d %0d %0d %0d %0d %0d", kind, cycle, mix, taken, done && error,
              next_done && next_error, failures - failures_before);
+    rx_slot = 1'b1;
     if (failures != failures_before)
       reset_all();
+    kind_failures[kind] += failures != failures_before;
   endtask
 
   initial begin
@@ -232,12 +301,15 @@ module ahb_core_reset;
     $timeformat(-9, 2, " ns", 0);
     #1 reset_all();
     trials = 0;
-    for (int write = 0; write < 2; write++)
+    for (int kind = 0; kind < KINDS; kind++)
       for (int cycle = 0; cycle <= LAST_CYCLE; cycle++)
         for (int mix = 0; mix < MIXES + RANDOM_MIXES; mix++) begin
-          trial(write[0], cycle, mix);
+          trial(kind, cycle, mix);
+          kind_trials[kind]++;
           trials++;
         end
+    for (int kind = 0; kind < KINDS; kind++)
+      $display("count %0d %0d %0d", kind, kind_trials[kind], kind_failures[kind]);
     $display("summary %0d %0d", trials, failures);
     $finish;
   end
