@@ -1,5 +1,5 @@
 diff --git a/tb/hmc_tb.sv b/tb/hmc_tb.sv
-index 4ab9f7a..23a2115 100644
+index 4ab9f7a..68b17fa 100644
 --- a/tb/hmc_tb.sv
 +++ b/tb/hmc_tb.sv
 @@ -14,6 +14,7 @@ module hmc_tb;
@@ -18,23 +18,34 @@ index 4ab9f7a..23a2115 100644
    localparam logic [15:0] REG_TAP = 16'h0100;
    localparam logic [15:0] REG_TAP_ACC = 16'h0200;
    localparam logic [15:0] MEM_CAP_I = 16'h4000;
-@@ -237,6 +239,7 @@ module hmc_tb;
+@@ -148,6 +150,7 @@ module hmc_tb;
+   real obs_ppm = 0.0;
+   real obs_phase = 5.1;
+   real hclk_period = 20.0;
++  real hclk_shift = 0.0;
+   real scan_period = 40.0;
+   real core_drive = 4.0;
+   real obs_drive = 4.0;
+@@ -237,6 +240,8 @@ module hmc_tb;
    int          x_end_core [XMAX];
    int          x_edge [XMAX];
    bit          x_core_reset [XMAX];
 +  int          x_core_edges [XMAX];
++  int          x_gap [XMAX];
    int          x_count = 0;
    bit          ahb_lock = 1'b0;
    bit          ahb_request = 1'b0;
-@@ -244,6 +247,7 @@ module hmc_tb;
+@@ -244,6 +249,9 @@ module hmc_tb;
    real         last_hclk_edge = 0.0;
    int          ahb_up_edges = 0;
    int          ahb_low_edges = 0;
 +  int          core_low_edges = 0;
++  int          hclk_count = 0;
++  int          last_end_edge = -1000;
  
    // transmit stimulus
    logic [25:0] play [$];
-@@ -267,6 +271,7 @@ module hmc_tb;
+@@ -267,6 +275,7 @@ module hmc_tb;
    logic [31:0] got_cap_q [512];
    logic [31:0] got_cap_obs [512];
    longint      got_entry [NE];
@@ -42,10 +53,27 @@ index 4ab9f7a..23a2115 100644
  
    // run timing
    int          run_end_low;
-@@ -311,6 +316,13 @@ module hmc_tb;
+@@ -311,6 +320,30 @@ module hmc_tb;
                                        16'(32'h200 + 4 * NT), 16'h02FC, 16'h3000, 16'h7000, 16'hFFFC};
    int          idle_index [5] = '{0, 1, 3, 5, 7};
  
++  // wait-state rounds
++  localparam int WAIT_KINDS = 3;
++  localparam int WAIT_CLOSE_CYCLES = 3;
++  localparam int WAIT_CLOSE_EXTRA = 4;
++  localparam int WAIT_PHASES = 9;
++  // the phases start 0.25 ns off so that no hclk edge falls on a clk_core edge
++  localparam real WAIT_LEAD = 0.25;
++  string       wait_kind_name [WAIT_KINDS] = '{"register read", "register write", "capture or bank read"};
++  int          wait_most [WAIT_KINDS] = '{5, 6, 7};
++  int          wait_seen_min [2][WAIT_KINDS];
++  int          wait_seen_max [2][WAIT_KINDS];
++  int          wait_seen_count [2][WAIT_KINDS];
++  int          wait_gap_list [6] = '{0, 1, 2, 3, 4, 5};
++  int          wait_kind_order [16] = '{0, 0, 1, 1, 2, 2, 0, 2, 1, 0, 3, 0, 3, 1, 3, 2};
++  logic [15:0] wait_read_list [4] = '{REG_ID, REG_ALIGN, REG_TAP_ACC + 16'h4, REG_OBS_FIR + 16'hC};
++  logic [15:0] wait_write_list [4] = '{REG_DIAG_LOAD, REG_PIVOT_MIN, REG_TAP_ACC + 16'h8, REG_OBS_GAIN};
++
 +  // observation interpolator taps and register patterns
 +  longint      obs_fir_reset [OBS_FIR_TAPS] = '{0, 0, 0, 1024, 0, 0, 0, 0};
 +  longint      obs_fir_distinct [OBS_FIR_TAPS] = '{291, -19, 1110, -1111, 2047, -2048, 5, -700};
@@ -56,15 +84,26 @@ index 4ab9f7a..23a2115 100644
    // core reset at the end of an accumulation
    bit          trigger_hold = 1'b0;
  
-@@ -864,6 +876,7 @@ module hmc_tb;
+@@ -833,6 +866,8 @@ module hmc_tb;
+           if (bus_ready) begin
+             x_done[d] = 1'b1;
+             x_end_core[d] = core_cycle;
++            if (x_sel[d] && x_trans[d][1])
++              last_end_edge = hclk_count;
+             if (x_sel[d]) begin
+               x_err[d] = s_hresp;
+               x_rdata[d] = s_hrdata;
+@@ -864,7 +899,9 @@ module hmc_tb;
            if (a < x_count) begin
              d = a;
              x_core_reset[d] = !rst_core_n;
 +            x_core_edges[d] = core_low_edges;
              x_edge[d] = ahb_up_edges;
++            x_gap[d] = hclk_count - last_end_edge;
              a++;
              other_left = x_sel[d] ? 0 : x_other_waits[d];
-@@ -1150,6 +1163,33 @@ module hmc_tb;
+           end else if (d < 0) begin
+@@ -1150,6 +1187,33 @@ module hmc_tb;
        ref_entry[m] = sat(sum, 32);
      endfunction
  
@@ -98,7 +137,7 @@ index 4ab9f7a..23a2115 100644
      static function void ref_accumulate(logic [31:0] gain);
        longint r [NR];
        longint gain_i;
-@@ -1167,8 +1207,8 @@ module hmc_tb;
+@@ -1167,8 +1231,8 @@ module hmc_tb;
        for (int n = TAPS - 2; n <= 510; n++) begin
          for (int x = 0; x < NR; x++)
            r[x] = regressor(n, x);
@@ -109,7 +148,7 @@ index 4ab9f7a..23a2115 100644
          err_i = sat(rnd(gain_i * obs_re - gain_q * obs_im, 13) - sext(ref_cap_i[n], 12), 12);
          err_q = sat(rnd(gain_i * obs_im + gain_q * obs_re, 13) - sext(ref_cap_q[n], 12), 12);
          m = 0;
-@@ -1907,12 +1947,17 @@ module hmc_tb;
+@@ -1907,12 +1971,17 @@ module hmc_tb;
        check(okay_after_error == 0, "bank read sweep: OKAY for a read closer to the trigger than one that got ERROR");
  
        // port trigger and CTRL.TRIGGER in one cycle
@@ -127,7 +166,119 @@ index 4ab9f7a..23a2115 100644
          base = core_cycle + 6;
          fork
            begin
-@@ -2371,6 +2416,16 @@ module hmc_tb;
+@@ -2354,6 +2423,111 @@ module hmc_tb;
+       background_stop();
+     endtask
+ 
++    // wait-state bounds
++    static function int wait_kind(int n);
++      if (x_addr[n] >= MEM_CAP_I)
++        return 2;
++      return x_write[n] ? 1 : 0;
++    endfunction
++
++    static function void check_wait_states(int n, string what);
++      int kind;
++      int close;
++      int allowed;
++      string answer;
++      kind = wait_kind(n);
++      close = x_gap[n] <= WAIT_CLOSE_CYCLES;
++      allowed = wait_most[kind] + (close ? WAIT_CLOSE_EXTRA : 0);
++      answer = x_done[n] ? "ERROR" : "no response";
++      check(x_done[n] && !x_err[n], $sformatf("%s: %s of %04x got %s", what, wait_kind_name[kind], x_addr[n], answer));
++      check(x_waits[n] <= allowed,
++            $sformatf("%s: %s of %04x, %0d hclk cycles after the previous transfer ended, took %0d wait states, at most %0d allowed",
++                      what, wait_kind_name[kind], x_addr[n], x_gap[n], x_waits[n], allowed));
++      wait_seen_count[close][kind]++;
++      if (wait_seen_count[close][kind] == 1 || x_waits[n] < wait_seen_min[close][kind])
++        wait_seen_min[close][kind] = x_waits[n];
++      if (wait_seen_count[close][kind] == 1 || x_waits[n] > wait_seen_max[close][kind])
++        wait_seen_max[close][kind] = x_waits[n];
++    endfunction
++
++    // hclk and clk_core keep nearly one phase in this bench, so a low phase of hclk is stretched, with
++    // the bus idle, until clk_core rises lead ns after an hclk edge. Every other hclk edge then sees
++    // clk_core rise half a clk_core period later than that.
++    static task hclk_phase(real lead);
++      real edge_time;
++      real shift;
++      real seen;
++      @(posedge hclk);
++      edge_time = $realtime;
++      @(posedge clk_core);
++      shift = $realtime - edge_time - lead;
++      if (shift < 0.0)
++        shift += core_period;
++      hclk_shift = shift;
++      hclk_wait(3);
++
++      @(posedge hclk);
++      edge_time = $realtime;
++      @(posedge clk_core);
++      seen = $realtime - edge_time;
++      if (seen > lead + core_period / 4.0)
++        seen -= core_period / 2.0;
++      check(seen > lead - 0.1 && seen < lead + 0.1,
++            $sformatf("hclk phase: clk_core rises %0.3f ns after hclk, expected %0.3f", seen, lead));
++    endtask
++
++    // each kind alone and behind another transfer, at eighteen phases
++    static task test_ahb_waits();
++      logic [31:0] value;
++      real lead;
++      string where;
++      string what;
++
++      status(value);
++      check(!value[0], $sformatf("engine busy before the wait-state rounds: STATUS %08x", value));
++      for (int close = 0; close < 2; close++)
++        for (int kind = 0; kind < WAIT_KINDS; kind++)
++          wait_seen_count[close][kind] = 0;
++
++      for (int phase = 0; phase < WAIT_PHASES; phase++) begin
++        lead = WAIT_LEAD + core_period * real'(phase) / real'(2 * WAIT_PHASES);
++        hclk_phase(lead);
++        foreach (wait_gap_list[g]) begin
++          x_clear();
++          foreach (wait_kind_order[k]) begin
++            if (k > 0 && wait_gap_list[g] > 0)
++              x_add(1'b0, 2'b10, 1'b0, 3'd2, REG_ID, 32'h0, wait_gap_list[g] - 1);
++            case (wait_kind_order[k])
++              0: x_add(1'b1, 2'b10, 1'b0, 3'd2, wait_read_list[k % 4], 32'h0);
++              1: x_add(1'b1, 2'b10, 1'b1, 3'd2, wait_write_list[k % 4], 32'(64 * phase + k));
++              2: x_add(1'b1, 2'b10, 1'b0, 3'd2, memory_list[k % 7], 32'h0);
++              default: x_add(1'b1, 2'b10, 1'b1, 3'd2, REG_ID, 32'h0);
++            endcase
++          end
++          hclk_wait(8);
++          ahb_exec();
++          for (int n = 0; n < x_count; n++) begin
++            what = $sformatf("clk_core %0.2f ns after hclk, transfer %0d of a list with %0d hclk cycles between transfers",
++                             lead, n, wait_gap_list[g]);
++            if (x_sel[n] && x_addr[n] == REG_ID && x_write[n])
++              check(x_done[n] && x_err[n], $sformatf("%s: write of ID did not get ERROR", what));
++            else if (x_sel[n])
++              check_wait_states(n, what);
++          end
++        end
++      end
++
++      for (int close = 0; close < 2; close++) begin
++        where = close ? "within three hclk cycles of another" : "alone";
++        for (int kind = 0; kind < WAIT_KINDS; kind++) begin
++          check(wait_seen_count[close][kind] > 0, $sformatf("no %s %s was timed", wait_kind_name[kind], where));
++          note($sformatf("%s %s: %0d to %0d wait states in %0d transfers, at most %0d allowed", wait_kind_name[kind], where,
++                         wait_seen_min[close][kind], wait_seen_max[close][kind], wait_seen_count[close][kind],
++                         wait_most[kind] + (close ? WAIT_CLOSE_EXTRA : 0)));
++        end
++      end
++    endtask
++
+     // resets
+     static task check_core_registers_reset(string what);
+       logic [31:0] value;
+@@ -2371,6 +2545,16 @@ module hmc_tb;
        check_taps(what);
      endtask
  
@@ -144,7 +295,7 @@ index 4ab9f7a..23a2115 100644
      // an access in the first hclk cycle after a reset ends: ERROR, or OKAY with the right data.
      // Up to the second hclk edge after rst_ahb_n rises it must be ERROR.
      static task first_access_after(logic [15:0] address, logic [31:0] expected, string what);
-@@ -2778,8 +2833,10 @@ module hmc_tb;
+@@ -2778,8 +2962,10 @@ module hmc_tb;
                  $sformatf("ALIGN read in flight at rst_core_n: response %0b data %08x", x_err[0], x_rdata[0]));
          end
          begin
@@ -156,7 +307,7 @@ index 4ab9f7a..23a2115 100644
          end
          begin
            wait (!rst_core_n);
-@@ -2791,7 +2848,7 @@ module hmc_tb;
+@@ -2791,7 +2977,7 @@ module hmc_tb;
            ahb_exec();
            for (int n = 0; n < 3; n++)
              if (x_core_reset[n])
@@ -165,7 +316,7 @@ index 4ab9f7a..23a2115 100644
            check(x_core_reset[0], "no access issued during rst_core_n");
          end
        join
-@@ -2802,7 +2859,7 @@ module hmc_tb;
+@@ -2802,7 +2988,7 @@ module hmc_tb;
        check_run_align(64, "capture after rst_core_n uses the reset ALIGN");
  
        // rst_core_n in each cycle of a register write and read
@@ -174,7 +325,7 @@ index 4ab9f7a..23a2115 100644
          wr(REG_ALIGN, 32'(100 + offset));
          fork
            begin
-@@ -2862,18 +2919,39 @@ module hmc_tb;
+@@ -2862,18 +3048,41 @@ module hmc_tb;
      endtask
  
  
@@ -203,6 +354,8 @@ index 4ab9f7a..23a2115 100644
 -        "reset": test_reset();
 +        "ahb": begin
 +          test_ahb();
++          part_follows("ahb_waits");
++          test_ahb_waits();
 +          part_follows("obsfir");
 +          test_obsfir();
 +        end
@@ -217,7 +370,7 @@ index 4ab9f7a..23a2115 100644
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -3490,6 +3568,544 @@ module hmc_tb;
+@@ -3490,6 +3699,544 @@ module hmc_tb;
        core_wait(12);
      endtask
  
@@ -762,15 +915,33 @@ index 4ab9f7a..23a2115 100644
    endclass
  
    // clocks, with outputs sampled in the time step of each rising edge before the edge is applied
-@@ -3556,6 +4172,7 @@ module hmc_tb;
+@@ -3541,12 +4288,15 @@ module hmc_tb;
+   // does not wake an assign on writes made in the class tasks, and with --coverage-line the
+   // assign kept the value of the previous edge.
+   initial begin
++    real low;
+     hclk = 1'b0;
+     ahb_hready = 1'b1;
+     wait (bench_started);
+     #(2.3);
+     forever begin
+-      #(hclk_period / 2.0);
++      low = hclk_period / 2.0 + hclk_shift;
++      hclk_shift = 0.0;
++      #(low);
+       s_hreadyout = ahb_hreadyout;
+       s_hresp = ahb_hresp;
+       s_hrdata = ahb_hrdata;
+@@ -3556,6 +4306,8 @@ module hmc_tb;
        s_rst_ahb = rst_ahb_n;
        ahb_up_edges = rst_ahb_n ? ahb_up_edges + 1 : 0;
        ahb_low_edges = rst_ahb_n ? 0 : ahb_low_edges + 1;
 +      core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
++      hclk_count++;
        hclk = 1'b1;
        last_hclk_edge = $realtime;
        Bench::hclk_edge();
-@@ -3586,8 +4203,10 @@ module hmc_tb;
+@@ -3586,8 +4338,10 @@ module hmc_tb;
  
    initial begin
      wait (bench_started);
