@@ -294,9 +294,9 @@ can. The cases below are fixed in release 1.3.
      - ``make eco-ahb-core-reset``, which fails on release 1.2 (180 of 1,496 trials)
    * - W8
      - serious
-     - rst_core_n clears the acknowledge, error and read data of the clk_core side at once. With only a synchronizer on the reset, a read whose acknowledge had been seen completed OKAY with cleared data, and a refused access with OKAY
-     - An acknowledged access completes only after core_ready stays high for three more hclk edges, and gets ERROR otherwise
-     - ``make eco-ahb-core-reset``, which fails with no settle edges (270 of 1,496 trials) and with two (22)
+     - rst_core_n clears the acknowledge, error and read data of the clk_core side at once, while hclk takes the error and read data unsynchronized once it sees the acknowledge. With only a synchronizer on the reset, a read whose acknowledge had been seen completed OKAY with cleared data. With three settle edges after the acknowledge, a fall in the setup window of the edge that takes the acknowledge still split the state, ahb_hresp and ahb_hreadyout: a refused access ended OKAY, an ERROR came without its first cycle, or a first ERROR cycle was followed by an OKAY wait state. The settle edges also cost every access three wait states
+     - rst_core_n clears the acknowledge but not the error and read data, whose load waits for a copy of the acknowledge that the reset sets. An acknowledged access completes with the core's answer, with no settle edges
+     - ``make eco-ahb-core-reset`` with refused accesses and the AHB-Lite ERROR rule, which fails on the settle-edge slave (37 of 4,488 trials), and the bench's wait-state rounds in ``ahb``, which fail it (270 checks)
    * - W9
      - minor
      - A synchronizer cleared by rst_ahb_n showed the core in reset for two edges after every AHB reset, so the transfer at the third edge after the release got ERROR

@@ -527,12 +527,14 @@ asserted together, in any order and at any time.
 Nothing is accepted while the logic behind a port is in reset: tx_in_ready is
 low during rst_core_n and until the fourth clk_core edge after its release, and the AHB slave
 answers ERROR for clk_core resources while rst_core_n, as seen through a
-two-flop synchronizer in hclk, is asserted. rst_core_n clears the response of
-the bridge's clk_core side at once, which the slave sees two hclk edges late,
-so from release 1.3 the slave completes an acknowledged access only after
-three more edges without the core reset (Godavari-HMC interface, AHB
-transfers). The synchronizer has no reset, so the slave knows the core's reset
-state at the release of rst_ahb_n.
+two-flop synchronizer in hclk, is asserted. The slave takes the response of
+the bridge's clk_core side (error flag and read data) without a synchronizer
+once it sees the acknowledge. rst_core_n therefore clears the acknowledge but
+not the response, whose load waits for a flag that the reset sets, and from
+release 1.3 an access that the core acknowledged before the fall completes with
+the core's answer (Godavari-HMC interface, AHB transfers). The synchronizer has
+no reset, so the slave knows the core's reset state at the release of
+rst_ahb_n.
 
 
 Modes

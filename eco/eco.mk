@@ -133,7 +133,6 @@ eco-function: $(ECO_SOURCE)/files.txt
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
 
 # the AHB slave against rst_core_n falling in each cycle of a transfer, on the patched RTL
-# Release 1.2's slave fails it, since its state machine reads the core reset unsynchronized.
 .PHONY: eco-ahb-core-reset
 eco-ahb-core-reset: $(ECO_SOURCE)/files.txt
 	$(ECO_CHECK_ENV) AHB_CORE_RESET_DIR=build/checks/eco/ahb_core_reset python3 scripts/ahb_core_reset.py

@@ -81,7 +81,7 @@ index 93fff91..638e257 100644
          hrdata <= bridge_read_data;
        end
 diff --git a/rtl/hmc_ctrl.sv b/rtl/hmc_ctrl.sv
-index 936cadf..1399ffc 100644
+index 936cadf..36e0b34 100644
 --- a/rtl/hmc_ctrl.sv
 +++ b/rtl/hmc_ctrl.sv
 @@ -52,6 +52,7 @@ module hmc_ctrl #(
@@ -130,15 +130,7 @@ index 936cadf..1399ffc 100644
    logic        write_ctrl;
    logic        write_status;
    logic        write_missed;
-@@ -250,16 +257,18 @@ module hmc_ctrl #(
-   assign word = bridge_address;
-   assign write_data = bridge_write_data;
-   assign read_busy = |read_stage;
--  assign access = request_seen & ~bridge_acknowledge & ~read_busy;
-+  assign access = request_seen & ~response_held & ~read_busy;
-   assign access_write = access & bridge_write;
-   assign access_read = access & ~bridge_write;
- 
+@@ -257,9 +264,11 @@ module hmc_ctrl #(
    // address decode
    assign register_index = word[3:0];
    assign tap_index = word[5:0];
@@ -203,12 +195,12 @@ index 936cadf..1399ffc 100644
      end else begin
        case (register_index)
          REG_ID: register_value = IDENTITY;
-@@ -572,23 +588,35 @@ module hmc_ctrl #(
+@@ -572,23 +588,36 @@ module hmc_ctrl #(
    end
  
    // response, held while the acknowledge is up
 +  always_comb begin
-+    if (response_held) begin
++    if (bridge_acknowledge) begin
 +      acknowledge_next = request_seen;
 +    end else begin
 +      acknowledge_next = read_stage[2] | access_write | (access_read & ~memory_read);
@@ -233,7 +225,8 @@ index 936cadf..1399ffc 100644
 +
 +  // hclk takes the error and read data without a synchronizer once it sees the acknowledge, so
 +  // rst_core_n must not change them. They have no reset, and their load waits for response_held,
-+  // which the reset sets, so that a falling reset moves every term of the load toward holding.
++  // a copy of the acknowledge that the reset sets instead of clearing, so that a falling reset
++  // never opens the load while the acknowledge is up.
 +  always_ff @(posedge clk) begin
 +    if (!response_held) begin
 +      if (read_stage[2]) begin

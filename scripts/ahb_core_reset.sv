@@ -265,7 +265,7 @@ module ahb_core_reset;
       fail($sformatf("%s: no response after %0d wait states", what, TIMEOUT));
     if (KIND_REFUSED[kind] && done && !error)
       fail($sformatf("%s: the refused access ended OKAY at edge %0d", what, last_edge - first_edge));
-    if (kind == KIND_READ && done && !error && data != ALIGN_BEFORE && data != ALIGN_RESET)
+    if (kind == KIND_READ && done && !error && data != ALIGN_BEFORE)
       fail($sformatf("%s: read OKAY with %h", what, data));
     if (!KIND_REFUSED[kind] && done && error && last_edge < fall_edge + ERROR_EDGES)
       fail($sformatf("%s: ERROR ended at edge %0d, and a fall before edge %0d gives it from edge %0d on", what,

@@ -134,11 +134,6 @@ scheme = "qualified"
 from = ["u_ahb.bridge_address", "u_ahb.bridge_write", "u_ahb.bridge_write_data"]
 reason = "Held by the AHB side from the request until the acknowledge, and taken by clk_core only after the synchronized request."
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl.bridge_error", "u_ctrl.bridge_read_data"]
-reason = "Held by clk_core while the acknowledge is up, and taken by hclk only after the synchronized acknowledge."
-
 # Power is taken over sustained transmit, between the workload run's own markers. The feed
 # points, at both ends of the met5 straps on the west and east core edges, are generated:
 # flow/floorplan.tcl writes them to build/flow/floorplan/power_sources.toml.

@@ -21,13 +21,19 @@ scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_core_n"]
 to = ["u_ahb.u_core_reset_sync.stage1*"]
-reason = "The AHB slave takes rst_core_n as data through a plain two-flop synchronizer without a reset, and answers with ERROR every access that the core reset can have met, up to the third hclk edge after its acknowledge."
+reason = "The AHB slave takes rst_core_n as data through a plain two-flop synchronizer without a reset. An access that the core has acknowledged completes with the response that the core gave, and any other access that the core reset meets gets ERROR."
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
 reason = "Asserted asynchronously and released through the clk_core reset synchronizer. It clears no flop of another domain."
+
+# the bridge's response, func mode
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.bridge_error", "u_ctrl.bridge_read_data"]
+reason = "Loaded by clk_core with the acknowledge and held until the acknowledge falls, and taken by hclk only after the synchronized acknowledge. rst_core_n clears the acknowledge but not these flops, and their load waits for a flag that the reset sets, so a core reset leaves them as they were."
 
 # what the plan expects of the ECO
 [[goal]]

@@ -116,7 +116,7 @@ ECO's cone match), and the sky130A PDK in `$PDK_ROOT`
 | `make signoff-1.2` | the same for release 1.2 alone |
 | `make eco-final`, `make eco-gds`, `make eco-views` | the release 1.3 ECO in `build/eco`: patched copy, synthesis, changed registers and their cones, cone copy with placement, clocks, scan and routing, the timing rounds, GDS and views |
 | `make eco-function` | sign-off's lock, design and bench checks of the ECO configuration on the patched RTL and bench (part of `make ci`) |
-| `make eco-ahb-core-reset` | rst_core_n falling in each hclk cycle of a register read and write, with each flop of the AHB slave free at the first edge after the fall, on release 1.3's RTL (part of `make ci`; release 1.2's slave fails it) |
+| `make eco-ahb-core-reset` | rst_core_n falling in each hclk cycle of a register read and write and of four refused accesses, with each flop of the AHB slave free at the first edge after the fall and every transfer held to the AHB-Lite ERROR response, on release 1.3's RTL (part of `make ci`; release 1.2's slave fails it) |
 | `make eco-except`, `make eco-project-checks` | the ECO's added, removed and moved cells against the committed list, and the project's checks on the ECO's layout |
 | `make clock-report`, `make clock-report-routed` | clk_core insertion delay and skew per region after the tree and on the final layout, against 3.5 and 0.6 ns |
 | `make clock-report-corners` | the same report on the final layout at tt and ff, each corner in its own session, without limits |
