@@ -142,9 +142,9 @@ Release 1.3 ECO
 ---------------
 
 Release 1.3 is release 1.2's final routed database with the observation
-interpolator (Godavari-HMC specification, Observation interpolator) and the
-AHB slave's synchronized view of rst_core_n (Godavari-HMC interface, AHB
-transfers) added by ECO. The frozen design is not touched. ``make`` still builds release 1.2 from
+interpolator (Godavari-HMC specification, Observation interpolator), the
+AHB slave's synchronized view of rst_core_n and the bridge response that the
+core reset keeps (Godavari-HMC interface, AHB transfers) added by ECO. The frozen design is not touched. ``make`` still builds release 1.2 from
 ``rtl/``, ``tb/``, ``constraints/`` and ``flow/``, and the change is applied to a
 copy in ``build/eco`` as follows.
 
@@ -198,8 +198,8 @@ copy in ``build/eco`` as follows.
    old ones, and in release 1.3 the ACC and free regions spread beyond their
    0.30 ns share (run eco-core-reset). An input port feeds the copied logic
    through its own input buffer. A changed flop
-   that loses a pin (the AHB slave's core-reset synchronizer, which no longer
-   has a reset) cannot swap its master, so it is made again under its name
+   that loses a pin (the AHB slave's core-reset synchronizer and the bridge's
+   error and read data, which no longer have a reset) cannot swap its master, so it is made again under its name
    and place and its nets are routed again. The
    added flops go into the clk_core scan chain whose flop lies nearest to
    them, after that flop, and the chain file is written again. The copied

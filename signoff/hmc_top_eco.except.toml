@@ -1,5 +1,5 @@
 # written by make eco-except from the start and final databases of the ECO
-# 178 clock sinks and 14 clock leaves added, 495 cells removed, 120 moved or reclocked
+# 179 clock sinks and 14 clock leaves added, 555 cells removed, 135 moved or reclocked
 [frozen]
 except = [
     "u_ctrl.obs_fir\\[0\\]$_DFFE_PN0P_",
@@ -98,6 +98,7 @@ except = [
     "u_ctrl.obs_fir\\[94\\]$_DFFE_PN0P_",
     "u_ctrl.obs_fir\\[95\\]$_DFFE_PN0P_",
     "u_ctrl.obs_fir\\[9\\]$_DFFE_PN0P_",
+    "u_ctrl.response_held$_DFF_PN1_",
     "u_gram.fir_product\\[0\\]$_DFF_P_",
     "u_gram.fir_product\\[10\\]$_DFF_P_",
     "u_gram.fir_product\\[11\\]$_DFF_P_",
@@ -180,12 +181,12 @@ except = [
     "u_gram.fir_sum_q\\[8\\]$_SDFFE_PP0P_",
     "u_gram.fir_sum_q\\[9\\]$_SDFFE_PP1P_",
     "u_gram.obs_address\\[9\\]$_DFFE_PN0P_",
-    "clk_acc_leaf_eco_13",
     "clk_free_leaf_eco_0",
     "clk_free_leaf_eco_1",
     "clk_free_leaf_eco_10",
     "clk_free_leaf_eco_11",
     "clk_free_leaf_eco_12",
+    "clk_free_leaf_eco_13",
     "clk_free_leaf_eco_2",
     "clk_free_leaf_eco_3",
     "clk_free_leaf_eco_4",
@@ -197,7 +198,6 @@ except = [
     "_54312_",
     "_54315_",
     "_54316_",
-    "_54317_",
     "_54318_",
     "_54321_",
     "_54323_",
@@ -212,6 +212,7 @@ except = [
     "_54334_",
     "_54335_",
     "_57779_",
+    "_57780_",
     "_57783_",
     "_57784_",
     "_57785_",
@@ -259,53 +260,64 @@ except = [
     "_59784_",
     "_59859_",
     "_59861_",
+    "_59881_",
     "_59882_",
     "_59889_",
+    "_59903_",
     "_59904_",
     "_59906_",
+    "_59913_",
     "_59914_",
     "_59916_",
+    "_59922_",
     "_59923_",
     "_59925_",
+    "_59931_",
     "_59932_",
     "_59934_",
+    "_59942_",
     "_59943_",
     "_59945_",
+    "_59953_",
     "_59954_",
     "_59956_",
+    "_59963_",
     "_59964_",
     "_59966_",
+    "_59972_",
     "_59973_",
     "_59976_",
+    "_59982_",
     "_59983_",
-    "_59984_",
-    "_59987_",
     "_59989_",
     "_59990_",
     "_59991_",
+    "_59998_",
     "_59999_",
     "_60002_",
     "_60003_",
+    "_60009_",
     "_60010_",
-    "_60011_",
-    "_60012_",
     "_60013_",
     "_60014_",
+    "_60021_",
     "_60022_",
     "_60023_",
     "_60024_",
     "_60025_",
     "_60026_",
+    "_60032_",
     "_60033_",
     "_60036_",
     "_60037_",
+    "_60046_",
     "_60047_",
     "_60051_",
     "_60054_",
     "_60055_",
     "_60056_",
+    "_60062_",
     "_60063_",
-    "_60065_",
     "_60066_",
     "_60067_",
     "_60111_",
@@ -316,6 +328,7 @@ except = [
     "_60161_",
     "_60162_",
     "_60163_",
+    "_60169_",
     "_60170_",
     "_60171_",
     "_60172_",
@@ -327,6 +340,7 @@ except = [
     "_60239_",
     "_60240_",
     "_60241_",
+    "_60247_",
     "_60248_",
     "_60249_",
     "_60250_",
@@ -371,13 +385,14 @@ except = [
     "_60374_",
     "_60375_",
     "_60382_",
-    "_60383_",
-    "_60384_",
-    "_60385_",
-    "_60386_",
     "_60387_",
     "_60388_",
+    "_60394_",
     "_60395_",
+    "_60408_",
+    "_60409_",
+    "_60416_",
+    "_60417_",
     "_60418_",
     "_60419_",
     "_60420_",
@@ -390,19 +405,20 @@ except = [
     "_60452_",
     "_60453_",
     "_60454_",
+    "_60460_",
     "_60461_",
     "_60468_",
     "_60469_",
     "_60479_",
     "_60480_",
     "_60481_",
-    "_60505_",
     "_60506_",
     "_60507_",
     "_60509_",
     "_60510_",
     "_60511_",
     "_60512_",
+    "_60518_",
     "_60519_",
     "_60529_",
     "_60539_",
@@ -413,6 +429,7 @@ except = [
     "_60568_",
     "_60569_",
     "_60570_",
+    "_60576_",
     "_60577_",
     "_60601_",
     "_60602_",
@@ -426,11 +443,16 @@ except = [
     "_60629_",
     "_60630_",
     "_60631_",
+    "_60637_",
     "_60638_",
     "_60648_",
     "_60652_",
     "_60659_",
     "_60660_",
+    "_60667_",
+    "_60680_",
+    "_60681_",
+    "_60682_",
     "_60683_",
     "_60686_",
     "_60687_",
@@ -440,7 +462,16 @@ except = [
     "_60692_",
     "_60693_",
     "_60694_",
+    "_60700_",
     "_60701_",
+    "_60708_",
+    "_60721_",
+    "_60722_",
+    "_60723_",
+    "_60736_",
+    "_60737_",
+    "_60744_",
+    "_60745_",
     "_60747_",
     "_60748_",
     "_60750_",
@@ -448,13 +479,19 @@ except = [
     "_60752_",
     "_60753_",
     "_60754_",
+    "_60760_",
     "_60761_",
+    "_60768_",
+    "_60781_",
+    "_60782_",
+    "_60783_",
     "_60802_",
     "_60803_",
     "_60804_",
     "_60812_",
     "_60813_",
     "_60814_",
+    "_60820_",
     "_60821_",
     "_63412_",
     "_63413_",
@@ -582,6 +619,9 @@ except = [
     "_70078_",
     "_70081_",
     "_70082_",
+    "_70083_",
+    "_70084_",
+    "_70085_",
     "_70086_",
     "_70087_",
     "_70088_",
@@ -615,6 +655,7 @@ except = [
     "_70651_",
     "_70652_",
     "_70654_",
+    "_70660_",
     "_70661_",
     "_70696_",
     "eco_repeater_1",
@@ -622,13 +663,18 @@ except = [
     "eco_repeater_3",
     "place10094",
     "place10119",
+    "place10149",
+    "place10178",
     "place10179",
     "place10180",
     "place10437",
+    "place10746",
     "place10800",
     "place10900",
     "place12658",
     "place12960",
+    "place13756",
+    "place13757",
     "place13868",
     "place13869",
     "place13870",
@@ -642,20 +688,30 @@ except = [
     "place8050",
     "place8051",
     "place8170",
+    "place8171",
+    "place8172",
+    "place8173",
     "place8174",
     "place8175",
     "place8177",
     "place8179",
+    "place8180",
     "place8181",
     "place8182",
     "place8183",
     "place8184",
+    "place8339",
+    "place8340",
+    "place8341",
+    "place8342",
+    "place8343",
     "place8344",
     "place8345",
     "place8347",
     "place8348",
     "place8350",
     "place8351",
+    "place8352",
     "place8353",
     "place8354",
     "place8355",
@@ -676,12 +732,14 @@ except = [
     "place9065",
     "place9066",
     "place9067",
+    "place9069",
+    "place9070",
     "place9380",
     "place9403",
+    "place9404",
     "place9406",
     "place9410",
     "place9417",
-    "place9427",
     "place9430",
     "place9444",
     "wire14408",
@@ -689,36 +747,43 @@ except = [
     "wire14423",
     "wire14432",
     "wire14433",
+    "wire16475",
+    "wire16497",
+    "wire16498",
+    "_56275_",
+    "_58129_",
     "_58158_",
     "_58159_",
-    "_58172_",
-    "_58195_",
-    "_58510_",
+    "_58190_",
+    "_58414_",
     "_58812_",
     "_59768_",
     "_59778_",
     "_59781_",
     "_59785_",
-    "_59791_",
     "_59803_",
     "_59819_",
     "_59856_",
     "_59985_",
-    "_60251_",
     "_60264_",
     "_60266_",
     "_60267_",
     "_60295_",
     "_60300_",
-    "_60331_",
+    "_60304_",
+    "_60311_",
     "_60334_",
-    "_60339_",
-    "_60340_",
+    "_60341_",
     "_60344_",
+    "_60367_",
     "_60373_",
     "_60378_",
     "_60381_",
+    "_60398_",
+    "_60407_",
+    "_60415_",
     "_60437_",
+    "_60440_",
     "_60451_",
     "_60472_",
     "_60532_",
@@ -729,10 +794,24 @@ except = [
     "_60625_",
     "_60644_",
     "_60651_",
+    "_60666_",
+    "_60670_",
+    "_60676_",
     "_60684_",
+    "_60704_",
+    "_60714_",
+    "_60716_",
+    "_60717_",
+    "_60743_",
+    "_60767_",
+    "_60774_",
+    "_60780_",
     "_60811_",
+    "_62248_",
+    "_63760_",
     "_63796_",
     "_63813_",
+    "_63818_",
     "_63819_",
     "_63822_",
     "_63925_",
@@ -740,73 +819,70 @@ except = [
     "_63966_",
     "_63974_",
     "_63978_",
-    "_70504_",
+    "_64279_",
+    "_64281_",
+    "_70491_",
+    "_70500_",
+    "_70506_",
+    "_70516_",
     "eco_repeater_0",
-    "input21",
-    "place10127",
-    "place10150",
+    "place10097",
     "place10151",
-    "place10153",
     "place10160",
     "place10161",
     "place10162",
     "place10165",
+    "place10169",
     "place10171",
-    "place10178",
+    "place10175",
+    "place10723",
+    "place10733",
     "place10840",
-    "place10844",
     "place10848",
     "place10866",
-    "place12453",
     "place12455",
     "place12461",
+    "place12639",
     "place12642",
     "place12656",
-    "place12940",
     "place12954",
-    "place12956",
     "place12961",
-    "place12981",
-    "place13042",
-    "place13793",
-    "place13794",
+    "place13023",
     "place13801",
-    "place13816",
     "place13831",
     "place13832",
     "place14102",
     "place14105",
-    "place8360",
+    "place14173",
+    "place7798",
     "place8555",
-    "place9069",
-    "place9070",
+    "place9026",
+    "place9061",
     "place9463",
     "place9815",
     "place9819",
     "u_ahb.bridge_address\\[5\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[0\\]$_DFFE_PP_",
+    "u_ahb.bridge_write_data\\[10\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[11\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[3\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[6\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[8\\]$_DFFE_PP_",
     "u_ahb.bridge_write_data\\[9\\]$_DFFE_PP_",
-    "u_ahb.state\\[0\\]$_DFF_PN0_",
-    "u_ahb.u_acknowledge_sync.stage2$_DFF_PN0_",
     "u_capture.fifo_fill\\[1\\]$_DFFE_PN0P_",
     "u_ctrl.bridge_read_data\\[10\\]$_DFFE_PN0P_",
-    "u_ctrl.bridge_read_data\\[9\\]$_DFFE_PN0P_",
+    "u_ctrl.bridge_read_data\\[29\\]$_DFFE_PN0P_",
+    "u_ctrl.bridge_read_data\\[3\\]$_DFFE_PN0P_",
+    "u_ctrl.bridge_read_data\\[4\\]$_DFFE_PN0P_",
+    "u_ctrl.bridge_read_data\\[5\\]$_DFFE_PN0P_",
+    "u_ctrl.bridge_read_data\\[6\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[12\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[13\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[14\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[15\\]$_DFFE_PN0P_",
     "u_ctrl.diag_load\\[17\\]$_DFFE_PN0P_",
-    "u_ctrl.diag_load\\[20\\]$_DFFE_PN0P_",
-    "u_ctrl.missed_count\\[2\\]$_DFFE_PN0P_",
-    "u_ctrl.obs_gain\\[10\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_gain\\[0\\]$_DFFE_PN0P_",
+    "u_ctrl.obs_gain\\[2\\]$_DFFE_PN0P_",
     "u_ctrl.phase_update$_DFF_PN0_",
-    "u_gram.observation\\[10\\]$_DFFE_PP_",
     "u_gram.passing$_DFFE_PN0P_",
-    "u_gram.sample\\[0\\]$_DFFE_PN0P_",
-    "u_gram.sample\\[8\\]$_DFFE_PN0P_",
-    "wire14338",
 ]
