@@ -6,36 +6,37 @@ Each row is a run that decided something. Timing is at ss_100C_1v60 in the
 placement and propagated clocks after the tree. Hold is at the same corner.
 A dash means that the stage was not reached or the figure was not taken.
 
-==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
-Run                 Stage       TAPS   WNS (ns)   TNS (ns)    Hold      Overflow  DRC    Area, utilization
-==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
-synth-sizing        synthesis   2,3,4  -          -           -         -         -      330,533 um^2 cells at TAPS 2
-place-t3            placement   3      -8.50      -795.2      -         -         -      core 2412 x 1812 um, 47.8%
-backend-first-pass  routing     3      -6.135     -503.8      0.116     0         0      263,020 fill cells
-place-t2            placement   2      -0.177     -0.199      -         -         -      core 2376 x 1784 um, 49%
-route-t2            routing     2      -0.353     -0.516      0.188     0         0      21 antenna nets left
-place-t2b           placement   2      -0.077     -0.298      -         -         -      core 2376 x 1784 um
-trunk-t2b           routing     2      -0.024     -0.024      0.424     0         54     stopped in detailed routing
-place-t2c           placement   2      -0.143     -0.554      -         -         -      core 2377 x 1784 um, 46.0%
-route-t2c           sign-off    2      +0.473     0.000       0.326     0         0      49.7% routed, 2,107,685 um^2
-correlation         routing     2      -1.152     -225.998    -         0         -      first global route of cts.odb
-route-t2d           routing     2      -1.485     -           0.228     0         0      stopped at the fill check
-release-1.0         sign-off    2      +0.818     0.000       0.340     0         0      49.53% routed, 45.93% start
-release-1.1         sign-off    2      +0.743     0.000       0.385     0         0      49.47% routed, 45.93% start
-trunk-calibration   tree        2      -0.075     -0.116      0.382     -         -      release-1.1 placement
-calibration         routing     2      +0.023     0.000       0.383     0         -      global route of release-1.1 cts.odb
-power-recovery      routing     2      +0.276     0.000       0.364     0         0      ECO func of release-1.1, not kept
-route-antennas      routing     2      -          -           -         0         0      stopped at the fill check
-release-1.2         sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, electrical fails
-slew-repeaters      routing     2      +0.324     0.000       0.381     0         0      ECO of release-1.2, 4 buffers
-release-1.2b        sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, SIGNOFF PASS
-fifo-placement      routing     2      +0.084     0.000       0.349     0         0      not kept, 21.860 mW
-eco-interpolator    routing     2      -          -           -         196       448    stopped, release 1.3 ECO
-eco-interpolator-b  global rt.  2      -4.349     -70.3       -         13        -      ECO by function, not met
-eco-interpolator-c  ECO         2      +0.324     0.000       0.384     0         0      ECO met, release run to come
-eco-core-reset      ECO         2      +0.324     0.000       0.376     0         0      49.45% routed, AHB reset ECO
-release-1.3         sign-off    2      +0.324     0.000       0.376     0         0      49.45% routed, release 1.3
-==================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
+===================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
+Run                  Stage       TAPS   WNS (ns)   TNS (ns)    Hold      Overflow  DRC    Area, utilization
+===================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
+synth-sizing         synthesis   2,3,4  -          -           -         -         -      330,533 um^2 cells at TAPS 2
+place-t3             placement   3      -8.50      -795.2      -         -         -      core 2412 x 1812 um, 47.8%
+backend-first-pass   routing     3      -6.135     -503.8      0.116     0         0      263,020 fill cells
+place-t2             placement   2      -0.177     -0.199      -         -         -      core 2376 x 1784 um, 49%
+route-t2             routing     2      -0.353     -0.516      0.188     0         0      21 antenna nets left
+place-t2b            placement   2      -0.077     -0.298      -         -         -      core 2376 x 1784 um
+trunk-t2b            routing     2      -0.024     -0.024      0.424     0         54     stopped in detailed routing
+place-t2c            placement   2      -0.143     -0.554      -         -         -      core 2377 x 1784 um, 46.0%
+route-t2c            sign-off    2      +0.473     0.000       0.326     0         0      49.7% routed, 2,107,685 um^2
+correlation          routing     2      -1.152     -225.998    -         0         -      first global route of cts.odb
+route-t2d            routing     2      -1.485     -           0.228     0         0      stopped at the fill check
+release-1.0          sign-off    2      +0.818     0.000       0.340     0         0      49.53% routed, 45.93% start
+release-1.1          sign-off    2      +0.743     0.000       0.385     0         0      49.47% routed, 45.93% start
+trunk-calibration    tree        2      -0.075     -0.116      0.382     -         -      release-1.1 placement
+calibration          routing     2      +0.023     0.000       0.383     0         -      global route of release-1.1 cts.odb
+power-recovery       routing     2      +0.276     0.000       0.364     0         0      ECO func of release-1.1, not kept
+route-antennas       routing     2      -          -           -         0         0      stopped at the fill check
+release-1.2          sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, electrical fails
+slew-repeaters       routing     2      +0.324     0.000       0.381     0         0      ECO of release-1.2, 4 buffers
+release-1.2b         sign-off    2      +0.324     0.000       0.381     0         0      49.10% routed, SIGNOFF PASS
+fifo-placement       routing     2      +0.084     0.000       0.349     0         0      not kept, 21.860 mW
+eco-interpolator     routing     2      -          -           -         196       448    stopped, release 1.3 ECO
+eco-interpolator-b   global rt.  2      -4.349     -70.3       -         13        -      ECO by function, not met
+eco-interpolator-c   ECO         2      +0.324     0.000       0.384     0         0      ECO met, release run to come
+eco-core-reset       ECO         2      +0.324     0.000       0.376     0         0      49.45% routed, AHB reset ECO
+release-1.3          sign-off    2      +0.324     0.000       0.376     0         0      49.45% routed, release 1.3
+eco-bridge-response  ECO         2      +0.171     0.000       0.368     0         0      49.45% routed, bridge response
+===================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
 were still being integrated. Its record is folded into ``backend-first-pass``,
@@ -117,3 +118,7 @@ to the ECO. Its row gives the eighth run after the timing rounds, as for
 ``release-1.3`` is the release run of release 1.3, from a clean checkout in one
 ``make signoff``, with ``--release`` on both configurations after it. Its
 figures equal run eco-core-reset's.
+
+``eco-bridge-response`` is the ECO with the AHB bridge's response kept through
+a core reset. Its row gives the run after the timing rounds, as for
+``eco-core-reset``. Sign-off read setup +0.177 ns on the same database.

@@ -21,25 +21,25 @@ hmc_top,setup_slack_ns,0.323924
 hmc_top,synth_cells,40252
 hmc_top,timed_endpoints,21874
 hmc_top,wire_length_um,2.32194e+06
-hmc_top_eco,bench_acc_cycles_per_sample,26.05
-hmc_top_eco,bench_idle_end_ns,21399.4
-hmc_top_eco,bench_idle_start_ns,1399.3
+hmc_top_eco,bench_acc_cycles_per_sample,26.04
+hmc_top_eco,bench_idle_end_ns,21292.7
+hmc_top_eco,bench_idle_start_ns,1299.3
 hmc_top_eco,bench_latency_max_cycles,8
 hmc_top_eco,bench_latency_min_cycles,8
 hmc_top_eco,bench_tx_cycles_per_sample,1
-hmc_top_eco,bench_workload_end_ns,122044
-hmc_top_eco,bench_workload_start_ns,41907.1
-hmc_top_eco,cell_area_um2,481040
+hmc_top_eco,bench_workload_end_ns,118591
+hmc_top_eco,bench_workload_start_ns,38453.6
+hmc_top_eco,cell_area_um2,481220
 hmc_top_eco,core_area_um2,4.24183e+06
 hmc_top_eco,die_area_um2,4.28586e+06
-hmc_top_eco,excepted_endpoints,824
+hmc_top_eco,excepted_endpoints,826
 hmc_top_eco,exceptions,14
-hmc_top_eco,hold_slack_ns,0.066938
+hmc_top_eco,hold_slack_ns,0.055733
 hmc_top_eco,latency_spread_cycles,0
 hmc_top_eco,max_delays_ns,16
 hmc_top_eco,period_ns,13.333
-hmc_top_eco,power_mw,71.8072
-hmc_top_eco,setup_slack_ns,0.323965
-hmc_top_eco,synth_cells,41134
-hmc_top_eco,timed_endpoints,22789
-hmc_top_eco,wire_length_um,2.41135e+06
+hmc_top_eco,power_mw,71.8069
+hmc_top_eco,setup_slack_ns,0.176901
+hmc_top_eco,synth_cells,41327
+hmc_top_eco,timed_endpoints,22729
+hmc_top_eco,wire_length_um,2.41221e+06
