@@ -141,3 +141,20 @@ Not done here
   them on delay cells of their own (``eco_region_skew`` in
   ``signoff/pending``).
 - The release run, which is recorded in release-1.3b.
+
+Weaknesses of the new checks, seen in their development runs:
+
+- The bench's allowance for a transfer within three hclk cycles of another
+  (four more wait states) is loose: the settle-edge patch passes every such
+  case and reaches the limit exactly. Only the transfers timed alone catch it.
+- The repaired RTL gave the same count at all 18 phases, so the upper figures
+  of the interface manual (5, 6 and 7 alone) were never reached, and a
+  simulation without delays cannot show a synchronizer resolving late.
+- Accesses answered ERROR and accesses while the engine is busy have no
+  stated wait-state bound and are not timed.
+- The core-reset check bounds ERROR from below only, and sees a refused
+  write's lack of effect only where the effect would outlast the core reset
+  (``scripts/ahb_core_reset.rst``, Limits).
+- The interface manual does not say that a trigger is taken only in the TX
+  state OPEN (the specification does), and CTRL.TX_OPEN does not give that
+  state, which the check's first setup of a busy engine met.
