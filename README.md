@@ -28,8 +28,9 @@ taken the locked limits' planned cell count of 38,000 (40,252 synthesized
 cells pass `size`) and names what its AHB slave does with rst_core_n. That
 slave reads the core reset unsynchronized, so a core reset inside an hclk
 setup window can leave a refused write to be done after the reset and the
-next access waiting until rst_ahb_n (design review, W7 and W8). Release 1.3
-mends it.
+next access waiting until rst_ahb_n, and a core reset clears the response
+that the slave takes unsynchronized (design review, W7 and W8). Release 1.3
+mends both.
 
 Release 1.1 was signed off before it (run release-1.1, record
 runs/release-1.1.rst). A clean checkout of 4d355b5 and `make signoff` there
@@ -38,25 +39,40 @@ rebuild release 1.1 with the same tools.
 Release 1.3 is release 1.2 plus an ECO that adds an 8-tap interpolator on the
 observation words ahead of OBS_GAIN (specification, Observation interpolator),
 so that firmware can align the observation to a fraction of a slot, and that
-takes rst_core_n into the AHB slave through a data synchronizer (interface
-manual, AHB transfers). The frozen RTL, bench, constraints and flow scripts
-are unchanged. The change is a patch in `eco/` that `make` applies to a copy
-and places into release 1.2's routed database (physical plan, Release 1.3
-ECO), with its own sign-off configuration, `signoff/hmc_top_eco.toml`. The
-patched RTL passes all twelve bench runs, the AHB core-reset check (`make
-eco-ahb-core-reset`) and the mutation proofs (`make eco-proofs`), and the model
-reaches the aligned figures at every fraction tried. **Release 1.3 is signed
-off**: run release-1.3, one `make signoff` from a clean checkout of c1ef98b in
-one process on 12 threads, gave SIGNOFF PASS for release 1.2 (28 checks) and
-for the ECO'd block (30 checks), passed every project check of both, and
-`--release` then gave SIGNOFF PASS with 30 checks for release 1.2 and 31 for
-release 1.3 (record runs/release-1.3.rst). The ECO routes with no violations and meets setup and hold (+0.324 and
-+0.067 ns, run eco-core-reset). Its clk_core skew is 0.551 ns at ss, within
-the 0.6 ns target, and ACC and free spread beyond the specification's 0.30 ns
-share inside a region (0.497 and 0.345 ns), at the clock leaves that the ECO
-added or extended (`signoff/pending`). `make signoff-1.2` builds and signs off release 1.2 alone,
-and `make signoff` does both, running release 1.2's sign-off beside the ECO's
-build.
+repairs the AHB slave's core-reset crossing (interface manual, AHB transfers).
+rst_core_n reaches the slave through a data synchronizer, and the bridge's
+error flag and read data, which the slave takes once it sees the acknowledge,
+are kept through a core reset. An access that the core acknowledged completes
+with the core's answer, and register accesses take the wait states of release
+1.2: four or five for a register read, five or six for a write and six or
+seven for a capture or bank read at the nominal clock rates. The frozen RTL,
+bench, constraints and flow scripts are unchanged. The change is a patch in
+`eco/` that `make` applies to a copy and places into release 1.2's routed
+database (physical plan, Release 1.3 ECO), with its own sign-off
+configuration, `signoff/hmc_top_eco.toml`. The patched RTL passes all twelve
+bench runs, including the wait-state rounds of the `ahb` run, the AHB
+core-reset check with its refused accesses (`make eco-ahb-core-reset`) and the
+mutation proofs (`make eco-proofs`), and the model reaches the aligned figures
+at every fraction tried. **Release 1.3 is signed off**: run release-1.3b, one
+`make signoff` from a clean checkout of 1c2e6eb in one process on 12 threads,
+gave SIGNOFF PASS for release 1.2 (29 checks) and for the ECO'd block (30
+checks), passed every project check of both, and `--release` then gave
+SIGNOFF PASS with 30 checks for release 1.2 and 31 for release 1.3 (record
+runs/release-1.3b.rst). The ECO routes with no violations
+and meets setup and hold (+0.177 and +0.056 ns, run eco-bridge-response). Its
+clk_core skew is 0.497 ns at ss, within the 0.6 ns target, and the free region
+spreads 0.439 ns, beyond the specification's 0.30 ns share inside a region, on
+leaves whose balancing delay cell also drives leaves that the ECO added
+(`signoff/pending`). `make signoff-1.2` builds and signs off release 1.2
+alone, and `make signoff` does both, running release 1.2's sign-off beside the
+ECO's build.
+
+Release 1.3 was first signed off at commit c1ef98b (run release-1.3, record
+runs/release-1.3.rst) with a slave that waited three more hclk edges after
+every acknowledge. That cost every access three wait states, and a core reset
+at the edge that takes the acknowledge could still split the slave's state
+(design review, W8). A clean checkout of c1ef98b and `make signoff` there
+rebuild that form.
 
 ![routed layout](runs/release-1.2b/layout.png)
 
@@ -66,35 +82,37 @@ with a line from each to its loads.*
 
 ## Targets and measured results
 
-Figures from run release-1.2b and from run eco-core-reset, release 1.3's ECO,
-whose figures run release-1.3 reproduced (12 threads for release 1.2's stages,
-8 for the ECO's, sign-off with `-j 12`). Both releases are signed off.
+Figures from run release-1.2b and from run eco-bridge-response, release 1.3's
+ECO, whose figures run release-1.3b reproduced (12 threads for release 1.2's
+stages, 8 for the ECO's, sign-off with `-j 12`). Both releases are signed
+off.
 Release 1.1's figures are in its record.
 
-| Target | Limit | release-1.2b | eco-core-reset (1.3) | Check |
+| Target | Limit | release-1.2b | eco-bridge-response (1.3) | Check |
 |---|---|---|---|---|
 | Transmit throughput | 1 cycle per sample | 1.000 | 1.000 | bench `workload` |
 | Port-to-port latency, RTL and final netlist, every sample | at most 8 cycles, no spread | 8 to 8, RTL and netlist | 8 to 8, RTL and netlist | bench `workload`, `make latency` |
-| Accumulation | at most 27 cycles per sample | 26.02 | 26.05 | bench `estimate` |
-| Cells (synthesis, buffers and ties left out) | about 38,000 | 37,679 | 41,134 with buffers and ties | sign-off `size` |
+| Accumulation | at most 27 cycles per sample | 26.02 | 26.04 | bench `estimate` |
+| Cells (synthesis, buffers and ties left out) | about 38,000 | 37,679 | 41,327 with buffers and ties | sign-off `size` |
 | Starting utilization | 46% | 45.93% (49.10% routed) | 45.93% (49.45% routed) | `make utilization` |
-| Setup, routed, 5% OCV | met | +0.324 ns at ss, +3.436 tt, +4.305 ff; shift +15.070 | +0.324 ns at ss, +3.439 tt, +4.307 ff; shift +15.086 | sign-off `slack` |
-| Hold, routed, 5% OCV | met | +0.102 ns worst in func (ff); shift +0.100 (ff) | +0.103 ns worst in func (ff); shift +0.067 (ff) | sign-off `slack` |
-| clk_core insertion delay, all sinks, ss, late derate, routed | 3.5 ns at most | 3.225 ns | 3.441 ns | `make clock-report-routed` |
-| clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.334 ns (worst region ACC 0.276, means within 0.066) | 0.551 ns (ACC 0.497 and free 0.345 over their 0.30 share, means within 0.090) | `make clock-report-routed` |
-| clk_core insertion delay and skew, tt and ff | reported | tt 1.778 and 0.192 ns, ff 1.166 and 0.121 | tt 1.899 and 0.317 ns, ff 1.251 and 0.208 | `make clock-report-corners` |
-| Idle over sustained-transmit standard-cell power | 15% at most | 11.71% (2.580 of 22.034 mW) | 14.01% (3.171 of 22.624 mW) | `make power-ratio` |
-| Sustained-transmit standard-cell power | 10% below 22.926 mW | 22.034 mW, 3.9% below, **missed** | 22.624 mW, 1.3% below, **missed** | `make power-ratio` |
+| Setup, routed, 5% OCV | met | +0.324 ns at ss, +3.436 tt, +4.305 ff; shift +15.070 | +0.177 ns at ss (a 10 ns crossing into the bridge's read data), +3.439 tt, +4.306 ff; shift +15.101 | sign-off `slack` |
+| Hold, routed, 5% OCV | met | +0.102 ns worst in func (ff); shift +0.100 (ff) | +0.104 ns worst in func (ff); shift +0.056 (ff) | sign-off `slack` |
+| clk_core insertion delay, all sinks, ss, late derate, routed | 3.5 ns at most | 3.225 ns | 3.385 ns | `make clock-report-routed` |
+| clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.334 ns (worst region ACC 0.276, means within 0.066) | 0.497 ns (free 0.439 over its 0.30 share, ACC 0.291, means within 0.117) | `make clock-report-routed` |
+| clk_core insertion delay and skew, tt and ff | reported | tt 1.778 and 0.192 ns, ff 1.166 and 0.121 | tt 1.832 and 0.251 ns, ff 1.198 and 0.155 | `make clock-report-corners` |
+| Idle over sustained-transmit standard-cell power | 15% at most | 11.71% (2.580 of 22.034 mW) | 13.99% (3.164 of 22.618 mW) | `make power-ratio` |
+| Sustained-transmit standard-cell power | 10% below 22.926 mW | 22.034 mW, 3.9% below, **missed** | 22.618 mW, 1.3% below, **missed** | `make power-ratio` |
 | Routed standard-cell area, taps and fill left out | below 481,871 um^2 | 466,455 um^2 | not taken | `make utilization` |
 | Static IR drop per rail | 3% at most | 0.20% (3.5 mV) | 0.20% (3.6 mV) | sign-off `ir` |
 | Slew, capacitance and fanout | Liberty and 0.75 ns | met, 19 of 19 items | met, 19 of 19 items | sign-off `electrical` |
-| Clock-pin slew at tt | 150 ps | met, 13 of 13 items | met, 13 of 13 items (129.09 ps) | sign-off `clocks` |
+| Clock-pin slew at tt | 150 ps | met, 13 of 13 items | met, 13 of 13 items (134.03 ps) | sign-off `clocks` |
 | DRC and LVS | clean | clean, clean | clean, clean | sign-off `drc`, `lvs` |
 | Final netlist against the RTL | equivalent | equivalent | equivalent | sign-off `rtl`, `equiv` |
-| Scan shift through every chain | every chain | 8 of 8 chains, 4,491 flops | 8 of 8 chains, 4,669 flops | `make scan-flush` |
+| Scan shift through every chain | every chain | 8 of 8 chains, 4,491 flops | 8 of 8 chains, 4,670 flops | `make scan-flush` |
 | Control outputs known after reset (four-state) | no unknown | none unknown, RTL and netlist | none unknown, RTL and netlist | `make four-state` |
-| Line and branch coverage | 90% | 99.2% and 98.3% | 99.1% and 98.2% | sign-off `coverage` |
+| Line and branch coverage | 90% | 99.2% and 98.3% | 99.2% and 98.4% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| AHB wait states of a transfer alone, nominal clocks | interface manual: register read 4 or 5, write 5 or 6, capture or bank read 6 or 7 | not checked | 4, 5 and 6 at 18 phases of hclk against clk_core | bench `ahb` |
 
 The SRAMs have typical timing views only, so paths through them are estimates.
 
@@ -127,8 +145,8 @@ ECO's cone match), and the sky130A PDK in `$PDK_ROOT`
 | `make proofs` | the formal proofs that mutants 5, 2 and 91 change no output, the proofs of the properties that the second and third assume (of hmc_ctrl, and of the SOL region with its gate closed), and the tasks that must fail or cover |
 | `make eco-proofs` | the same proofs on release 1.3's patched RTL, with the harnesses patched by `eco/formal.patch` |
 
-`make ci` took 18 minutes (1,069 s) from a clean clone at 360071d on 8
-threads, with an empty HOME. In run release-1.2b, on 12 threads, synthesis to the tree took 14
+`make ci` took 11 minutes (666 s) from a clean clone at 1fc3a88 on 8
+threads, with an empty HOME, at low priority beside a release run. In run release-1.2b, on 12 threads, synthesis to the tree took 14
 minutes, routing 40 minutes (two antenna rounds), the ECO 9 minutes (none),
 and the sign-off about 30 minutes at `-j 12` (DRC the longest), 7,057 s in
 all. `make proofs` runs the mutation proofs (733 s in the last run, outside CI).
@@ -169,10 +187,11 @@ Open, and listed in `signoff/pending` or in the design review:
 - Antenna repair still needs a detailed route for each round after detailed
   routing. Global routing cannot see the violations that detailed routing
   makes on this block (record route-antennas).
-- The ECO's clock leaves put ACC at 0.497 ns and free at 0.345 ns of spread
-  at ss, over the specification's 0.30 ns share inside a region, within the
-  0.6 ns skew target (`eco_region_skew`). The added leaves are not balanced
-  against the old ones.
+- The ECO's clock leaves put the free region at 0.439 ns of spread at ss,
+  over the specification's 0.30 ns share inside a region, within the 0.6 ns
+  skew target (`eco_region_skew`). An added leaf hangs on the net of the
+  nearest old leaf's input, so three balancing delay cells drive three or four
+  leaves each, and the added leaves are not balanced against the old ones.
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
