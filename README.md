@@ -217,6 +217,8 @@ Open, and listed in `signoff/pending` or in the design review:
 - doc/design_review.rst: the review's cases and what covers them
 - scripts/scan_flush.rst, scripts/four_state.rst, scripts/power_ratio.rst,
   scripts/latency.rst: the project's own checks on the final netlist
+- scripts/ahb_core_reset.rst: the AHB slave against rst_core_n falling in
+  each hclk cycle of a transfer
 - scripts/ahb_core_reset.rst: the AHB slave against rst_core_n in each cycle
   of a transfer
 - runs/: the run table and the records of runs that decided something
