@@ -432,12 +432,10 @@ puts $report "reset pins taken from the nearest register: [llength $group_pins]"
 
 # clocks of the added registers
 # Each takes the nearest leaf of its region within 200 um that has fewer sinks than the largest
-# leaf that the tree stage built there. Where none has room, a clkbuf_16 leaf is added on the
-# input net of the nearest leaf, so it takes that leaf's latency. With room up to 24 sinks in
-# every region, the free branch's leaves of 15 took 24 and their clock pins reached 151.73 ps
-# at tt. An added leaf takes flops within 60 um of its first and then moves to their centre:
-# gathered within 200 um of its first flop, a leaf of 15 sinks spread over 180 by 150 um and
-# reached 183.07 ps.
+# leaf that the tree stage built there. With room up to 24 sinks in every region, the free
+# branch's leaves of 15 took 24 and their clock pins reached 151.73 ps at tt. An added leaf takes
+# flops within 60 um of its first and then moves to their centre: gathered within 200 um of its
+# first flop, a leaf of 15 sinks spread over 180 by 150 um and reached 183.07 ps.
 set leaf_span 200000
 set new_leaf_span 60000
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -455,6 +453,75 @@ foreach leaf [$block getInsts] {
 dict for {leaf_region size} $leaf_size {
     puts $report "largest leaf of $leaf_region: $size sinks"
 }
+
+# leaf latency
+# A leaf's latency is the mean arrival at its sinks at ss in the func mode, on placement
+# estimates, as the tree stage measured it when it balanced the leaves.
+proc leaf_mean {leaf} {
+    set total 0.0
+    set sinks 0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] eq $leaf} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr sinks
+    }
+    return [expr {$total / $sinks}]
+}
+
+proc leaf_means {leaf_list} {
+    set means {}
+    foreach leaf $leaf_list { lappend means [leaf_mean $leaf] }
+    return $means
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc range_text {values} {
+    return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+estimate_parasitics -placement
+set start_means {}
+dict for {leaf_region leaf_list} $leaves {
+    dict set start_means $leaf_region [leaf_means $leaf_list]
+}
+
+# The tree stage drives each leaf through its own delay cells. An added leaf gets its own too,
+# since sharing them loaded a clkdlybuf4s25_2 with five leaves and put their sinks 0.4 ns late.
+# The added leaves hang on an added copy of the buffer that drives the nearest leaf's delay
+# cells, on that buffer's input net. Hung on the old buffers, 15 added leaves put the old free
+# leaves 0.08 ns late on placement estimates.
+proc balance_input {leaf} {
+    set net [[$leaf findITerm A] getNet]
+    while {[string match clock_delay* [[[$net getFirstOutput] getInst] getName]]} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+set new_branches {}
+proc added_branch {net region} {
+    global block new_branches
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} { return $net }
+    set input [[$driver findITerm A] getNet]
+    foreach branch $new_branches {
+        if {[[$branch findITerm A] getNet] eq $input} { return [[$branch findITerm X] getNet] }
+    }
+    set name clk_${region}_branch_eco_[llength $new_branches]
+    set branch [odb::dbInst_create $block [$driver getMaster] $name]
+    [$branch findITerm A] connect $input
+    [$branch findITerm X] connect [odb::dbNet_create $block $name]
+    $branch setLocation {*}[$driver getLocation]
+    $branch setPlacementStatus PLACED
+    lappend new_branches $branch
+    touch $input
+    return [[$branch findITerm X] getNet]
+}
+
 foreach line $cone_lines {
     if {[lindex $line 0] ne "register" || [lindex $line 1] ne "added"} continue
     lassign $line - - name instance master connections clock
@@ -481,15 +548,16 @@ foreach line $cone_lines {
         }
     }
     if {$best eq ""} {
+        set input [added_branch [balance_input $nearest] $region]
         set best [odb::dbInst_create $block $leaf_master clk_${region}_leaf_eco_[llength $new_leaves]]
         odb::dbNet_create $block clk_${region}_leaf_eco_[llength $new_leaves]
-        [$best findITerm A] connect [[$nearest findITerm A] getNet]
+        [$best findITerm A] connect $input
         [$best findITerm X] connect [$block findNet clk_${region}_leaf_eco_[llength $new_leaves]]
         $best setLocation $x $y
         $best setPlacementStatus PLACED
         lappend new_leaves $best
         dict lappend leaves $region $best
-        touch [[$nearest findITerm A] getNet]
+        touch $input
     }
     [$inst findITerm CLK] connect [[$best findITerm X] getNet]
     touch [[$best findITerm X] getNet]
@@ -509,9 +577,71 @@ foreach leaf $new_leaves {
     $leaf setLocation [expr {round($sum_x / $sinks - [$box getDX] / 2.0)}] [expr {round($sum_y / $sinks - [$box getDY] / 2.0)}]
 }
 if {[llength $new_leaves]} {
-    legalize $new_leaves
+    legalize [concat $new_branches $new_leaves]
 }
-puts $report "clock leaves added [llength $new_leaves]"
+puts $report "clock leaves added [llength $new_leaves], branch buffers [llength $new_branches]"
+
+# balance of the added leaves
+# Each added leaf is brought to the mean latency of its region's old leaves, measured again in
+# each pass, with the tree stage's delay cells, tolerance and passes. A cell stands on its leaf.
+# The added branch loads the region's gate, so the old leaves move together and stay balanced
+# among themselves (0.05 ns later in the free region, on placement estimates).
+set leaf_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.53
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.40 sky130_fd_sc_hd__clkbuf_2 0.21}
+set tolerance 0.04
+set old_leaves {}
+set added_leaves {}
+dict for {leaf_region leaf_list} $leaves {
+    foreach leaf $leaf_list {
+        if {$leaf in $new_leaves} {
+            dict lappend added_leaves $leaf_region $leaf
+        } else {
+            dict lappend old_leaves $leaf_region $leaf
+        }
+    }
+}
+set leaf_delay_cells {}
+foreach pass {1 2 3} {
+    set inserted 0
+    set spread 0.0
+    estimate_parasitics -placement
+    dict for {leaf_region leaf_list} $added_leaves {
+        set target [mean [leaf_means [dict get $old_leaves $leaf_region]]]
+        foreach leaf $leaf_list {
+            set gap [expr {$target - [leaf_mean $leaf]}]
+            set spread [expr {max($spread, abs($gap))}]
+            foreach {cell delay} $leaf_delays {
+                while {$gap - $delay > -$tolerance && $gap > $tolerance} {
+                    insert_buffer -buffer_cell $cell -load_pins [get_pins [$leaf getName]/A] -buffer_name clock_delay_eco
+                    set delay_inst [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+                    $delay_inst setLocation {*}[$leaf getLocation]
+                    $delay_inst setPlacementStatus PLACED
+                    lappend leaf_delay_cells $delay_inst
+                    set gap [expr {$gap - $delay}]
+                    incr inserted
+                }
+            }
+        }
+    }
+    puts $report [format "leaf balance pass %d: largest gap %.3f ns before, %d delay cells inserted" $pass $spread $inserted]
+}
+if {[llength $leaf_delay_cells]} {
+    legalize [concat $new_branches $new_leaves $leaf_delay_cells]
+}
+foreach leaf $new_leaves {
+    set net [[$leaf findITerm A] getNet]
+    touch $net
+    while {[string match clock_delay* [[[$net getFirstOutput] getInst] getName]]} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        touch $net
+    }
+}
+estimate_parasitics -placement
+dict for {leaf_region leaf_list} $added_leaves {
+    puts $report [format "%-4s leaf latency: old leaves %s before the ECO, %s after, added leaves %s" $leaf_region \
+        [range_text [dict get $start_means $leaf_region]] [range_text [leaf_means [dict get $old_leaves $leaf_region]]] \
+        [range_text [leaf_means $leaf_list]]]
+}
 
 progress "scan"
 # scan
