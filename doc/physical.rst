@@ -215,14 +215,20 @@ copy in ``build/eco`` as follows.
    its own region (ACC for the interpolator, free for the register file)
    within 200 um that has fewer sinks than the largest leaf that the tree
    stage built in that region, and the scan enable of the nearest scan flop.
-   Where no leaf has room, a clkbuf_16 leaf is added on the branch net of the
-   nearest leaf. It takes the flops within 60 um of its first one and then
-   moves to their centre. Leaves that took up to 24 sinks whatever their
-   region put the free branch's clock pins at 151.73 ps at tt, where the tree
-   stage's leaves have 15, and added leaves that gathered flops within
-   200 um reached 183.07 ps. The added leaves are not balanced against the
-   old ones, and in release 1.3 the ACC and free regions spread beyond their
-   0.30 ns share (run eco-core-reset). An input port feeds the copied logic
+   Where no leaf has room, a clkbuf_16 leaf is added. It takes the flops
+   within 60 um of its first one and then moves to their centre. Leaves that
+   took up to 24 sinks whatever their region put the free branch's clock pins
+   at 151.73 ps at tt, where the tree stage's leaves have 15, and added leaves
+   that gathered flops within 200 um reached 183.07 ps. The tree stage drives
+   each leaf through delay cells of its own, and an added leaf is built the
+   same way. It hangs on an added copy of the buffer that drives the nearest
+   leaf's delay cells, placed beside that buffer on its input net, so that no
+   old leaf's driver takes a load. It then takes delay cells at its input by
+   the tree stage's table, tolerance (0.04 ns) and three passes until its mean
+   sink latency at ss, on placement estimates, meets the mean of its region's
+   old leaves. The added buffer loads the region's gate, which moves the old
+   leaves of that region together (0.05 ns in the free region, run
+   eco-leaf-balance). An input port feeds the copied logic
    through its own input buffer. A changed flop
    that loses a pin (the AHB slave's core-reset synchronizer and the bridge's
    error and read data, which no longer have a reset) cannot swap its master, so it is made again under its name
@@ -275,9 +281,10 @@ The ECO's layout stages run on 8 threads whatever the build uses, so that
 their cells and routes repeat exactly. ``signoff/hmc_top_eco.toml`` signs the
 result off with the same locked limits, the patched RTL and testbench, and a
 [frozen] table against release 1.2's final database. The cells that the ECO
-removed or moved and the clock sinks that it added are listed in
-``signoff/hmc_top_eco.except.toml``. ``make eco-except`` writes the list from
-the two databases and compares it with the committed file. Antenna diodes are
+removed or moved, and the clock sinks, clock buffers and delay cells that it
+added, are listed in ``signoff/hmc_top_eco.except.toml``. ``make eco-except``
+writes the list from the two databases and compares it with the committed
+file. Antenna diodes are
 not listed, since that table leaves them out.
 
 The sign-off configuration bounds the ECO by its own goals: at most 3,000

@@ -1,5 +1,5 @@
 # written by make eco-except from the start and final databases of the ECO
-# 179 clock sinks and 15 clock leaves added, 555 cells removed, 144 moved or reclocked
+# 179 clock sinks and 37 clock buffers added, 555 cells removed, 143 moved or reclocked
 [frozen]
 except = [
     "u_ctrl.obs_fir\\[0\\]$_DFFE_PN0P_",
@@ -181,6 +181,7 @@ except = [
     "u_gram.fir_sum_q\\[8\\]$_SDFFE_PP0P_",
     "u_gram.fir_sum_q\\[9\\]$_SDFFE_PP1P_",
     "u_gram.obs_address\\[9\\]$_DFFE_PN0P_",
+    "clk_free_branch_eco_0",
     "clk_free_leaf_eco_0",
     "clk_free_leaf_eco_1",
     "clk_free_leaf_eco_10",
@@ -196,6 +197,27 @@ except = [
     "clk_free_leaf_eco_7",
     "clk_free_leaf_eco_8",
     "clk_free_leaf_eco_9",
+    "clock_delay_eco16574",
+    "clock_delay_eco16575",
+    "clock_delay_eco16576",
+    "clock_delay_eco16577",
+    "clock_delay_eco16578",
+    "clock_delay_eco16579",
+    "clock_delay_eco16580",
+    "clock_delay_eco16581",
+    "clock_delay_eco16582",
+    "clock_delay_eco16583",
+    "clock_delay_eco16584",
+    "clock_delay_eco16585",
+    "clock_delay_eco16586",
+    "clock_delay_eco16587",
+    "clock_delay_eco16588",
+    "clock_delay_eco16589",
+    "clock_delay_eco16590",
+    "clock_delay_eco16591",
+    "clock_delay_eco16592",
+    "clock_delay_eco16593",
+    "clock_delay_eco16594",
     "_54312_",
     "_54315_",
     "_54316_",
@@ -785,7 +807,6 @@ except = [
     "_60407_",
     "_60415_",
     "_60437_",
-    "_60440_",
     "_60451_",
     "_60472_",
     "_60535_",
@@ -823,13 +844,15 @@ except = [
     "_64281_",
     "_70494_",
     "_70495_",
+    "_70496_",
     "_70498_",
     "_70499_",
     "_70500_",
     "_70507_",
-    "_70515_",
-    "_70517_",
+    "_70509_",
+    "_70510_",
     "eco_repeater_0",
+    "hold16402",
     "place10097",
     "place10151",
     "place10160",
@@ -842,7 +865,6 @@ except = [
     "place10723",
     "place10731",
     "place10840",
-    "place10847",
     "place10848",
     "place10866",
     "place12455",
@@ -854,7 +876,6 @@ except = [
     "place12954",
     "place12961",
     "place12967",
-    "place13794",
     "place13801",
     "place13803",
     "place13816",
@@ -863,7 +884,6 @@ except = [
     "place14105",
     "place14145",
     "place14173",
-    "place7934",
     "place8555",
     "place9061",
     "place9463",
@@ -893,6 +913,7 @@ except = [
     "u_ctrl.diag_load\\[9\\]$_DFFE_PN0P_",
     "u_ctrl.obs_gain\\[0\\]$_DFFE_PN0P_",
     "u_ctrl.obs_gain\\[2\\]$_DFFE_PN0P_",
+    "u_ctrl.phase_update$_DFF_PN0_",
     "u_gram.observation\\[10\\]$_DFFE_PP_",
     "u_gram.passing$_DFFE_PN0P_",
 ]
