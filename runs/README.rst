@@ -39,6 +39,7 @@ eco-bridge-response  ECO         2      +0.171     0.000       0.368     0      
 release-1.3b         sign-off    2      +0.177     0.000       0.056     0         0      49.45% routed, release 1.3
 antenna-gds          ECO         2      +0.343     0.000       0.371     0         0      4,044 diodes, GDS antennas met
 release-1.3c         sign-off    2      +0.334     0.000       0.074     0         0      1.2 SIGNOFF PASS, 1.3 clock miss
+eco-leaf-balance     ECO         2      +0.342     0.000       0.361     0         0      clock 3.241 and 0.355 ns
 ===================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -140,3 +141,8 @@ repair. Its row gives sign-off's worst setup and hold of the ECO'd block over
 every mode and corner. Release 1.2 passed sign-off and every project check,
 and the ECO passed sign-off and missed the insertion and skew targets in the
 project's clock report.
+
+``eco-leaf-balance`` is the ECO with its added clock leaves balanced against
+their region, on a copy of release-1.3c's release 1.2 build. Its row gives the
+``func`` timing round at ss, and the note the routed clk_core insertion and
+skew at ss. Sign-off was not run on it.
