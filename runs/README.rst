@@ -40,6 +40,7 @@ release-1.3b         sign-off    2      +0.177     0.000       0.056     0      
 antenna-gds          ECO         2      +0.343     0.000       0.371     0         0      4,044 diodes, GDS antennas met
 release-1.3c         sign-off    2      +0.334     0.000       0.074     0         0      1.2 SIGNOFF PASS, 1.3 clock miss
 eco-leaf-balance     ECO         2      +0.342     0.000       0.361     0         0      clock 3.241 and 0.355 ns
+release-1.3d         sign-off    2      +0.342     0.000       0.041     0         0      1.2 and 1.3 SIGNOFF PASS
 ===================  ==========  =====  =========  ==========  ========  ========  =====  ===========================
 
 ``place-t3`` was the first placement of the full RTL, taken while the units
@@ -146,3 +147,8 @@ project's clock report.
 their region, on a copy of release-1.3c's release 1.2 build. Its row gives the
 ``func`` timing round at ss, and the note the routed clk_core insertion and
 skew at ss. Sign-off was not run on it.
+
+``release-1.3d`` is the release run of releases 1.2 and 1.3 with the ECO's
+balanced clock leaves. Its row gives sign-off's worst setup and hold of the
+ECO'd block over every mode and corner. Both configurations passed sign-off,
+the release bars and every project check.

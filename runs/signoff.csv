@@ -29,17 +29,17 @@ hmc_top_eco,bench_latency_min_cycles,8
 hmc_top_eco,bench_tx_cycles_per_sample,1
 hmc_top_eco,bench_workload_end_ns,118591
 hmc_top_eco,bench_workload_start_ns,38453.6
-hmc_top_eco,cell_area_um2,484059
+hmc_top_eco,cell_area_um2,484204
 hmc_top_eco,core_area_um2,4.24183e+06
 hmc_top_eco,die_area_um2,4.28586e+06
 hmc_top_eco,excepted_endpoints,830
 hmc_top_eco,exceptions,14
-hmc_top_eco,hold_slack_ns,0.074308
+hmc_top_eco,hold_slack_ns,0.041317
 hmc_top_eco,latency_spread_cycles,0
 hmc_top_eco,max_delays_ns,16
 hmc_top_eco,period_ns,13.333
-hmc_top_eco,power_mw,71.8583
-hmc_top_eco,setup_slack_ns,0.333639
+hmc_top_eco,power_mw,71.9776
+hmc_top_eco,setup_slack_ns,0.342226
 hmc_top_eco,synth_cells,41327
 hmc_top_eco,timed_endpoints,22731
-hmc_top_eco,wire_length_um,2.41157e+06
+hmc_top_eco,wire_length_um,2.41329e+06

@@ -16,101 +16,79 @@ at commit 2035590: 40,252 cells (37,679 without buffers and ties) and
 331,598 um^2 of standard cells, 45.93% of the core of 2,377.28 x 1,784.32 um
 that was fixed at the first freeze (specification, RTL freeze).
 
-Release 1.2 is signed off and is the base of release 1.3. It recovers area and part of the power
-that release 1.1 spent on its own estimates. Its RTL, bench and constraints
-are those of commit 8799915, and its layout is built with the antenna repair
-of commit cf3b83f (physical plan, Antennas). Its figures come from run
-release-1.3c, one `make signoff` from a clean checkout of cf3b83f beside the
-specification's locked limits, in one process on 12 threads, which gave
-**SIGNOFF PASS** (29 checks) and passed every project check (record
-runs/release-1.3c.rst). The layouts of earlier commits, those of runs
-release-1.2b and release-1.3b among them, break the technology LEF's antenna
-rules on 32 nets of the GDS (record antenna-gds). Its power cut is 3.8% where 10% was
-sought, and stands in `signoff/pending`. Its sign-off configuration has since
-taken the locked limits' planned cell count of 38,000 (40,252 synthesized
-cells pass `size`) and names what its AHB slave does with rst_core_n. That
-slave reads the core reset unsynchronized, so a core reset inside an hclk
-setup window can leave a refused write to be done after the reset and the
-next access waiting until rst_ahb_n, and a core reset clears the response
-that the slave takes unsynchronized (design review, W7 and W8). Release 1.3
-mends both.
+Two releases are built from this checkout. Release 1.2 is the layout of the
+frozen RTL, and release 1.3 is release 1.2 with an ECO. Both are signed off:
+in run release-1.3d, `make signoff` from a clean checkout beside the
+specification's locked limits gave **SIGNOFF PASS** for both configurations
+(29 and 30 checks), every project check passed, and `signoff run --release`
+passed on both (record runs/release-1.3d.rst). Release 1.2's stages in that
+build folder were made by an earlier `make gds views` of the same clone, and
+reproduced run release-1.3c's views.
 
-Release 1.1 was signed off before it (run release-1.1, record
-runs/release-1.1.rst). A clean checkout of 4d355b5 and `make signoff` there
-rebuild release 1.1 with the same tools.
+Release 1.2's RTL, bench and constraints are those of commit 8799915. Its
+flow scripts changed after that freeze for the antenna repair of the physical
+plan (Antennas), which changed its layout. Its power cut is 3.8% where 10%
+was sought, and stands in `signoff/pending`. Its sign-off configuration takes the locked limits' planned cell count of 38,000
+(40,252 synthesized cells pass `size`) and names what its AHB slave does with
+rst_core_n. That slave reads the core reset unsynchronized, so a core reset
+inside an hclk setup window can leave a refused write to be done after the
+reset and the next access waiting until rst_ahb_n, and a core reset clears
+the response that the slave takes unsynchronized (design review, W7 and W8).
+Release 1.3 mends both.
 
-Release 1.3 is release 1.2 plus an ECO that adds an 8-tap interpolator on the
-observation words ahead of OBS_GAIN (specification, Observation interpolator),
-so that firmware can align the observation to a fraction of a slot, and that
-repairs the AHB slave's core-reset crossing (interface manual, AHB transfers).
-rst_core_n reaches the slave through a data synchronizer, and the bridge's
-error flag and read data, which the slave takes once it sees the acknowledge,
-are kept through a core reset. An access that the core acknowledged completes
-with the core's answer, and register accesses take the wait states of release
-1.2: four or five for a register read, five or six for a write and six or
-seven for a capture or bank read at the nominal clock rates. The frozen RTL,
-bench, constraints and flow scripts are unchanged. The change is a patch in
-`eco/` that `make` applies to a copy and places into release 1.2's routed
-database (physical plan, Release 1.3 ECO), with its own sign-off
-configuration, `signoff/hmc_top_eco.toml`. The patched RTL passes all twelve
-bench runs, including the wait-state rounds of the `ahb` run, the AHB
-core-reset check with its refused accesses (`make eco-ahb-core-reset`) and the
-mutation proofs (`make eco-proofs`), and the model reaches the aligned figures
-at every fraction tried. **Release 1.3 is not signed off on the
-antenna-repaired layout**. In run release-1.3c its ECO routes with no
-violations, sign-off gives SIGNOFF PASS (30 checks), and every project check
-passes but the clock report:
-at ss, clk_core reaches its latest sink at 3.567 ns against the 3.5 ns target
-and spreads 0.679 ns against 0.6 ns (`signoff/pending`). The free region
-alone spreads 0.619 ns. Its latest flops hang on clock leaves that the ECO
-added, four of which share one balancing delay cell with an old leaf, since an
-added leaf hangs on the net of the nearest old leaf's input and is not
-balanced against the old ones. Release 1.3 was signed off before on the
-layout of commit c1f44ad (run release-1.3b), whose GDS breaks the antenna
-rules. `make signoff-1.2` builds and signs off release 1.2
-alone, and `make signoff` does both, running release 1.2's sign-off beside the
-ECO's build.
+Release 1.3 adds an 8-tap interpolator on the observation words ahead of
+OBS_GAIN (specification, Observation interpolator), so that firmware can
+align the observation to a fraction of a slot, and repairs the AHB slave's
+core-reset crossing (interface manual, AHB transfers). rst_core_n reaches the
+slave through a data synchronizer, and the bridge's error flag and read data,
+which the slave takes once it sees the acknowledge, are kept through a core
+reset. An access that the core acknowledged completes with the core's answer,
+and register accesses take the wait states of release 1.2: four or five for a
+register read, five or six for a write and six or seven for a capture or bank
+read at the nominal clock rates. The ECO leaves release 1.2's RTL, bench,
+constraints and flow scripts as they are. The change is a patch in `eco/`
+that `make` applies to a copy and places into release 1.2's routed database (physical plan, Release
+1.3 ECO), with its own sign-off configuration, `signoff/hmc_top_eco.toml`.
+Added flops that find no old clock leaf with room nearby take added leaves,
+each on delay cells of its own and balanced to its region's old leaves. The patched RTL passes all
+twelve bench runs, including the wait-state rounds of the `ahb` run, the AHB
+core-reset check with its refused accesses (`make eco-ahb-core-reset`) and
+the mutation proofs (`make eco-proofs`), and the model reaches the aligned
+figures at every fraction tried. Earlier releases and layouts, and the
+commits that rebuild them, are described in the run records.
 
-Release 1.3 was first signed off at commit c1ef98b (run release-1.3, record
-runs/release-1.3.rst) with a slave that waited three more hclk edges after
-every acknowledge. That cost every access three wait states, and a core reset
-at the edge that takes the acknowledge could still split the slave's state
-(design review, W8). A clean checkout of c1ef98b and `make signoff` there
-rebuild that form.
+![routed layout](runs/release-1.3d/layout.png)
 
-![routed layout](runs/release-1.3c/layout.png)
-
-*Run release-1.3c, release 1.2 routed: logic blue, buffers yellow, registers red, SRAMs
+*Run release-1.3d, release 1.3 routed: logic blue, buffers yellow, registers red, SRAMs
 outlined, and in green the clk_core trunk, the region gates, roots and branches
 with a line from each to its loads.*
 
 ## Targets and measured results
 
-Figures from run release-1.3c (12 threads for release 1.2's stages, 8 for the
-ECO's, sign-off with `-j 12` for release 1.2 and `-j 10` for the ECO).
-Release 1.1's figures, and those of the layouts before the antenna repair,
-are in their records.
+Figures from run release-1.3d (8 threads for release 1.2's stages, 8 for the
+ECO's, sign-off with `-j 12`). Release 1.1's figures, and those of earlier
+layouts, are in their records.
 
-| Target | Limit | release-1.3c, release 1.2 | release-1.3c, release 1.3 | Check |
+| Target | Limit | release-1.3d, release 1.2 | release-1.3d, release 1.3 | Check |
 |---|---|---|---|---|
 | Transmit throughput | 1 cycle per sample | 1.000 | 1.000 | bench `workload` |
 | Port-to-port latency, RTL and final netlist, every sample | at most 8 cycles, no spread | 8 to 8, RTL and netlist | 8 to 8, RTL and netlist | bench `workload`, `make latency` |
 | Accumulation | at most 27 cycles per sample | 26.02 | 26.04 | bench `estimate` |
 | Cells (synthesis, buffers and ties left out) | about 38,000 | 37,679 | 41,327 with buffers and ties | sign-off `size` |
 | Starting utilization | 46% | 45.93% (49.17% routed) | 45.93% (49.52% routed) | `make utilization` |
-| Setup, routed, 5% OCV | met | +0.343 ns at ss, +3.417 tt, +4.293 ff; shift +15.105 | +0.334 ns at ss, +3.425 tt, +4.298 ff; shift +15.138 | sign-off `slack` |
-| Hold, routed, 5% OCV | met | +0.097 ns worst in func (ff); shift +0.096 (ff) | +0.098 ns worst in func (ff); shift +0.074 (ff) | sign-off `slack` |
-| clk_core insertion delay, all sinks, ss, late derate, routed | 3.5 ns at most | 3.205 ns | 3.567 ns, **missed** | `make clock-report-routed` |
-| clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.325 ns (worst region ACC 0.257, means within 0.061) | 0.679 ns, **missed** (free 0.619 over its 0.30 share, ACC 0.289, means within 0.115) | `make clock-report-routed` |
-| clk_core insertion delay and skew, tt and ff | reported | tt 1.767 and 0.183 ns, ff 1.163 and 0.121 | tt 1.929 and 0.343 ns, ff 1.259 and 0.214 | `make clock-report-corners` |
-| Idle over sustained-transmit standard-cell power | 15% at most | 11.77% (2.596 of 22.055 mW) | 14.10% (3.194 of 22.653 mW) | `make power-ratio` |
-| Sustained-transmit standard-cell power | 10% below 22.926 mW | 22.055 mW, 3.8% below, **missed** | 22.653 mW, 1.2% below, **missed** | `make power-ratio` |
-| Routed standard-cell area, taps and fill left out | below 481,871 um^2 | 469,413 um^2 (10,120 of it antenna diodes) | not taken | `make utilization` |
+| Setup, routed, 5% OCV | met | +0.343 ns at ss, +3.417 tt, +4.293 ff; shift +15.105 | +0.342 ns at ss, +3.449 tt, +4.313 ff; shift +15.157 | sign-off `slack` |
+| Hold, routed, 5% OCV | met | +0.097 ns worst in func (ff); shift +0.096 (ff) | +0.098 ns worst in func (ff); shift +0.041 (ff) | sign-off `slack` |
+| clk_core insertion delay, all sinks, ss, late derate, routed | 3.5 ns at most | 3.205 ns | 3.241 ns | `make clock-report-routed` |
+| clk_core skew, all sinks, same conditions | 0.6 ns at most | 0.325 ns (worst region ACC 0.257, means within 0.061) | 0.355 ns (worst region ACC 0.288, free 0.178, means within 0.080) | `make clock-report-routed` |
+| clk_core insertion delay and skew, tt and ff | reported | tt 1.767 and 0.183 ns, ff 1.163 and 0.121 | tt 1.792 and 0.204 ns, ff 1.185 and 0.142 | `make clock-report-corners` |
+| Idle over sustained-transmit standard-cell power | 15% at most | 11.77% (2.596 of 22.055 mW) | 14.44% (3.284 of 22.743 mW) | `make power-ratio` |
+| Sustained-transmit standard-cell power | 10% below 22.926 mW | 22.055 mW, 3.8% below, **missed** | 22.743 mW, 0.8% below, **missed** | `make power-ratio` |
+| Routed standard-cell area, taps and fill left out | below 481,871 um^2 | 469,413 um^2 (10,120 of it antenna diodes) | 484,204 um^2, the goal is release 1.2's | `make utilization` |
 | Static IR drop per rail | 3% at most | 0.20% (3.5 mV) | 0.20% (3.6 mV) | sign-off `ir` |
 | Slew, capacitance and fanout | Liberty and 0.75 ns | met, 19 of 19 items | met, 19 of 19 items | sign-off `electrical` |
-| Clock-pin slew at tt | 150 ps | met, 13 of 13 items | met, 13 of 13 items (141.6 ps) | sign-off `clocks` |
+| Clock-pin slew at tt | 150 ps | met, 13 of 13 items | met, 13 of 13 items (138.2 ps) | sign-off `clocks` |
 | DRC and LVS | clean | clean, clean | clean, clean | sign-off `drc`, `lvs` |
-| Antenna ratios on the GDS, with the SRAMs' own metal, gates and drivers | technology LEF, none over | none over, from 32 nets in run antenna-gds | none over | sign-off `drc` (`own/antenna`) |
+| Antenna ratios on the GDS, with the SRAMs' own metal, gates and drivers | technology LEF, none over | none over | none over | sign-off `drc` (`own/antenna`) |
 | Final netlist against the RTL | equivalent | equivalent | equivalent | sign-off `rtl`, `equiv` |
 | Scan shift through every chain | every chain | 8 of 8 chains, 4,491 flops | 8 of 8 chains, 4,670 flops | `make scan-flush` |
 | Control outputs known after reset (four-state) | no unknown | none unknown, RTL and netlist | none unknown, RTL and netlist | `make four-state` |
@@ -149,34 +127,34 @@ ECO's cone match), and the sky130A PDK in `$PDK_ROOT`
 | `make proofs` | the formal proofs that mutants 5, 2 and 91 change no output, the proofs of the properties that the second and third assume (of hmc_ctrl, and of the SOL region with its gate closed), and the tasks that must fail or cover |
 | `make eco-proofs` | the same proofs on release 1.3's patched RTL, with the harnesses patched by `eco/formal.patch` |
 
-`make ci` took 18 minutes from a clean clone at cf3b83f on 8 threads, with an
-empty HOME, at low priority beside a release run. In run release-1.3c, on 12
-threads, synthesis to the tree took 15 minutes, routing 58 minutes (three
-antenna rounds after detailed routing), the timing ECO 25 minutes (four
-rounds), and release 1.2's sign-off 44 minutes at `-j 12`, most of it in
-`drc` (2,612 s, of which the project's antenna deck took 1,143 s). `make proofs` runs the mutation proofs (733 s in the last run, outside CI).
+`make ci` took 22 minutes from a clean clone at 5f6e5a5, with an empty HOME,
+at low priority beside a release run. In run release-1.3d, on 8 threads beside
+other runs, synthesis to the tree took 15 minutes, routing 67 minutes (three
+antenna rounds after detailed routing), the timing ECO 33 minutes (four
+rounds) and release 1.2's sign-off about 40 minutes at `-j 12`, most of it in
+`drc` (2,347 s with the project's antenna deck). The ECO's stages took 63
+minutes.
+`make proofs` runs the mutation proofs (733 s in the last run, outside CI).
 build/ holds every result and is not committed.
 
 ## Status
 
-Release 1.2 is signed off (run release-1.3c, SIGNOFF PASS with 29 checks).
-Its first run, release-1.2, failed `electrical` on two
-u_bank3 address pins behind buf_16 drivers on about 1,000 um of met1, and the
-ECO now places a repeater on such nets (record slew-repeaters).
+Releases 1.2 and 1.3 are signed off (run release-1.3d).
 
-Release 1.2 changed the flow at the causes that release 1.1 left:
+The flow works from extracted figures where the estimates mislead:
 
 - The global-route estimate is fitted per layer to the extraction (`make
   wire-calibration`, record calibration), so its repair resized 1,218 cells and
-  added 113 buffers where release 1.1 resized 3,963 and added 302 on slew that
-  extraction did not show. The route stage took 2,407 s, against 5,491 s.
+  added 113 buffers where release 1.1's unfitted estimate led it to resize
+  3,963 and add 302 on slew that extraction did not show.
 - The tree stage estimates the clock wire from the extraction of routed clock
   nets and balances every leaf to one target, so the routed region means lie
-  within 0.066 ns (0.226 ns in release 1.1, record trunk-calibration).
+  within 0.066 ns (record trunk-calibration).
 - The ECO sizes up the drivers of pins over the slew limit on the extracted
   routes and no longer places buffers by a Steiner estimate. Where the driver
   has no larger size, it places a buf_16 at the middle of the net's longest
-  routed wire. A clkbuf_16 drives the clk_obs wire from its mux.
+  routed wire (record slew-repeaters). A clkbuf_16 drives the clk_obs wire
+  from its mux.
 
 Open, and listed in `signoff/pending` or in the design review:
 
@@ -203,13 +181,9 @@ Open, and listed in `signoff/pending` or in the design review:
   limit is lower between 0.0125 and 0.0225 um^2 of diffusion, where no cell
   of this block lies. It takes every diffusion that is not under poly as a
   diode, and it takes about 17 minutes of one core on this block.
-- The ECO's clock leaves miss the insertion and skew targets on the
-  antenna-repaired layout: 3.567 and 0.679 ns at ss against 3.5 and 0.6 ns,
-  with the free region at 0.619 ns (`eco_region_skew`). An added leaf hangs
-  on the net of the nearest old leaf's input, so one clkdlybuf4s25_2
-  balancing delay cell drives four added leaves and its own, and the added
-  leaves are not balanced against the old ones. Mending the leaf rule was not
-  tried.
+- In release 1.3 the idle power is 14.44% of the sustained-transmit power
+  against the 15% limit. The free region is never gated, so the ECO's added
+  clock leaves, their branch buffer and delay cells run in idle.
 - Three mutants survive the testbench. Mutant 5 is proved equivalent under the
   AHB bridge's handshake, and mutant 2 (extra FIFO pops outside a capture)
   under two properties of hmc_ctrl that a further proof shows (`make proofs`,
@@ -237,6 +211,4 @@ Open, and listed in `signoff/pending` or in the design review:
   scripts/latency.rst: the project's own checks on the final netlist
 - scripts/ahb_core_reset.rst: the AHB slave against rst_core_n falling in
   each hclk cycle of a transfer
-- scripts/ahb_core_reset.rst: the AHB slave against rst_core_n in each cycle
-  of a transfer
 - runs/: the run table and the records of runs that decided something
